@@ -69,3 +69,7 @@ min = 1.0
 [[goal]]
 figure = "bench_dump_us"
 max = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8400000.0
