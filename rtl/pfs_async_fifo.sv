@@ -171,15 +171,38 @@ module pfs_async_fifo #(
         end
     end
 
+`ifndef SYNTHESIS
+    // assertion enable
+    // a simulation may start from random register values, so the checks wait until both domains' resets have
+    // been applied and the write domain's has been released for four cycles, which covers the pointer's
+    // synchronizer
+    bit       write_reset_seen = 1'b0;
+    bit       read_reset_seen = 1'b0;
+    bit [3:0] released = '0;
+    logic     checks_off;
+
+    always @(posedge wr_clk) begin
+        if (!wr_rst_n)
+            write_reset_seen <= 1'b1;
+        released <= {released[2:0], wr_rst_n & write_reset_seen & read_reset_seen};
+    end
+
+    always @(posedge rd_clk)
+        if (!rd_rst_n)
+            read_reset_seen <= 1'b1;
+
+    assign checks_off = !wr_rst_n || !released[3];
+
     // overflow
     no_overflow: assert property (
-        @(posedge wr_clk)
+        @(posedge wr_clk) disable iff (checks_off)
         !wr_valid || wr_clear || wr_free != '0
     );
 
     free_in_range: assert property (
-        @(posedge wr_clk)
+        @(posedge wr_clk) disable iff (checks_off)
         wr_free <= POINTER_BITS'(DEPTH)
     );
+`endif
 
 endmodule

@@ -65,6 +65,23 @@ module pfs_fft #(
         end
     endfunction
 
+`ifndef SYNTHESIS
+    // assertion enable
+    // a simulation may start from random register values, so the checks wait until the reset has been
+    // applied and then released for four cycles, which covers the deepest $past of the checks
+    bit       reset_seen = 1'b0;
+    bit [3:0] released = '0;
+    logic     checks_off;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        released <= {released[2:0], rst_n & reset_seen};
+    end
+
+    assign checks_off = !rst_n || !released[3];
+`endif
+
     // butterfly stages
     for (genvar i = 0; i < STAGES; i++) begin : g_stage
         localparam int DELAY = CHANNELS >> i;
@@ -182,8 +199,10 @@ module pfs_fft #(
             out_im[i] <= fill ? early_im : sum_scaled_im;
         end
 
-        block_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+        block_aligned: assert property (@(posedge clk) disable iff (checks_off)
             !(in_valid[i] && in_first[i]) || position == '0);
+`endif
 
         // twiddle index
         // the sample leaving stage 1 was taken in DELAY samples earlier, and its element in the group is half

@@ -413,11 +413,28 @@ module pfs_fold #(
     assign wr_valid = out_valid;
     assign wr_data = {out_last, out_data};
 
+`ifndef SYNTHESIS
+    // assertion enable
+    // a simulation may start from random register values, so the checks wait until the reset has been
+    // applied and then released for four cycles, which covers the deepest $past of the checks
+    bit       reset_seen = 1'b0;
+    bit [3:0] released = '0;
+    logic     checks_off;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        released <= {released[2:0], rst_n & reset_seen};
+    end
+
+    assign checks_off = !rst_n || !released[3];
+
     // checks
-    vector_spacing: assert property (@(posedge clk) disable iff (!rst_n) d_valid |=> !d_valid);
-    single_hold: assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid && fold_vector));
-    even_load: assert property (@(posedge clk) disable iff (!rst_n) e0_fold_load |-> !parity);
-    one_source: assert property (@(posedge clk) disable iff (!rst_n) !(e0_fold_load && dump_issue));
-    one_word: assert property (@(posedge clk) disable iff (!rst_n) !(direct_issue && dump_valid2));
+    vector_spacing: assert property (@(posedge clk) disable iff (checks_off) d_valid |=> !d_valid);
+    single_hold: assert property (@(posedge clk) disable iff (checks_off) !(hold_valid && fold_vector));
+    even_load: assert property (@(posedge clk) disable iff (checks_off) e0_fold_load |-> !parity);
+    one_source: assert property (@(posedge clk) disable iff (checks_off) !(e0_fold_load && dump_issue));
+    one_word: assert property (@(posedge clk) disable iff (checks_off) !(direct_issue && dump_valid2));
+`endif
 
 endmodule

@@ -90,16 +90,33 @@ module pfs_fold_lane (
         .read_data (read_data_high)
     );
 
-    // checks
-    read_write_low: assert property (@(posedge clk) disable iff (!rst_n) !(read_low && write_low));
-    read_write_high: assert property (@(posedge clk) disable iff (!rst_n) !(read_high && write_high));
+`ifndef SYNTHESIS
+    // assertion enable
+    // a simulation may start from random register values, so the checks wait until the reset has been
+    // applied and then released for four cycles, which covers the deepest $past of the checks
+    bit       reset_seen = 1'b0;
+    bit [3:0] released = '0;
+    logic     checks_off;
 
-    read_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        released <= {released[2:0], rst_n & reset_seen};
+    end
+
+    assign checks_off = !rst_n || !released[3];
+
+    // checks
+    read_write_low: assert property (@(posedge clk) disable iff (checks_off) !(read_low && write_low));
+    read_write_high: assert property (@(posedge clk) disable iff (checks_off) !(read_high && write_high));
+
+    read_pending: assert property (@(posedge clk) disable iff (checks_off)
         read_enable |-> !(valid1 && address1 == address) && !(valid2 && address2 == address)
                         && !(valid3 && address3 == address));
 
     // the read address leaves the E0 register one cycle after E0, so the write-back is three cycles later
-    write_back_distance: assert property (@(posedge clk) disable iff (!rst_n)
+    write_back_distance: assert property (@(posedge clk) disable iff (checks_off)
         $past(read_enable, 3) |-> (address3[9] ? write_high : write_low) && address3 == $past(address, 3));
+`endif
 
 endmodule

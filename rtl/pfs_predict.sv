@@ -323,9 +323,26 @@ module pfs_predict #(
 
     assign p_fold = model_valid;
 
+`ifndef SYNTHESIS
+    // assertion enable
+    // a simulation may start from random register values, so the checks wait until the reset has been
+    // applied and then released for four cycles, which covers the deepest $past of the checks
+    bit       reset_seen = 1'b0;
+    bit [3:0] released = '0;
+    logic     checks_off;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        released <= {released[2:0], rst_n & reset_seen};
+    end
+
+    assign checks_off = !rst_n || !released[3];
+
     // checks
-    vector_spacing: assert property (@(posedge clk) disable iff (!rst_n) d_valid |=> !d_valid);
-    slot_order: assert property (@(posedge clk) disable iff (!rst_n) d_valid |-> d_slot == next_slot);
-    step_spacing: assert property (@(posedge clk) disable iff (!rst_n) step_high |-> !advance && !load);
+    vector_spacing: assert property (@(posedge clk) disable iff (checks_off) d_valid |=> !d_valid);
+    slot_order: assert property (@(posedge clk) disable iff (checks_off) d_valid |-> d_slot == next_slot);
+    step_spacing: assert property (@(posedge clk) disable iff (checks_off) step_high |-> !advance && !load);
+`endif
 
 endmodule

@@ -151,7 +151,24 @@ module pfs_sample_in #(
         end
     end
 
-    queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_full && !pop));
+`ifndef SYNTHESIS
+    // assertion enable
+    // a simulation may start from random register values, so the checks wait until the reset has been
+    // applied and then released for four cycles, which covers the deepest $past of the checks
+    bit       reset_seen = 1'b0;
+    bit [3:0] released = '0;
+    logic     checks_off;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        released <= {released[2:0], rst_n & reset_seen};
+    end
+
+    assign checks_off = !rst_n || !released[3];
+
+    queue_no_overflow: assert property (@(posedge clk) disable iff (checks_off) !(push && queue_full && !pop));
+`endif
 
     // sender
     always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,7 @@ module xcheck_tb;
     localparam int IDLE_CYCLES = 300;
     localparam int WAIT_CYCLES = 200;
     localparam int STATUS_WORDS = 4;
+    localparam int EARLY_CYCLES = 40;
 
     logic        sclk = 1'b0;
     logic        hclk = 1'b0;
@@ -92,8 +93,9 @@ module xcheck_tb;
         end
     end
 
+    // words are counted from the first reset on, since a start state may hold one ready to leave
     always @(posedge hclk) begin
-        if (host_out_valid === 1'b1 && host_out_ready) begin
+        if (checking && host_out_valid === 1'b1 && host_out_ready) begin
             words_out++;
             if (host_out_last === 1'b1) begin
                 last_word = words_out;
@@ -122,8 +124,16 @@ module xcheck_tb;
 
     initial begin
         $timeformat(-9, 1, " ns", 0);
-        if (!$value$plusargs("reset_order=%s", reset_order) || !(reset_order inside {"host_first", "sample_first"})) begin
-            $fatal(1, "xcheck: +reset_order=host_first or +reset_order=sample_first is needed");
+        if (!$value$plusargs("reset_order=%s", reset_order)
+            || !(reset_order inside {"host_first", "sample_first", "clocks_first"})) begin
+            $fatal(1, "xcheck: +reset_order=host_first, sample_first or clocks_first is needed");
+        end
+
+        // clocks_first runs both clocks from the start state before either reset falls, and the
+        // design's assertions must stay quiet until the resets have acted
+        if (reset_order == "clocks_first") begin
+            test_mode = 1'b0;
+            repeat (EARLY_CYCLES) @(posedge sclk);
         end
 
         // both resets fall before the first clock edge, and the outputs are checked once each
@@ -141,7 +151,7 @@ module xcheck_tb;
 
         // the sample domain's clear reaches the host side only when the host reset ends first,
         // so each order leaves other registers to their own resets
-        if (reset_order == "host_first") begin
+        if (reset_order != "sample_first") begin
             repeat (10) @(posedge hclk);
             #7ns hrst_n = 1'b1;
             repeat (12) @(posedge sclk);
