@@ -44,7 +44,7 @@ define check_unknowns
 		[ $$changed = 1 ] || (echo "$(CASE) changes nothing"; exit 1))
 	$(call sim_files,$(unknowns_dir),$(if $(CASE),$(addprefix $(unknowns_dir)/rtl/,$(notdir $(RTL))),$(RTL)) tests/xcheck_tb.sv)
 	status=0; \
-	for order in host_first sample_first; do \
+	for order in host_first sample_first clocks_first; do \
 		$(sim_run) $(unknowns_dir) $$order xcheck_tb +reset_order=$$order || status=1; \
 		reference=$$(grep -h 'output signature' $(unknowns_dir)/$$order.log || true); \
 		for start in $(start_states); do \
