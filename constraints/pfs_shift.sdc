@@ -8,10 +8,10 @@ create_clock -name hclk -period 50.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
-# scan shift
-# the tester holds scan_en and test_mode high while it shifts, so every clock gate is open,
-# both resets come straight from the pins and each flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan test
+# the tester holds test_mode high through shift and capture, so every clock gate is open and
+# both resets come straight from the pins; scan_en rises for each shift and falls for each
+# capture, so it is timed as data with the scan ports' budget below
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

@@ -34,8 +34,9 @@ check_placement -verbose
 source [file dirname [info script]]/clock_rules.tcl
 
 # scan enable tree
-# both modes hold scan_en constant, so no repair times it; the tree that placement built is
-# measured here, and a net that still drives a large share of the scan flops stops the run
+# scan_en is data in the shift mode, so repair has built and timed its tree at both corners;
+# its depth and widest fanout are reported, and a net that still drives a large share of the
+# scan flops stops the run
 set level [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 set depth 0
 set widest 0

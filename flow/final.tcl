@@ -38,9 +38,14 @@ report_checks -path_delay max -scenes func_slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes func_fast -group_path_count 3 -format end
 report_design_area
 
+# scan enable
+# scan_en is data in the shift mode, and its worst endpoints are reported at both corners
+report_checks -path_delay max -scenes shift_slow -from [get_ports scan_en] -group_path_count 5 -format end
+report_checks -path_delay min -scenes shift_fast -from [get_ports scan_en] -group_path_count 5 -format end
+
 # limits on the constant nets
-# the case analysis hides the slew of the scan_en and test_mode trees, so they are reported
-# with it lifted
+# the case analysis of the func mode hides the slew of the scan_en and test_mode trees, so they
+# are reported with it lifted
 foreach mode [dict keys $mode_sdc] {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]

@@ -56,9 +56,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "grt: $port_buffers ports buffered"
 
 # constant nets
-# scan_en and test_mode are held constant in both modes, so repair leaves their nets as they
-# are; the case analysis is lifted while their slew and load are repaired, then read again,
-# and the margins leave room for the extraction at sign-off
+# test_mode is held constant in both modes and scan_en in the func mode, so repair would leave
+# their nets as they are there; the case analysis is lifted while their slew and load are
+# repaired, then read again, and the margins leave room for the extraction at sign-off
 foreach mode [dict keys $mode_sdc] {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]
