@@ -160,6 +160,23 @@ signoff: $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: all steps pass"
 
+# worst paths on the sign-off's extracted parasitics: the func mode's setup at ss and hold at ff,
+# and the paths from scan_en in the shift mode, each as a report and a table of its parts
+SIGNOFF_OUT ?= build/signoff/pfs
+PATHS := $(BUILD)/paths
+paths_run = PFS_PATHS_CORNER=$(2) PFS_PATHS_SDC=$(abspath $(3)) PFS_PATHS_REPORT=$(abspath $(PATHS))/$(1).rpt \
+	PFS_PATHS_DB=$(abspath $(BUILD))/final/pfs.odb PFS_PATHS_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(2).spef $(4) \
+	$(layout) flow/worst_paths.tcl > $(PATHS)/$(1).log 2>&1 || { tail -20 $(PATHS)/$(1).log; exit 1; }; \
+	python3 flow/path_table.py $(PATHS)/$(1).rpt 20 > $(PATHS)/$(1).txt
+.PHONY: paths
+paths: $(BUILD)/final/pfs.odb
+	@mkdir -p $(PATHS)
+	$(call paths_run,func_setup_ss,ss_100C_1v60,$(FUNC_SDC))
+	$(call paths_run,func_hold_ff,ff_n40C_1v95,$(FUNC_SDC))
+	$(call paths_run,scan_en_setup_ss,ss_100C_1v60,$(SHIFT_SDC),PFS_PATHS_FROM=scan_en)
+	$(call paths_run,scan_en_hold_ff,ff_n40C_1v95,$(SHIFT_SDC),PFS_PATHS_FROM=scan_en)
+	@head -3 $(PATHS)/*.txt
+
 picture-routed: $(BUILD)/final/pfs.png
 $(BUILD)/final/pfs.png: $(BUILD)/final/pfs.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/pfs.def $@ $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \

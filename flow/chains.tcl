@@ -1,7 +1,9 @@
 # scan chains
-# the eight chains are shared between the domains in proportion to their flops, each domain's
-# flops are taken in a serpentine over 40 um strips of the placement, and no chain ends on a
-# synchronizer's first stage
+# the eight chains are shared between the domains in proportion to their flops, and each domain's
+# flops are taken in a serpentine over 40 um strips of the placement. The first and last flop of
+# each chain are the ones nearest its scan_in and scan_out pins, because the ports keep their
+# budgets in the func mode too, where a chain end across the die missed setup by a long wire.
+# No chain ends on a synchronizer's first stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -52,18 +54,47 @@ set total [expr {[llength [dict get $domains sclk]] + [llength [dict get $domain
 set host_chains [expr {max(1, round(8.0 * [llength [dict get $domains hclk]] / $total))}]
 set chain_counts [dict create sclk [expr {8 - $host_chains}] hclk $host_chains]
 
+# the flop of a list nearest a pin, synchronizer stages left out
+proc nearest_flop {flops pin_name} {
+    set box [[lindex [[$::block findBTerm $pin_name] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach name $flops {
+        if {[regexp {\.stage[0-9]} $name]} continue
+        lassign [[$::block findInst $name] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "chains: no flop for $pin_name" }
+    return $best
+}
+
 set port 0
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 foreach clock {sclk hclk} {
     set flops [dict get $domains $clock]
     set count [dict get $chain_counts $clock]
+
+    # chain ends beside the pins
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        foreach {ends pin} [list heads "scan_in\[[expr {$port + $chain}]\]" tails "scan_out\[[expr {$port + $chain}]\]"] {
+            set flop [nearest_flop $flops $pin]
+            lappend $ends $flop
+            set flops [lsearch -all -inline -exact -not $flops $flop]
+        }
+    }
+
     set length [expr {int(ceil(double([llength $flops]) / $count))}]
     for {set chain 0} {$chain < $count} {incr chain} {
-        set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        set last [expr {[llength $members] - 1}]
-        for {set i $last} {$i > 0 && [string match *stage1* [lindex $members $i]]} {incr i -1} {
-            set members [lreplace $members [expr {$i - 1}] $i [lindex $members $i] [lindex $members [expr {$i - 1}]]]
-        }
+        set members [concat [lindex $heads $chain] \
+            [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] [lindex $tails $chain]]
 
         set scan_in [$block findBTerm "scan_in\[$port\]"]
         set net [$scan_in getNet]
