@@ -2,10 +2,14 @@ include = "signoff/pfs.limits.toml"
 design = "design.json"
 patience = 4
 
+# the build folder, which a run on another copy of the layout names with -D build=FOLDER
+[vars]
+build = "build/pfs"
+
 [files]
-synth = "build/pfs/synth.v"
-def = "build/pfs/final/pfs.def"
-gds = "build/pfs/final/pfs.gds"
+synth = "$build/synth.v"
+def = "$build/final/pfs.def"
+gds = "$build/final/pfs.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
