@@ -5,6 +5,7 @@
     "rtl/pfs_sync.sv",
     "rtl/pfs_reset_sync.sv",
     "rtl/pfs_sram.sv",
+    "rtl/pfs_check_enable.sv",
     "rtl/pfs_pfb_rom.sv",
     "rtl/pfs_fft_twiddle.sv",
     "rtl/pfs_sample_in.sv",

@@ -92,19 +92,13 @@ module pfs_fold_lane (
 
 `ifndef SYNTHESIS
     // assertion enable
-    // a simulation may start from random register values, so the checks wait until the reset has been
-    // applied and then released for four cycles, which covers the deepest $past of the checks
-    bit       reset_seen = 1'b0;
-    bit [3:0] released = '0;
-    logic     checks_off;
+    logic checks_off;
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            reset_seen <= 1'b1;
-        released <= {released[2:0], rst_n & reset_seen};
-    end
-
-    assign checks_off = !rst_n || !released[3];
+    pfs_check_enable u_check_enable (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .checks_off(checks_off)
+    );
 
     // checks
     read_write_low: assert property (@(posedge clk) disable iff (checks_off) !(read_low && write_low));

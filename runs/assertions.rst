@@ -7,12 +7,14 @@ before reset. Each assertion was disabled only while ``rst_n`` was low, so a sta
 reset had not yet been asserted was checked as if it were a state that the design can reach. This is the reason
 for the RTL change after the freeze at commit ``540440c``. The change touches no logic that synthesis reads.
 
-Every assertion now sits in a block that synthesis skips, with a flag that is set at the first clock edge with the
-domain's reset low and a four-cycle history of the released reset. A check is enabled only after the reset has been
-applied and then released for four cycles, which covers the deepest ``$past`` of the checks (three cycles in
-``write_back_distance``). The profile FIFO's checks, which see both domains through the pointer synchronizer, wait
-for both resets. The files are ``pfs_sample_in``, ``pfs_fft``, ``pfs_predict``, ``pfs_fold``, ``pfs_fold_lane``
-and ``pfs_async_fifo``.
+Every assertion now sits in a block that synthesis skips, together with an instance of ``pfs_check_enable``,
+which sets a flag at the first clock edge with the domain's reset low and keeps a four-cycle history of the released
+reset. A check is enabled only after the reset has been applied and then released for four cycles, which covers the
+deepest ``$past`` of the checks (three cycles in ``write_back_distance``). The profile FIFO's checks, which see both
+domains through the pointer synchronizer, wait for both resets in code of their own. The files are
+``pfs_sample_in``, ``pfs_fft`` (one instance in each stage, beside its check), ``pfs_predict``, ``pfs_fold``,
+``pfs_fold_lane`` and ``pfs_async_fifo``. The sign-off's design check allows code that only one tool reads only
+around assertions, so the enable stands in the same block as the checks it serves.
 
 The unknown-output check (``make xcheck``) gained the reset order ``clocks_first``, in which both clocks run for 40
 sclk cycles from the start state before either reset falls, once in four states and from eight random start states.
@@ -46,6 +48,6 @@ fails with these assertions firing before reset:
    clocks_first: FAIL, exit 1
    xcheck: FAIL
 
-A copy in which one assertion always fails was run once by hand to see the checks switch on: it fired at 480 ns,
+A copy in which one assertion always fails (before the shared module) was run once by hand to see the checks switch on: it fired at 480 ns,
 after the release, in every run. The synthesized netlist after the change is byte for byte the netlist before it
 (SHA-256 ``ba784838...``), and the equivalence of the placed netlist against the changed RTL passes.
