@@ -124,17 +124,22 @@ $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/pfs.def $@ $(PLATFORM)/sky130hd.lyt > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 
 # hand-off views
-# each corner's timing model is written in a session of its own, from constraints without the
-# driving cells, which would otherwise count into every arc of the model
+# each timing model is written in a session of its own, from constraints without the driving
+# cells, which would otherwise count into every arc of the model, and reads the parasitics of
+# its own corner's extraction rules; a view is given as mode:corner:rules
 HANDOFF := $(BUILD)/handoff
+MODEL_VIEWS := func:ss_100C_1v60:rcmax func:ff_n40C_1v95:rcmin shift:ss_100C_1v60:rcmax
 $(BUILD)/handoff.done: $(BUILD)/handoff.stamp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/final/pfs.gds $(HANDOFF)/pfs.gds
 	$(layout) flow/handoff.tcl > $(BUILD)/handoff.log 2>&1 || (tail -20 $(BUILD)/handoff.log; exit 1)
 	sed -e '/^set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/model_func.sdc
-	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-		PFS_MODEL_CORNER=$$corner PFS_MODEL_SDC=$(abspath $(BUILD))/model_func.sdc $(layout) flow/timing_model.tcl \
-			> $(BUILD)/model_$$corner.log 2>&1 || { tail -20 $(BUILD)/model_$$corner.log; exit 1; }; \
+	sed -e '/^set_driving_cell/d' $(SHIFT_SDC) > $(BUILD)/model_shift.sdc
+	for view in $(MODEL_VIEWS); do \
+		set -- $$(echo $$view | tr : ' '); \
+		PFS_MODEL_MODE=$$1 PFS_MODEL_CORNER=$$2 PFS_MODEL_SDC=$(abspath $(BUILD))/model_$$1.sdc \
+			PFS_MODEL_SPEF=$(abspath $(HANDOFF))/pfs_$$3.spef $(layout) flow/timing_model.tcl \
+			> $(BUILD)/model_$$1_$$2.log 2>&1 || { tail -20 $(BUILD)/model_$$1_$$2.log; exit 1; }; \
 	done
 	PFS_RULES_DB=$(abspath $(BUILD))/final/pfs.odb $(layout) tests/product_rules.tcl > $(HANDOFF)/product_rules.rpt \
 		|| { tail -20 $(HANDOFF)/product_rules.rpt; exit 1; }
@@ -176,6 +181,15 @@ paths: $(BUILD)/final/pfs.odb
 	$(call paths_run,scan_en_setup_ss,ss_100C_1v60,$(SHIFT_SDC),PFS_PATHS_FROM=scan_en)
 	$(call paths_run,scan_en_hold_ff,ff_n40C_1v95,$(SHIFT_SDC),PFS_PATHS_FROM=scan_en)
 	@head -3 $(PATHS)/*.txt
+
+# supply drop with the met5 straps fed only at their ends on the block's edges, as the chip can
+# feed them; the feed points are written into the second sign-off configuration first
+EDGE_OUT ?= build/signoff/pfs-edge
+.PHONY: edge-ir
+edge-ir: $(BUILD)/final/pfs.odb
+	PFS_EDGE_SOURCES=$(abspath signoff/pfs-edge.toml) $(layout) flow/edge_sources.tcl > $(BUILD)/edge_sources.log 2>&1 \
+		|| { tail -20 $(BUILD)/edge_sources.log; exit 1; }
+	signoff run signoff/pfs-edge.toml --only ir -v --out $(EDGE_OUT)
 
 picture-routed: $(BUILD)/final/pfs.png
 $(BUILD)/final/pfs.png: $(BUILD)/final/pfs.odb flow/picture.py

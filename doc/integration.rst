@@ -33,8 +33,13 @@ Coordinates are in um from the lower-left corner of the die's bounding box.
 
 The bands are 25 um wide and run from the top edge down to the notch's top edge. They are left to the chip's control
 bus from the host interface to the front end. The block has no met4 shape in them, and its met1 to met3 wires and
-met5 straps cross them. The LEF gives the L as the outline and obstructs met1 to met5 over the block, apart from the
-bands on met4 and the pins.
+met5 straps cross them.
+
+The LEF's ``SIZE`` is the bounding box, because the kit's technology LEF has no overlap layer with which a LEF could
+draw an L. The L is given by the obstructions instead. li1 and met1 to met5 are obstructed over the L and nowhere in
+the notch, met4 is open over both bands, and each pin is cut out of its layer's obstruction together with the layer's
+minimum spacing. The chip's placer therefore sees the front-end block in the notch as an overlap of the bounding box,
+which must be allowed for the pair, for example by placing both as fixed blocks.
 
 Pins
 ----
@@ -63,6 +68,11 @@ Pins
 
 The exact pin positions are in the LEF. The GDS draws each pin shape on the drawing datatype (20) as well as on the
 pin datatype (16), so that the chip's wires meet metal at the pin.
+
+Each signal pin in the LEF carries the gate area of the cells that its net reaches inside the block
+(``ANTENNAGATEAREA``) and the diffusion area of its driver and diodes (``ANTENNADIFFAREA``), so that the chip's
+antenna check counts them. The block's own metal on a pin's net is not given, so the chip's check leaves out the
+wire from the pin to the block's first cell. That wire was checked with the block.
 
 Clocks and resets
 -----------------
@@ -114,54 +124,135 @@ synchronizers. Each must be held low for at least two cycles of its own clock (2
 ``hrst_n``), and either may be pulsed alone at any time. ``test_mode`` passes both resets straight through to the
 flip-flops. No port accepts a transfer while the logic behind it is in reset.
 
+Every crossing between ``sclk`` and ``hclk`` lies inside the block. Each is bounded by the block's constraints to one
+sclk period (12.8 ns) without regard to clock latency and has no hold check, so the chip's trees do not change it.
+Every port is timed against one clock, the scan ports against the clock of their own chain. The chip must treat
+``sclk`` and ``hclk`` as asynchronous.
+
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run from edge to edge and through which the
-chip's grid feeds the block. The straps cross the macros and the bands. The eight macros are budgeted at 8 mW each
-(4.4 mA at 1.80 V), and the standard cells' power comes from the activity of the workload testbench run.
+The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run across the block to within 11.5 um of its
+edges and through which the chip's grid feeds the block. The straps cross the macros and the bands. The eight macros
+are budgeted at 8 mW each (4.4 mA at 1.80 V), and the standard cells' power comes from the activity of the workload
+testbench run.
 
 The block is held to a static drop of 3% of the supply per rail (54 mV at 1.80 V), measured from its met5 pins. It is
 one flat level and takes that whole limit. In the chip the drop of the chip's grid up to those pins adds to the
 block's, so a limit on the total drop at the cells must be shared out between the chip's grid and the block.
 
+The sign-off feeds every strap along its whole length. The chip can reach met5 only at the block's edges, so it must
+join each of the 83 ``VDD`` and 83 ``VSS`` straps at both of its ends. The straps of the upper arm run from x = 11.5
+to 3,645.5 and are joined at the left and right edges. Those of the lower arm start at the notch's vertical edge
+(x = 1,829.08 for ``VDD`` and 1,830.10 for ``VSS``) and are joined there and at the right edge. The LEF leaves met5
+open from each strap's end to the edge, so the chip's straps can be drawn in to meet it. The five short ``VSS``
+stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the grid and need no connection.
+
+.. list-table:: Static drop, from the run record Edge-fed supply drop
+   :header-rows: 1
+
+   * - feed
+     - ``VDD``
+     - ``VSS``
+     - worst place
+   * - every strap along its length (sign-off)
+     - 0.061%, 1.09 mV
+     - 0.054%, 0.97 mV
+     - the macros, equally in all four lanes
+   * - strap ends on every edge
+     - 0.553%, 9.95 mV
+     - 0.541%, 9.73 mV
+     - ``u_fold.g_lane[2].u_lane.u_sram_high``, x = 2,233.5, y = 2,042.6
+   * - strap ends, the lower arm from the right edge only
+     - 0.592%, 10.66 mV
+     - 0.564%, 10.16 mV
+     - ``u_fold.g_lane[2].u_lane.u_sram_low``, x = 2,233.5, y = 1,387.1
+
+Fed at the strap ends, the drop is largest in the middle of the upper arm, where a strap lies farthest from both of
+its ends. The notch's edge can be left unjoined if the front-end block leaves the chip no way to it. The chip's grid
+adds its own drop up to the strap ends. With that feed, four ``VSS`` via4 cuts between the outer macros' rings and
+the met5 straps carry 2.7 to 3.0 mA, above the kit's average current limit of 2.49 mA per cut. The sign-off does not
+judge current density, and these cuts are an open item of the block.
+
+Metal fill
+----------
+
+The GDS has no metal density fill, and the block's sign-off did not check density. Fill is left to the chip, because
+the density windows at the block's edges, over the notch and over the bands take in the chip's own metal, and the
+bands must stay free of the block's met4. The chip fills the block's area together with the rest of the die and checks
+density on the merged layout.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into ``build/pfs/handoff``.
+``make handoff`` builds the views from the final database into ``build/pfs/handoff``. Each timing model is written in
+a session of its own, with one corner loaded, from the committed constraints of its mode without their
+``set_driving_cell`` lines, and reads the parasitics of its own corner. The sign-off pairs the slow corner with the
+kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF files follow it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - files
-     - content
+     - corner and mode
+     - made by
+     - left out, and how the chip allows for it
    * - GDS
      - ``pfs.gds``
-     - layout with the macros merged
+     -
+     - the final DEF streamed with the kit's layer map, macros merged
+     - metal fill, which the chip adds (see Metal fill)
    * - LEF
      - ``pfs.lef``
-     - abstract with the L outline, the pins, the met5 supply pins and the obstructions, with the bands open
+     -
+     - ``flow/abstract.tcl``, from the final database
+     - the L as an outline (see Outline), and the block's metal on each pin's net in the antenna areas
    * - Liberty
-     - ``pfs_ss_100C_1v60.lib``, ``pfs_ff_n40C_1v95.lib``
-     - timing of every port against both clocks
+     - ``pfs_ss_100C_1v60.lib``
+     - ss_100C_1v60 with maximum RC, func
+     - ``flow/timing_model.tcl`` with ``pfs_rcmax.spef``
+     - the crossing bounds, which lie inside the block (see Clocks and resets), and the drivers that the block's
+       constraints assume, which the chip replaces with its own
+   * - Liberty
+     - ``pfs_ff_n40C_1v95.lib``
+     - ff_n40C_1v95 with minimum RC, func
+     - ``flow/timing_model.tcl`` with ``pfs_rcmin.spef``
+     - as for ss
+   * - Liberty
+     - ``pfs_shift_ss_100C_1v60.lib``
+     - ss_100C_1v60 with maximum RC, shift
+     - ``flow/timing_model.tcl`` with ``pfs_rcmax.spef``
+     - the fast corner, so hold on the scan ports in shift is checked flat, with the netlist and ``pfs_rcmin.spef``
    * - netlist
      - ``pfs.v``
-     - routed netlist with the scan chains stitched
+     -
+     - written from the final database, scan chains stitched
+     - fill and tap cells, which carry no logic
    * - SPEF
-     - ``pfs.spef``
-     - extracted parasitics at the nominal corner
+     - ``pfs_rcmax.spef``, ``pfs_rcnom.spef``, ``pfs_rcmin.spef``
+     - maximum, nominal and minimum RC
+     - extraction of the final database with the kit's rules for each
+     - nothing; in flat timing each file is read at its own corner, with the block's instance as its path
    * - SDC
      - ``pfs_func.sdc``, ``pfs_shift.sdc``
-     - constraints of the functional and scan shift modes
+     - func, shift
+     - written after the clock tree, from the committed constraints
+     - nothing; the port delays refer to registers inside the block, so they serve the block alone
    * - product rules report
      - ``product_rules.rpt``
-     - every exception to the three product rules, read from the routed database
+     -
+     - the project's product-rules check on the final database
+     -
 
-Caveats
--------
+There is no typical-corner model. The chip's typical analysis, power among it, takes the netlist with
+``pfs_rcnom.spef``.
 
-The Liberty views drop the crossing bounds of the block's own constraints, so paths between ``sclk`` and ``hclk``
-through the block are timed pessimistically at the top. The SPEF is nominal only. The abstract obstructs met5 over
-the whole L, the supply straps included, so the chip's grid should join the straps at their ends or through the
-pin shapes that the LEF gives.
+In the models the setup and hold checks of the inputs include the block's derates (5%, and 10% on the SRAMs), and the
+clock-to-output arcs do not. The chip derates the outputs as it derates its own cells, and takes the input checks as
+they stand. The arcs include the block's clock tree, and the chip's tree must balance it.
+
+The functional models have no arcs on ``scan_en`` and ``test_mode``, which the functional constraints hold low, so
+the chip must hold both low in functional operation. In the shift model ``scan_en`` has setup and hold against both
+clocks, and each reset is checked against both clocks, because ``test_mode`` takes the resets straight to the
+flip-flops of both domains.

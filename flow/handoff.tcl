@@ -12,8 +12,13 @@ foreach mode {func shift} {
     write_sdc -mode $mode $handoff/pfs_$mode.sdc
 }
 
-# parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/pfs.spef
-
 source [file dirname [info script]]/abstract.tcl
+
+# parasitics
+# one file for each set of the kit's extraction rules: maximum RC goes with the slow corner,
+# minimum with the fast one and nominal with the typical, as in the sign-off
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach rc {max nom min} {
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rc.calibre
+    write_spef $handoff/pfs_rc$rc.spef
+}

@@ -1,0 +1,88 @@
+Edge-fed supply drop
+====================
+
+The sign-off's drop check feeds every met5 strap of the block along its whole length, and gives 0.06% per rail. The
+chip's grid can reach met5 only at the block's edges, so the check was run again with the feed points at the strap
+ends alone. This is an analysis of how the chip connects the block. The block's limit of 3% per rail and the
+sign-off's own configuration are unchanged.
+
+``signoff/pfs-edge.toml`` includes ``signoff/pfs.toml`` and adds only the feed points under ``[power] sources``. Each
+strap that ends within the core's margin (11.5 um) of an edge gets a point half a strap width inside that end, 166
+points for each rail. ``flow/edge_sources.tcl`` writes them from the final database, run in the layout tool with
+``PFS_RESULTS`` naming the build folder and ``PFS_EDGE_SOURCES`` the file to write. The straps of the upper arm are
+fed at x = 12.3 and 3,644.7, and those of the lower arm at the notch's edge (x = 1,829.88 for ``VDD`` and 1,830.90 for
+``VSS``) and at 3,644.7. The five short ``VSS`` stripes over the upper macro row are not fed. The configuration needs
+no pending list. A third run used a copy of it without the 41 ``VDD`` and 42 ``VSS`` points at the notch's edge, to
+see what that edge is worth.
+
+The three runs were made from commit ``a4c4509`` with this change, on the final layout then in ``build/pfs`` (its
+DEF's SHA-256 begins ``bfb5926f3fa5``), which was the same at the start and end of each run. They ran side by side and
+took 495, 497 and 509 s. An earlier pair of runs straddled a rebuild of that layout and was repeated. Its edge-fed
+figure, on the layout before, was 0.552%.
+
+::
+
+   signoff run signoff/pfs.toml --only ir -v --out build/signoff/h-default2
+   signoff run signoff/pfs-edge.toml --only ir -v --out build/signoff/h-edge2
+
+   PASS  ir           2 of 2 items passed, 493 s
+           pass drop/VDD: 0.060667 % (at most 3), 1.09 mV at u_fold.g_lane[0].u_lane.u_sram_low.u_macro (438.61, 1387.13)
+           pass drop/VSS: 0.054111 % (at most 3), 0.974 mV at u_fold.g_lane[0].u_lane.u_sram_high.u_macro (438.61, 2042.63)
+           note: static, with ideal supplies: VDD over its 83 pin shapes on met5; VSS over its 88 pin shapes on met5
+
+   PASS  ir           2 of 2 items passed, 495 s
+           pass drop/VDD: 0.55283 % (at most 3), 9.95 mV at u_fold.g_lane[2].u_lane.u_sram_high.u_macro (2233.53, 2042.63)
+           pass drop/VSS: 0.54067 % (at most 3), 9.73 mV at u_fold.g_lane[2].u_lane.u_sram_high.u_macro (2233.53, 2042.63)
+           note: static, with ideal supplies: VDD at the 166 points of power.sources; VSS at the 166 points of power.sources
+
+   without the notch's edge:
+           pass drop/VDD: 0.592 % (at most 3), 10.7 mV at u_fold.g_lane[2].u_lane.u_sram_low.u_macro (2233.53, 1387.13)
+           pass drop/VSS: 0.56433 % (at most 3), 10.2 mV at u_fold.g_lane[2].u_lane.u_sram_high.u_macro (2233.53, 2042.63)
+
+Each run took the same power, 146 mW at the typical corner (the workload and 8 mW for each macro).
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - feed
+     - points, ``VDD`` and ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - every strap along its length (sign-off)
+     - 83 and 88 pin shapes
+     - 0.061%, 1.09 mV
+     - 0.054%, 0.97 mV
+   * - strap ends on every edge
+     - 166 and 166
+     - 0.553%, 9.95 mV
+     - 0.541%, 9.73 mV
+   * - strap ends, without the notch's edge
+     - 125 and 124
+     - 0.592%, 10.66 mV
+     - 0.564%, 10.16 mV
+
+With every strap fed along its length, the worst places are the macros themselves, equal in all four lanes (the
+lower row on ``VDD``, the upper row on ``VSS``). Fed at the ends, the drop is largest in the middle of the upper arm,
+where a strap lies farthest from both of its ends. The worst places there are the upper macros of lanes 2 and 1
+(x = 2,233.5 and 1,378.8, y = 2,042.6, 9.95 and 9.87 mV on ``VDD``), and the worst standard cell is
+``clkbuf_9_12__f_sclk`` at (1,845.1, 1,993.8) with 9.23 mV. The lower arm drops no more than 1.97 mV. Without the
+notch's edge the lower arm reaches 4.76 mV, and the worst place moves to the lower macro of lane 2.
+
+The edge-fed drop is under a fifth of the 3% limit, so the block's grid needs no change for it. The chip must join
+each of the 83 straps of each rail at both of its ends: at the left and right edges for the upper arm, and at the
+notch's edge and the right edge for the lower arm. The notch's edge is worth 0.04 percentage points, so the lower arm
+can be fed from the right edge alone if the front-end block leaves no way there. The chip's own drop up to the strap
+ends comes on top of these figures.
+
+Current density is not judged by the sign-off. It was read from each run's ``ir/VSS.current.csv`` and
+``ir/VDD.current.csv`` against the technology LEF's average limits. Fed at the ends, four ``VSS`` via4 cuts carry more
+than the 2.49 mA allowed for one cut: 3.03 mA at (99.3, 1,384.5), 2.82 mA at (3,513, 1,384), 2.73 mA at (99, 2,037)
+and 2.71 mA at (3,513, 2,037). Each is a single-cut via (``via5_6_1740_1600_1_1_1600_1600``) where a met5 strap
+crosses the side of an outer macro's met4 ring nearest the edge, and without the notch's edge the worst rises to 3.35
+mA. With every strap fed along its length the largest via4 current is 1.96 mA. The met5 straps carry at most 3.5 mA,
+against 16.3 mA for a 1.6 um strap. These cuts are an open item of the block's grid. Two cuts across a strap need it
+about 3 um wide (two 0.8 um cuts, 0.8 um apart, with 0.31 um of met5 round them), so they would take wider met5 straps
+over the rings.
+
+Not run: the chip's grid, whose drop adds to these figures, and corners other than the typical one that the sign-off
+uses for power. The figures are of this layout, and must be taken again on the layout of the final sign-off.
