@@ -66,3 +66,54 @@ but the assertions are not gated by reset.
 
 The bench has no run at 8 channels, since it may not override the parameter, so mutants and coverage are judged at
 16 channels only.
+
+Drain and zero-pair count
+-------------------------
+
+The two fold survivors were taken up again. The run ``phase_edge`` gained a fourth part, in which the phase starts
+6.5 steps below the wrap and steps 1/16 bin a spectrum. The first seven spectra of an 8-spectrum sub-integration then
+fold into bin 63 and the last into bin 0, so the read-modify-writes of the last spectrum fall on words 0 to 15 of
+each parameter, which the dump reads first. The next profile must show those words cleared, and the part checks that
+the spectra fell into the intended bins. It lengthens the run from 300 us to 485 us of simulated time, and in the
+bench run after the change the eleven runs took 6.5 s of simulation together.
+
+With the drain timer's end stuck, every run still passes, this part included. The first read of the dump waits for
+the header's seven words, which are issued after the drain, so it follows the last write-back by 9 or 10 sclk cycles
+with the drain of four cycles and by 6 or 7 with the mutant. These figures come from a probe of the fold in a copy of
+the bench, which is not kept. The slot is the low part of the accumulator address, so the last vector of a spectrum
+(slot 15) falls no earlier than word 15, which the dump reads more than 80 cycles after its first read. A read of the
+dump and a write-back of the fold therefore never meet on one word, and the survivor stays listed.
+
+The saturation of the zero-pair count stays listed too. A short run reaches it only if the count is preset near
+2^32, which needs a write into the design from the bench. The sign-off does not allow a bench to reach inside the
+design, and the register has no name of its own in the synthesized netlist, so the gate-level runs of such a bench
+could not be built. In a copy of the bench that is not kept, the count was preset to 2^32 - 5 just before a gap of 40
+sclk cycles. The next header gave 0xFFFFFFFF, as the saturating count of Vanilla-PFS interface, section Outbound
+packets, requires, and the header after it gave 0. The mutant gave 15, and that copy's run failed.
+
+The run before the new part is at commit ``a4c4509``. The run after it is on the working tree over commit
+``db3b563``, whose design files are those of ``a4c4509``, with the bench as changed here.
+
+::
+
+   before  PASS  mutants      2 of 2 items passed, 379 s
+                   all: 28 of 30 caught (3 set aside); control: 18 of 20 caught (1 set aside)
+   after   PASS  mutants      2 of 2 items passed, 260 s
+                   all: 28 of 30 caught (3 set aside); control: 18 of 20 caught (1 set aside)
+           PASS  coverage     3 of 3 items passed, 130 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all
+     - control
+     - survivors
+   * - before, ``a4c4509``
+     - 28 of 30
+     - 18 of 20
+     - detector tag, FFT position bit, drain timer, zero-pair saturation
+   * - after, working tree over ``db3b563``
+     - 28 of 30
+     - 18 of 20
+     - the same four

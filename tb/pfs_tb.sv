@@ -1682,6 +1682,35 @@ module pfs_tb;
         arm(0);
         phase_name = "across the offset edges";
         wait_profiles(1);
+
+        // the phase starts 6.5 steps below the wrap and steps 1/16 bin a spectrum, so that the first seven
+        // spectra of the sub-integration fold into bin 63 and the last into bin 0. The dump then reads first
+        // the words that the last read-modify-writes hit.
+        phase_name = "last spectrum in bin 0";
+        model = random_model();
+        model.state.phase = -(64'd13 << 53);
+        model.state.diff1 = 64'd1 << 62;
+        model.state.diff2 = '0;
+        model.state.diff3 = '0;
+        for (int p = 0; p < CHANNELS; p++) model.offsets[p] = '0;
+        write_configuration(model, 16'b0000, 16'd9, 8);
+        pulse_srst(4);
+        check_status(0, 0, 0, 0);
+        arm(0);
+        phase_name = "dump after bin 0";
+        wait_profiles(1);
+        for (int n = 0; n < 8; n++) begin
+            predictor_t state;
+            logic [15:0][31:0] offsets;
+            state = predictor_at(epoch, n, offsets);
+            if (phase_bin(state.phase, offsets[0], CHANNELS) != (n == 7 ? 0 : 63)) begin
+                fail($sformatf("bench set-up: spectrum %0d folds into bin %0d", n,
+                               phase_bin(state.phase, offsets[0], CHANNELS)));
+            end
+        end
+
+        // those words must be clear in the next profile
+        wait_profiles(1);
     endtask
 
     task automatic run_commit();
