@@ -7,6 +7,8 @@ sim_run = SIMULATOR=$(SIMULATOR) SIM_SECONDS=$(SIM_SECONDS) SIM_THREADS=$(THREAD
 need_files = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error missing $(file))))
 scan_dir = $(SIM_DIR)/scan_shift
 unknowns_dir = $(SIM_DIR)/xcheck
+zero_count_dir = $(SIM_DIR)/zero_count
+zero_count_files = tb/pfs_ref_pkg.sv tb/pfs_tb.sv tests/zero_count_tb.sv
 start_states = 1 2 3 4 5 6 7 8
 
 # source list of a run
@@ -15,6 +17,15 @@ start_states = 1 2 3 4 5 6 7 8
 define sim_files
 	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(abspath $(sim_cells) $(sim_sram) $(2)) > $(1)/files.f
 endef
+
+# copy of the RTL in $(1)/rtl spoiled by a sed script of tests/cases given as CASE, which must
+# change some file; rtl_files names the copy, or the RTL itself when there is no CASE
+define spoil_rtl
+	$(if $(CASE),changed=0; for file in $(RTL); do copy=$(1)/rtl/$$(basename $$file); \
+		sed -f $(CASE) $$file > $$copy; cmp -s $$file $$copy || changed=1; done; \
+		[ $$changed = 1 ] || (echo "$(CASE) changes nothing"; exit 1))
+endef
+rtl_files = $(if $(CASE),$(addprefix $(1)/rtl/,$(notdir $(RTL))),$(RTL))
 
 # scan shift through the netlist
 # the chain lengths always come from SCAN_NETLIST, and a file of tests/cases given as CASE
@@ -39,10 +50,8 @@ define check_unknowns
 	$(call need_files,$(sim_cells) $(sim_sram) $(RTL) $(CASE))
 	rm -rf $(unknowns_dir)
 	mkdir -p $(unknowns_dir)/rtl
-	$(if $(CASE),changed=0; for file in $(RTL); do copy=$(unknowns_dir)/rtl/$$(basename $$file); \
-		sed -f $(CASE) $$file > $$copy; cmp -s $$file $$copy || changed=1; done; \
-		[ $$changed = 1 ] || (echo "$(CASE) changes nothing"; exit 1))
-	$(call sim_files,$(unknowns_dir),$(if $(CASE),$(addprefix $(unknowns_dir)/rtl/,$(notdir $(RTL))),$(RTL)) tests/xcheck_tb.sv)
+	$(call spoil_rtl,$(unknowns_dir))
+	$(call sim_files,$(unknowns_dir),$(call rtl_files,$(unknowns_dir)) tests/xcheck_tb.sv)
 	status=0; \
 	for order in host_first sample_first clocks_first; do \
 		$(sim_run) $(unknowns_dir) $$order xcheck_tb +reset_order=$$order || status=1; \
@@ -57,4 +66,23 @@ define check_unknowns
 		done; \
 	done; \
 	echo "xcheck: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
+endef
+
+# saturation of the zero pair count in the RTL
+# the bench's run zero_saturation inside a wrapper that presets the fold's count five pairs below
+# its top, which the bench may not do itself; a sed script of tests/cases given as CASE spoils a
+# copy of the RTL first, and the bench's own verdict must be BENCH PASS
+define check_zero_count
+	$(call need_files,$(sim_cells) $(sim_sram) $(RTL) $(zero_count_files) $(CASE))
+	rm -rf $(zero_count_dir)
+	mkdir -p $(zero_count_dir)/rtl
+	$(call spoil_rtl,$(zero_count_dir))
+	$(call sim_files,$(zero_count_dir),$(call rtl_files,$(zero_count_dir)) $(zero_count_files))
+	status=0; log=$(zero_count_dir)/zero_saturation.log; \
+	$(sim_run) $(zero_count_dir) zero_saturation zero_count_tb --timescale 1ns/1ps +test=zero_saturation || status=1; \
+	grep -E '\] profile [0-9]+: |preset' $$log || true; \
+	if ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+		echo "zero_saturation: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
+	fi; \
+	echo "zero-count: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
 endef
