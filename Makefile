@@ -27,7 +27,7 @@ export PFS_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 export PFS_RESULTS := $(abspath $(BUILD))
 export PFS_HANDOFF := $(abspath $(BUILD))/handoff
 
-.PHONY: all signoff synth floorplan place picture check equivalence scan-shift xcheck bad-inputs versions clean
+.PHONY: all signoff synth floorplan place picture check equivalence scan-shift xcheck zero-count bad-inputs versions clean
 .PHONY: cts grt route eco final gds handoff rules clock-report picture-routed
 all: place
 
@@ -162,6 +162,7 @@ signoff: $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory zero-count || failed="$$failed zero-count"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: all steps pass"
 
@@ -223,6 +224,11 @@ $(SIM_DIR)/placed.v: $(BUILD)/placed.odb tools/placed_netlist.tcl
 xcheck:
 	$(check_unknowns)
 
+# saturation of the zero pair count in the RTL, at the ports, with a sed script of tests/cases as
+# CASE spoiling a copy of the RTL first
+zero-count:
+	$(check_zero_count)
+
 # spoiled constraints, floorplans and netlists, each of which must be refused
 bad-inputs: $(BUILD)/placed.odb
 	LAYOUT="$(layout)" tests/run_bad_inputs.sh $(BUILD)
@@ -233,4 +239,4 @@ versions:
 clean:
 	rm -f $(BUILD)/*.stamp $(BUILD)/*.done $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.sdc $(BUILD)/sram.lib
 	rm -rf $(BUILD)/stages $(BUILD)/equivalence $(BUILD)/bad_inputs $(BUILD)/final $(BUILD)/handoff
-	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck
+	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count

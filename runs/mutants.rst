@@ -84,12 +84,10 @@ the bench, which is not kept. The slot is the low part of the accumulator addres
 (slot 15) falls no earlier than word 15, which the dump reads more than 80 cycles after its first read. A read of the
 dump and a write-back of the fold therefore never meet on one word, and the survivor stays listed.
 
-The saturation of the zero-pair count stays listed too. A short run reaches it only if the count is preset near
-2^32, which needs a write into the design from the bench. The sign-off does not allow a bench to reach inside the
-design, and the register has no name of its own in the synthesized netlist, so the gate-level runs of such a bench
-could not be built. In a copy of the bench that is not kept, the count was preset to 2^32 - 5 just before a gap of 40
-sclk cycles. The next header gave 0xFFFFFFFF, as the saturating count of Vanilla-PFS interface, section Outbound
-packets, requires, and the header after it gave 0. The mutant gave 15, and that copy's run failed.
+The saturation of the zero-pair count stays a survivor of the sign-off's mutant check too. A short run reaches it
+only if the count is preset near 2^32, which needs a write into the design. The sign-off does not allow its bench to
+reach inside the design, and it repeats every run of the bench on the synthesized netlist, in which the register has
+no name of its own. The saturation is shown at the ports by the project's own test instead, as described below.
 
 The run before the new part is at commit ``a4c4509``. The run after it is on the working tree over commit
 ``db3b563``, whose design files are those of ``a4c4509``, with the bench as changed here.
@@ -117,3 +115,38 @@ The run before the new part is at commit ``a4c4509``. The run after it is on the
      - 28 of 30
      - 18 of 20
      - the same four
+
+The project's own test of the saturation is ``make zero-count``. The bench gained the run ``zero_saturation``, which
+``design.json`` does not list, so the sign-off never runs it. After the first profile the run asks for a preset of
+the count and fails if none comes. The wrapper ``tests/zero_count_tb.sv`` instantiates the bench, writes 2^32 - 5
+into the fold's count in the RTL between two sclk edges, and passes the value and the cycle to the bench's
+reference, which counts on from them and saturates at 2^32 - 1. A gap of 40 sclk cycles then inserts 20 zero pairs.
+The next header must give 0xFFFFFFFF, as the saturating count of Vanilla-PFS interface, section Outbound packets,
+requires, and the header after it must give 0. The bench's own checks decide, and the target requires its ``BENCH
+PASS``. The spoiled copy ``tests/cases/rtl_zero_count_wraps.sed`` removes the saturation, as the mutant does. Both
+runs below are on the working tree over commit ``e68d8c3``, and each took under a second. The lines are taken from
+their logs.
+
+::
+
+   make zero-count
+   96935.4 ns [preset] zero pair count preset to fffffffb after cycle 7573
+   183753.3 ns [after the gap] profile 1: first 212 folded 8 skipped 204 fft_shift 0 det_shift 9 alternation 0 zero pairs 4294967295
+   270593.3 ns [after the gap] profile 2: first 424 folded 8 skipped 204 fft_shift 0 det_shift 9 alternation 0 zero pairs 0
+   BENCH PASS
+   zero-count: pass
+
+   make zero-count CASE=tests/cases/rtl_zero_count_wraps.sed
+   ERROR at 183753.3 ns [after the gap]: profile 1 zero pairs 15, bench counts 4294967295 to 4294967295
+   BENCH FAIL zero_saturation: 1 errors
+   zero-count: FAIL
+
+Run alone in the bench, ``zero_saturation`` fails with ``bench set-up: no outer module preset the zero pair
+count``. With the bench so changed, ``signoff run --only lock,design,bench`` passed with the eleven listed runs, and
+``signoff run --only mutants`` kept the same four survivors. The sign-off's mutant is ``'&zero_count' stuck at 0 in
+'!(&zero_count)'``, which the spoiled copy reproduces.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 273 s
+           all: 28 of 30 caught (3 set aside); control: 18 of 20 caught (1 set aside)

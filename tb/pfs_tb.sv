@@ -783,6 +783,21 @@ module pfs_tb;
     longint watch_load = -1;
     bit     watch_load_covered = 1'b0;
 
+    // zero pair count written from outside the bench (run zero_saturation)
+    localparam longint ZERO_COUNT_MAX = 64'hffff_ffff;
+    bit     zero_preset_wanted = 1'b0;
+    longint zero_preset = 0;
+    longint zero_preset_cycle = -1;
+    bit     zero_preset_seen = 1'b0;
+    longint zero_preset_expected = 0;
+
+    // an outer module calls this once it has written value into the count, between two sclk edges
+    function automatic void take_zero_preset(longint value);
+        zero_preset = value;
+        zero_preset_cycle = cycle;
+        note($sformatf("zero pair count preset to %08h after cycle %0d", value, cycle));
+    endfunction
+
     function automatic void check_packet(bit cut);
         int size;
         size = packet_words.size();
@@ -996,6 +1011,25 @@ module pfs_tb;
             alternation_high = source.events_between(1'b1, after_low, capture_high);
             zero_low = (first_profile_expected || hrst_since_profile) ? 0 : source.events_between(1'b0, after_high, capture_low);
             zero_high = source.events_between(1'b0, after_low, capture_high);
+
+            // a preset count goes on from its value, and the count saturates at 2^32 - 1
+            if (zero_preset_cycle >= 0 && zero_preset_cycle <= capture_high) begin
+                if (zero_preset_cycle <= after_high || zero_preset_cycle > capture_low) begin
+                    fail($sformatf("bench set-up: zero pair count preset at cycle %0d, not between cycles %0d and %0d",
+                                   zero_preset_cycle, after_high, capture_low));
+                end
+                zero_low = zero_preset + source.events_between(1'b0, zero_preset_cycle, capture_low);
+                zero_high = zero_preset + zero_high;
+            end
+            if (zero_low > ZERO_COUNT_MAX) zero_low = ZERO_COUNT_MAX;
+            if (zero_high > ZERO_COUNT_MAX) zero_high = ZERO_COUNT_MAX;
+            if (zero_preset_cycle >= 0 && zero_preset_cycle <= capture_high) begin
+                note($sformatf("profile %0d follows the preset, bench counts %0d to %0d zero pairs", number, zero_low,
+                               zero_high));
+                zero_preset_cycle = -1;
+                zero_preset_seen = 1'b1;
+                zero_preset_expected = zero_low;
+            end
             if (alternation < alternation_low || alternation > alternation_high) begin
                 fail($sformatf("profile %0d alternation errors %0d, bench counts %0d to %0d", number, alternation,
                                alternation_low, alternation_high));
@@ -1634,6 +1668,33 @@ module pfs_tb;
         if (epoch.alternation_cycles.size() < 10) fail("alternation run produced too few alternation errors");
     endtask
 
+    // 2^32 zero pairs take about 110 s of samples, so an outer module presets the count a few
+    // pairs below the top before a gap of 40 cycles. Without that module the run fails.
+    task automatic run_zero_saturation();
+        int waited;
+        standard_start(8, 0, 4'b0000, 9);
+        phase_name = "before the preset";
+        wait_profiles(1);
+
+        phase_name = "preset";
+        zero_preset_wanted = 1'b1;
+        waited = 0;
+        while (zero_preset_cycle < 0 && waited < 100) begin
+            @(negedge sclk);
+            waited++;
+        end
+        if (zero_preset_cycle < 0) begin
+            fail("bench set-up: no outer module preset the zero pair count");
+            return;
+        end
+        gap_remaining = 40;
+
+        phase_name = "after the gap";
+        wait_profiles(2);
+        if (!zero_preset_seen) fail("bench set-up: no profile header followed the preset");
+        else if (zero_preset_expected != ZERO_COUNT_MAX) fail("bench set-up: the preset and the gap stay below saturation");
+    endtask
+
     // phase models a few units below a bin edge, so that the spectrum at which the bin changes
     // depends on every bit of the loaded registers
     task automatic run_phase_edge();
@@ -2042,6 +2103,7 @@ module pfs_tb;
             "backpressure": run_backpressure();
             "status": run_status();
             "phase_edge": run_phase_edge();
+            "zero_saturation": run_zero_saturation();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         phase_name = "end";
