@@ -68,13 +68,15 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site unith
 source $platform/make_tracks.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# notch keep-out
-# the front-end block abuts the notch, so no shape of any layer may enter it; the blockage
-# stands 1 um back from the inner edges to leave the pins there their spacing
-foreach layer {met1 met2 met3 met4 met5} {
-    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] 0 0 \
-        [expr {round(($half_width - 1.0) * $micron)}] [expr {round(($half_height - 1.0) * $micron)}]
-}
+# notch edge
+# the polygon floorplan itself blocks every layer over exactly the notch, which the front-end
+# block takes. The grid is laid over the core's bounding box, so a met4 strap would stand in the
+# lower arm's margin just inside the notch's vertical edge and draw the met5 straps to within
+# their spacing of the notch; met4 is blocked along that edge for one met5 spacing
+set met5_spacing [expr {double([[[$db getTech] findLayer met5] getSpacing]) / $micron}]
+odb::dbObstruction_create $block [[$db getTech] findLayer met4] \
+    [expr {round($half_width * $micron)}] 0 \
+    [expr {round(($half_width + $met5_spacing) * $micron)}] [expr {round($half_height * $micron)}]
 
 source [file dirname [info script]]/macros.tcl
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo -row_min_width 14

@@ -86,12 +86,14 @@ report_scene_slack "grt"
 
 # judgement before detailed routing
 # overflow is read from the congestion report, which lists each gcell edge over its adjusted
-# capacity; a run that misses setup or hold here is stopped, because routing only adds delay
+# capacity; an edge can lack a track while its usage summed over the layers is within its
+# capacity, so the tracks lacking are taken from the congestion of each edge
+# a run that misses setup or hold here is stopped, because routing only adds delay
 set overflow 0
 set edges 0
 set report [open $::env(PFS_RESULTS)/congestion.rpt]
-foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
-    incr overflow [expr {$usage - $capacity}]
+foreach {all lacking} [regexp -all -inline {capacity:\d+ usage:\d+ congestion:(\d+)} [read $report]] {
+    incr overflow $lacking
     incr edges
 }
 close $report

@@ -72,3 +72,11 @@ foreach left {0 1} {
         [expr {round(($band_x + $band_width) * $micron)}] [expr {round($die_height * $micron)}]
 }
 puts "bands: $bands"
+
+# band gap
+# gap 1-2 holds only band 2 and port-1 ties, and band 2 takes met4 from its middle; beside row 2
+# the placer would fill it with the logic at the inner corner, and global routing would then
+# overflow at its foot, so global placement is kept out
+set gap_left [expr {[lindex $column_x 1] + $sram_width + $halo}]
+set gap_right [expr {[lindex $column_x 2] - $halo}]
+create_blockage -region [list $gap_left $row2_y $gap_right $row2_top] -soft
