@@ -3,7 +3,8 @@ Vanilla-PFS design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to
 R14 are the faults found there, each with the change made to the plan. Rows S1 to S6 are cases that the plan left
-open, which Vanilla-PFS specification and Vanilla-PFS interface now decide.
+open, which Vanilla-PFS specification and Vanilla-PFS interface now decide. Rows F1 to F5 are findings of the
+first whole sign-offs that changed the design, its constraints or its layout.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -147,3 +148,39 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - The waiting phase model is kept. The further commit is rejected and reported in the status packet.
      - bench runs commit and status
+   * - F1
+     - The shift mode held ``scan_en`` at 1 by case analysis, so its tree to the scan flops was never timed and its
+       10 ns port budget was not held, although it falls before every capture edge.
+     - serious
+     - Only ``test_mode`` is constant in the shift mode. ``scan_en`` is data with the scan ports' budget, and repair
+       builds and times its tree at both corners.
+     - ``runs/scan-enable.rst``, sign-off slack
+   * - F2
+     - From random register values with the clocks running, ``block_aligned`` and ``read_write_high`` fired before
+       the reset had acted, so a failing check did not always mean a fault.
+     - minor
+     - Every assertion waits until its domain's reset has been applied and released for four cycles. Synthesis
+       skips the enable, and the netlist is unchanged.
+     - ``make xcheck``, order ``clocks_first``
+   * - F3
+     - The serpentine stitch put chain ends up to 2.9 mm from the scan pins, whose 10 ns budgets hold in the func
+       mode too. A placement change moved a head onto a flop with 0.2 ns more SCD setup, and the setup slack at ss
+       fell to +0.042 ns.
+     - serious
+     - Each chain starts at the flop nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin.
+     - ``runs/timing-paths.rst``, ``make paths``
+   * - F4
+     - The router ended with markers at the notch and beside lane 0's macros, and global routing overflowed. A 1 um
+       keep-out inside the notch and a met4 strap in the lower arm's margin drew the met5 straps within spacing of
+       the notch, trunks climbed a macro's side at 0.47 um, and logic filled the gap at the inner corner.
+     - minor
+     - The keep-out is gone and met4 is blocked along the notch edge, met4 beside each macro side is blocked while
+       routing, and global placement is kept out of gap 1-2. The pins' zero-area touches of the notch stay listed
+       as false.
+     - ``runs/route-2.rst``
+   * - F5
+     - Fed only at the strap ends, as the chip can feed met5, four single-cut via4s onto the outer macros' rings
+       carried up to 3.03 mA against the kit's 2.49 mA a cut.
+     - minor
+     - The met5 straps are 3.2 um wide, so each of those vias has two cuts.
+     - ``runs/ir-edge.rst``

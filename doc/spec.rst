@@ -593,10 +593,12 @@ The supply nets are ``VDD`` and ``VSS``, which also feed the macros' ``vccd1`` a
      - vertical straps, 1.6 um, a ``VDD`` and ``VSS`` pair every 27.14 um, stopped at the macros' halos and at the
        bands
    * - met5
-     - horizontal straps, 1.6 um, a pair every 27.2 um across the whole block, the block's supply pins
+     - horizontal straps, 3.2 um, a pair every 27.2 um across the whole block, the block's supply pins
 
 The met5 straps cross the macros and drop onto their met4 power rings, and at least 15 straps of each net feed each
-macro. At this pitch every gap and margin holds met4 straps outside its band, and met4 straps also cross the fold
+macro. The chip can feed the straps only at their ends, and there the vias onto the outer macros' rings carry the
+most current. At 3.2 um each such via has two cuts, which keeps every cut under the kit's average limit of 2.49 mA
+when the straps are fed at their ends alone. At this pitch every gap and margin holds met4 straps outside its band, and met4 straps also cross the fold
 channel between the two macro rows.
 
 The static drop limit is 3% of the supply per rail (54 mV at 1.80 V), with 8 mW for each macro, which draws 4.4 mA.

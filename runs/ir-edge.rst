@@ -75,14 +75,48 @@ can be fed from the right edge alone if the front-end block leaves no way there.
 ends comes on top of these figures.
 
 Current density is not judged by the sign-off. It was read from each run's ``ir/VSS.current.csv`` and
-``ir/VDD.current.csv`` against the technology LEF's average limits. Fed at the ends, four ``VSS`` via4 cuts carry more
-than the 2.49 mA allowed for one cut: 3.03 mA at (99.3, 1,384.5), 2.82 mA at (3,513, 1,384), 2.73 mA at (99, 2,037)
-and 2.71 mA at (3,513, 2,037). Each is a single-cut via (``via5_6_1740_1600_1_1_1600_1600``) where a met5 strap
-crosses the side of an outer macro's met4 ring nearest the edge, and without the notch's edge the worst rises to 3.35
-mA. With every strap fed along its length the largest via4 current is 1.96 mA. The met5 straps carry at most 3.5 mA,
-against 16.3 mA for a 1.6 um strap. These cuts are an open item of the block's grid. Two cuts across a strap need it
-about 3 um wide (two 0.8 um cuts, 0.8 um apart, with 0.31 um of met5 round them), so they would take wider met5 straps
-over the rings.
+``ir/VDD.current.csv`` against the technology LEF's average limits. Fed at the ends, four ``VSS`` via4 cuts carried
+more than the 2.49 mA allowed for one cut: 3.03 mA at (99.3, 1,384.5), 2.82 mA at (3,513, 1,384), 2.73 mA at (99,
+2,037) and 2.71 mA at (3,513, 2,037). Each was a single-cut via (``via5_6_1740_1600_1_1_1600_1600``) where a met5
+strap crosses the side of an outer macro's met4 ring nearest the edge, and without the notch's edge the worst rose to
+3.35 mA. With every strap fed along its length the largest via4 current was 1.96 mA. A cut is 0.8 um with 0.8 um
+between cuts and 0.31 um of met5 round them, so two cuts across a strap need it wider than 2.7 um.
+
+Wider met5 straps
+-----------------
+
+The met5 straps were widened from 1.6 um to 3.2 um at the same pitch, which gives every via onto a macro ring two
+cuts. The flow was run again on commit ``64c5404`` with that change, the feed points were written again by ``make
+edge-ir`` (the lower arm's straps now start at x = 1,830.1 um, after the notch-edge change of ``runs/route-2.rst``),
+and the drop check was run with them:
+
+::
+
+   PASS  ir           2 of 2 items passed
+           pass drop/VDD: 0.34867 % (at most 3), 6.28 mV at u_fold.g_lane[2].u_lane.u_sram_high.u_macro (2233.53, 2042.63)
+           pass drop/VSS: 0.3405 % (at most 3), 6.13 mV at u_fold.g_lane[2].u_lane.u_sram_high.u_macro (2233.53, 2042.63)
+
+.. list-table::
+   :header-rows: 1
+
+   * - strap ends on every edge
+     - met5 1.6 um
+     - met5 3.2 um
+   * - drop, ``VDD`` / ``VSS``
+     - 0.553% / 0.541%
+     - 0.349% / 0.341%
+   * - largest via4 current, ``VSS``
+     - 3.03 mA, one cut
+     - 3.59 mA, two cuts (1.80 mA a cut)
+   * - largest via4 current, ``VDD``
+     - 2.27 mA, one cut
+     - 2.56 mA, two cuts (1.28 mA a cut)
+   * - via4 cuts over 2.49 mA
+     - 4
+     - 0
+
+The wider straps draw more current through the ring vias, because the straps' own resistance fell, but every cut now
+stays under the limit. The whole sign-off on the final layout gives the figures fed along the straps.
 
 Not run: the chip's grid, whose drop adds to these figures, and corners other than the typical one that the sign-off
 uses for power. The figures are of this layout, and must be taken again on the layout of the final sign-off.
