@@ -52,3 +52,18 @@ Run on the working tree over commit ``c61d16a`` with the chain-end change of ``r
 The tree that repair builds is deep: its longest branch has 30 levels and 6.8 ns of delay at ss, against a budget of
 about 36 ns left in the shift cycle. A balanced tree would need four levels, so the depth costs nothing at 20 MHz
 but would bind a faster shift. The figures of the whole sign-off are in its own record.
+
+With ``scan_en`` free, the capture cycles of the shift mode carry data paths again, and the first whole sign-off
+after the change (commit ``62365dc``) failed its crossing check in that mode:
+
+::
+
+   FAIL  crossings    9 of 10 items passed, 85 s
+           fail unlisted/shift: 633 crossings with no [[crossing]] entry: hrst_n (asynchronous) to
+           u_hclear_sync.stage1 (sclk), hrst_n (asynchronous) to u_sclear_sync.sync_out (hclk), srst_n (asynchronous)
+           to u_sclear_sync.stage1 (hclk) and 1 more
+
+In test mode both resets reach every flip-flop straight from the pins, so in capture they cross into both domains
+without their synchronizers. The tester holds the resets steady through shift and capture, and the sign-off's
+configuration now lists these crossings for the shift mode alone with that reason (scheme ``other``, which the
+check prints as not verified). The crossing check then passed, 11 of 11 items.

@@ -95,6 +95,15 @@ from = ["u_hrst_sync.stage2", "u_srst_sync.stage2"]
 modes = ["func"]
 reason = "each domain sees the other's synchronized reset only through a two-flop synchronizer, as a synchronous clear"
 
+# test mode
+# test_mode takes both resets straight from the pins to every flip-flop, and in the shift mode
+# scan_en is free, so capture cycles carry the resets into both domains without their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["srst_n", "hrst_n"]
+modes = ["shift"]
+reason = "in test mode both resets bypass their synchronizers and reach every flip-flop of both domains straight from the pins; the tester holds them steady through shift and capture, so no reset edge falls near a clock edge"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_cdc.request_toggle", "u_config_cdc.status_toggle", "u_config_cdc.ack_toggle", "u_profile_fifo.write_gray", "u_profile_fifo.read_gray"]
