@@ -6,9 +6,9 @@ block. Samples and ``sclk`` enter at the inner corner of the notch, and the host
 block is one flat level on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function and
 floorplan are given in Vanilla-PFS specification, and its ports and packets in Vanilla-PFS interface.
 
-The block is not yet signed off. The README gives the measured figures and what is still open. The outline and pin
-positions below are those of the routed layout at commit ``c8c4af2``, and move with the cell area if the logic
-changes.
+The block is signed off only where a release run of the sign-off command says so. Release 1.0, commit ``d82a9f8``,
+gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. The outline,
+pins and supply figures below are those of that release's layout, and move with the cell area if the logic changes.
 
 Outline
 -------
@@ -63,7 +63,7 @@ Pins
      - right edge, below the host link
      - met3
    * - ``VDD``, ``VSS``
-     - horizontal straps across the block, 1.6 um wide, a pair every 27.2 um
+     - horizontal straps across the block, 3.2 um wide, a pair every 27.2 um
      - met5
 
 The exact pin positions are in the LEF. The GDS draws each pin shape on the drawing datatype (20) as well as on the
@@ -78,9 +78,29 @@ Clocks and resets
 -----------------
 
 ``sclk`` is the front end's sample clock, 78.125 MHz, and ``hclk`` the host link's clock, 50 MHz. They are
-asynchronous to each other. In scan shift both run at 20 MHz with ``scan_en`` high, and ``scan_en`` and
-``test_mode`` are held low in functional operation. The block's ``sclk`` tree has an insertion delay of at most 3.5 ns,
-which the chip's tree must balance.
+asynchronous to each other. In scan shift both run at 20 MHz with ``scan_en`` high, and ``scan_en`` and ``test_mode``
+are held low in functional operation. The block's ``sclk`` tree has an insertion delay of at most 3.5 ns, which the
+chip's tree must balance.
+
+.. list-table:: Mean clock arrival at the block's registers, release run
+   :header-rows: 1
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``sclk``
+     - 3.11 ns
+     - 1.73 ns
+     - 1.16 ns
+   * - ``hclk``
+     - 1.79 ns
+     - 1.01 ns
+     - 0.68 ns
+
+The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The latest
+``sclk`` pin, macros' clock pins included, is reached after 3.23 ns at ss, and the skew over them is 0.47 ns (the
+project's clock report in the release run).
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -143,36 +163,36 @@ block's, so a limit on the total drop at the cells must be shared out between th
 
 The sign-off feeds every strap along its whole length. The chip can reach met5 only at the block's edges, so it must
 join each of the 83 ``VDD`` and 83 ``VSS`` straps at both of its ends. The straps of the upper arm run from x = 11.5
-to 3,645.5 and are joined at the left and right edges. Those of the lower arm start at the notch's vertical edge
-(x = 1,829.08 for ``VDD`` and 1,830.10 for ``VSS``) and are joined there and at the right edge. The LEF leaves met5
+to 3,645.5 and are joined at the left and right edges. Those of the lower arm start at x = 1,830.1, 1.6 um inside the
+notch's vertical edge, and are joined there and at the right edge. The LEF leaves met5
 open from each strap's end to the edge, so the chip's straps can be drawn in to meet it. The five short ``VSS``
 stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the grid and need no connection.
 
-.. list-table:: Static drop, from the run record Edge-fed supply drop
+.. list-table:: Static drop, from the run records Edge-fed supply drop and Closure sign-off and release run
    :header-rows: 1
 
    * - feed
      - ``VDD``
      - ``VSS``
      - worst place
-   * - every strap along its length (sign-off)
-     - 0.061%, 1.09 mV
-     - 0.054%, 0.97 mV
-     - the macros, equally in all four lanes
+   * - every strap along its length (sign-off, release run)
+     - 0.049%, 0.88 mV
+     - 0.041%, 0.74 mV
+     - the macros of lane 0, x = 438.6
    * - strap ends on every edge
-     - 0.553%, 9.95 mV
-     - 0.541%, 9.73 mV
+     - 0.349%, 6.28 mV
+     - 0.341%, 6.13 mV
      - ``u_fold.g_lane[2].u_lane.u_sram_high``, x = 2,233.5, y = 2,042.6
    * - strap ends, the lower arm from the right edge only
-     - 0.592%, 10.66 mV
-     - 0.564%, 10.16 mV
+     - 0.358%, 6.45 mV
+     - 0.347%, 6.24 mV
      - ``u_fold.g_lane[2].u_lane.u_sram_low``, x = 2,233.5, y = 1,387.1
 
 Fed at the strap ends, the drop is largest in the middle of the upper arm, where a strap lies farthest from both of
 its ends. The notch's edge can be left unjoined if the front-end block leaves the chip no way to it. The chip's grid
-adds its own drop up to the strap ends. With that feed, four ``VSS`` via4 cuts between the outer macros' rings and
-the met5 straps carry 2.7 to 3.0 mA, above the kit's average current limit of 2.49 mA per cut. The sign-off does not
-judge current density, and these cuts are an open item of the block.
+adds its own drop up to the strap ends. With that feed the vias between the outer macros' rings and the met5 straps
+carry the most current, up to 3.6 mA through two cuts (1.8 mA a cut), under the kit's average limit of 2.49 mA per
+cut. The sign-off does not judge current density, and these figures come from the current files of the run record.
 
 Metal fill
 ----------

@@ -116,7 +116,10 @@ and the drop check was run with them:
      - 0
 
 The wider straps draw more current through the ring vias, because the straps' own resistance fell, but every cut now
-stays under the limit. The whole sign-off on the final layout gives the figures fed along the straps.
+stays under the limit. Without the notch's edge (a copy of the configuration without its 82 points there, run the
+same way on the same layout) the drop is 0.358% on ``VDD`` and 0.347% on ``VSS``, at the lower macro of lane 2, and
+the largest via4 current is 3.90 mA through two cuts (1.95 mA a cut). The whole sign-off on the final layout gives the figures fed along the straps.
 
 Not run: the chip's grid, whose drop adds to these figures, and corners other than the typical one that the sign-off
-uses for power. The figures are of this layout, and must be taken again on the layout of the final sign-off.
+uses for power. The wider-strap figures are of the layout that the release run at ``d82a9f8`` built again (the same DEF,
+SHA-256 ``14a0936e455ac1ba...``); the earlier ones are of the layout before.

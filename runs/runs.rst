@@ -71,3 +71,57 @@ SIGNOFF_FLAGS=--record``.
      -
      -
      -
+   * - ``assertions.rst``
+     - ``59c276a``
+     - unknown-output check, clocks first
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``scan-enable.rst``
+     - ``c61d16a``, working tree
+     - shift mode, timing of ``scan_en``
+     - +2.508 (shift)
+     - 0
+     - +0.104 (ff)
+     -
+     -
+     -
+   * - ``timing-paths.rst``
+     - ``c61d16a``, working tree
+     - worst paths on extracted parasitics
+     - +0.744
+     - 0
+     - +0.104 (ff)
+     -
+     -
+     -
+   * - ``route-2.rst``
+     - ``db3b563``, working tree
+     - final stage, four threads
+     - +0.550 (flow's timer)
+     - 0
+     - +0.092 (ff)
+     - 4 edges, one track each
+     - 21 router markers, false class
+     -
+   * - ``ir-edge.rst``
+     - ``64c5404``, working tree
+     - drop fed at the strap ends
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-1.rst``
+     - ``213c41c``
+     - whole sign-off, PASS
+     - +0.698
+     - 0
+     - +0.082 (ff)
+     - 4 edges, one track each
+     - 0 (21 false router markers)
+     - 430,846
