@@ -12,6 +12,7 @@ SCAN_NETLIST ?= $(SIM_DIR)/placed.v
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SRAM_VIEW := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FUNC_SDC := constraints/pfs_func.sdc
 SHIFT_SDC := constraints/pfs_shift.sdc
@@ -21,6 +22,7 @@ export PFS_THREADS := $(THREADS)
 export PFS_CHANNELS := $(CHANNELS)
 export PFS_UTILIZATION := $(UTILIZATION)
 export PFS_SRAM_LIB := $(abspath $(BUILD))/sram.lib
+export PFS_SRAM_LEF := $(abspath $(BUILD))/sram.lef
 export PFS_NETLIST := $(abspath $(BUILD))/synth.v
 export PFS_SDC := $(abspath $(FUNC_SDC))
 export PFS_SHIFT_SDC := $(abspath $(SHIFT_SDC))
@@ -56,13 +58,13 @@ endef
 FORCE:
 
 $(BUILD)/sram.stamp: FORCE
-	$(call stamp,$(SRAM_VIEW))
+	$(call stamp,$(SRAM_VIEW) $(SRAM_LEF))
 
 $(BUILD)/synth.stamp: FORCE $(BUILD)/sram.lib
 	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BUILD)/sram.lib,CHANNELS=$(CHANNELS))
 
-$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
-	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(BUILD)/sram.lef
+	$(call stamp,$(BUILD)/synth.v $(BUILD)/sram.lef flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb $(FUNC_SDC) flow/place.tcl flow/padding.tcl flow/chains.tcl)
@@ -95,6 +97,15 @@ $(BUILD)/handoff.stamp: FORCE $(BUILD)/final/pfs.gds
 # sram view without the 0.04 ns pin limit
 $(BUILD)/sram.lib: $(BUILD)/sram.stamp
 	sed -e '/max_transition *: *0\.04 *;/d' $(SRAM_VIEW) > $@
+
+# memory abstract with a gate area on each input pin
+# the kit's abstract gives none, so that the router's antenna check and repair would not count
+# the gates behind the pins; 0.06 um2 is taken for each, the gate of a small input buffer
+$(BUILD)/sram.lef: $(BUILD)/sram.stamp
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_LEF) > $@.new
+	test $$(grep -c ANTENNAGATEAREA $@.new) -eq $$(grep -c 'DIRECTION INPUT' $(SRAM_LEF)) \
+		|| { echo "$(SRAM_LEF): not every input pin took a gate area"; exit 1; }
+	mv $@.new $@
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(synthesize) $(abspath $@) $(FUNC_SDC) $(THREADS) $(RTL) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
@@ -237,6 +248,6 @@ versions:
 	$(tool_versions)
 
 clean:
-	rm -f $(BUILD)/*.stamp $(BUILD)/*.done $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.sdc $(BUILD)/sram.lib
+	rm -f $(BUILD)/*.stamp $(BUILD)/*.done $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.sdc $(BUILD)/sram.lib $(BUILD)/sram.lef
 	rm -rf $(BUILD)/stages $(BUILD)/equivalence $(BUILD)/bad_inputs $(BUILD)/final $(BUILD)/handoff
 	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count

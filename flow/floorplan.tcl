@@ -5,7 +5,7 @@ set_thread_count $::env(PFS_THREADS)
 # design
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $::env(PFS_SRAM_LEF)
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(PFS_SRAM_LIB)
 read_verilog $::env(PFS_NETLIST)

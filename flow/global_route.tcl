@@ -12,16 +12,6 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met4 0.1
 
-# antenna gate area on the SRAM inputs
-# the macro's view states none, so without it nets into the macros may break the antenna
-# rule in the layout while the check passes
-set sram [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
-foreach mterm [$sram getMTerms] {
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
-    if {![$mterm hasDefaultAntennaModel]} { $mterm createDefaultAntennaModel }
-    [$mterm getDefaultAntennaModel] addGateAreaEntry 0.06
-}
-
 # global route
 global_route -congestion_report_file $::env(PFS_RESULTS)/congestion.rpt -verbose
 puts "grt: routed [expr {[clock seconds] - $start}] s"

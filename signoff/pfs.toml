@@ -11,8 +11,11 @@ synth = "$build/synth.v"
 def = "$build/final/pfs.def"
 gds = "$build/final/pfs.gds"
 
+# the abstract that the layout was made with: the kit's, with a gate area on each input pin,
+# written by make so that the antenna check counts the gates behind the memory's pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/sram.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
