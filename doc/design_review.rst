@@ -3,7 +3,7 @@ Vanilla-PFS design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to
 R14 are the faults found there, each with the change made to the plan. Rows S1 to S6 are cases that the plan left
-open, which Vanilla-PFS specification and Vanilla-PFS interface now decide. Rows F1 to F5 are findings of the
+open, which Vanilla-PFS specification and Vanilla-PFS interface now decide. Rows F1 to F6 are findings of the
 first whole sign-offs that changed the design, its constraints or its layout.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
@@ -184,3 +184,10 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - The met5 straps are 3.2 um wide, so each of those vias has two cuts.
      - ``runs/ir-edge.rst``
+   * - F6
+     - The memory's abstract gives its input pins no gate area, so the sign-off's antenna check could not fail on a
+       net into a macro.
+     - minor
+     - The floorplan and the sign-off read a copy of the abstract with 0.06 um^2 of gate area on each input pin.
+       The layout is unchanged.
+     - ``runs/antenna-memory.rst``, sign-off antenna check

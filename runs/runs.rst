@@ -125,3 +125,12 @@ SIGNOFF_FLAGS=--record``.
      - 4 edges, one track each
      - 0 (21 false router markers)
      - 430,846
+   * - ``antenna-memory.rst``
+     - ``7e1c7fc``
+     - final stage, antenna and macro checks
+     -
+     -
+     -
+     -
+     - 0 antenna violations
+     -
