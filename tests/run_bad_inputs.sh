@@ -60,11 +60,28 @@ netlist_case() {
     fi
 }
 
+# the abstract written from a spoiled copy of the placed design
+abstract_case() {
+    local name=$1 case_file=$2 expected=$3
+    local dir=$root/$name
+    mkdir -p "$dir"
+    printf 'set platform %s\nread_db %s\nsource %s\nsource flow/abstract.tcl\n' \
+        "$FLOW_HOME/platforms/sky130hd" "$build/placed.odb" "$case_file" > "$dir/abstract.tcl"
+    if PFS_HANDOFF=$dir $LAYOUT "$dir/abstract.tcl" > "$dir/abstract.log" 2>&1; then
+        verdict "$name" 0 "the abstract was written"
+    elif grep -Eq "$expected" "$dir/abstract.log"; then
+        verdict "$name" 1 "$(grep -Eom1 "$expected" "$dir/abstract.log")"
+    else
+        verdict "$name" 0 "the abstract failed elsewhere, see $dir/abstract.log"
+    fi
+}
+
 place_case unconstrained_endpoint tests/cases/sdc_output_delay_dropped.sed 'unconstrained or unclocked pins'
 place_case unmatched_constraint tests/cases/sdc_port_misspelled.sed 'warnings while reading the constraints'
 place_case illegal_macro tests/cases/macro_in_notch.tcl '^\[ERROR DPL-'
 place_case unconnected_supply tests/cases/macro_supply_cut.tcl '^\[ERROR PSM-'
 netlist_case netlist_changed tests/cases/netlist_gate_swapped.tcl
+abstract_case abstract_pin_in_band tests/cases/abstract_pin_in_band.tcl 'abstract: pin smp_valid enters a band'
 
 if ((missed)); then
     echo "bad inputs: $missed not caught"
