@@ -240,7 +240,7 @@ xcheck:
 zero-count:
 	$(check_zero_count)
 
-# spoiled constraints, floorplans and netlists, each of which must be refused
+# spoiled constraints, floorplans, netlists and RTL, each of which must be refused by its check
 bad-inputs: $(BUILD)/placed.odb
 	LAYOUT="$(layout)" tests/run_bad_inputs.sh $(BUILD)
 

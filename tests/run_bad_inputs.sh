@@ -76,12 +76,34 @@ abstract_case() {
     fi
 }
 
+# one of the project's own checks on a spoiled copy, which must fail with the expected finding
+own_check_case() {
+    local name=$1 target=$2 case_file=$3 expected=$4
+    local dir=$root/$name
+    mkdir -p "$dir"
+    if make "$target" CASE="$case_file" > "$dir/make.log" 2>&1; then
+        verdict "$name" 0 "make $target passed"
+    elif grep -Eq "$expected" "$dir/make.log"; then
+        verdict "$name" 1 "$(grep -Eom1 "$expected" "$dir/make.log")"
+    else
+        verdict "$name" 0 "make $target failed elsewhere, see $dir/make.log"
+    fi
+}
+
 place_case unconstrained_endpoint tests/cases/sdc_output_delay_dropped.sed 'unconstrained or unclocked pins'
 place_case unmatched_constraint tests/cases/sdc_port_misspelled.sed 'warnings while reading the constraints'
 place_case illegal_macro tests/cases/macro_in_notch.tcl '^\[ERROR DPL-'
 place_case unconnected_supply tests/cases/macro_supply_cut.tcl '^\[ERROR PSM-'
 netlist_case netlist_changed tests/cases/netlist_gate_swapped.tcl
 abstract_case abstract_pin_in_band tests/cases/abstract_pin_in_band.tcl 'abstract: pin smp_valid enters a band'
+own_check_case check_band_strap check tests/cases/band_strap.tcl '^bands +FAIL.*'
+own_check_case check_notch_cell check tests/cases/notch_cell.tcl '^notch +FAIL.*'
+own_check_case check_macro_turned check tests/cases/macro_turned.tcl '^macros +FAIL.*'
+own_check_case check_chain_cut check tests/cases/chain_cut.tcl '^chains +FAIL.*'
+own_check_case scan_link_cut scan-shift tests/cases/netlist_scan_link_cut.sed '[0-9]+ of 8 chains do not reproduce their input'
+own_check_case xcheck_last_without_reset xcheck tests/cases/rtl_last_without_reset.sed '^[a-z]+_first(_start[0-9]+)?: outputs differ from the four-state run'
+own_check_case xcheck_checks_before_reset xcheck tests/cases/rtl_checks_before_reset.sed 'rtl/pfs_fold_lane.sv:[0-9]+'
+own_check_case zero_count_wraps zero-count tests/cases/rtl_zero_count_wraps.sed 'zero_saturation: the bench gives BENCH FAIL.*'
 
 if ((missed)); then
     echo "bad inputs: $missed not caught"
