@@ -92,7 +92,7 @@ $(BUILD)/gds.stamp: FORCE $(BUILD)/final/pfs.odb
 
 $(BUILD)/handoff.stamp: FORCE $(BUILD)/final/pfs.gds
 	$(call stamp,$(BUILD)/final/pfs.odb $(BUILD)/final/pfs.gds $(STAGE_COMMON) flow/handoff.tcl flow/abstract.tcl flow/timing_model.tcl \
-		tests/product_rules.tcl flow/clock_trunks.tcl)
+		tests/product_rules.tcl flow/clock_trunks.tcl,$(MODEL_VIEWS))
 
 # sram view without the 0.04 ns pin limit
 $(BUILD)/sram.lib: $(BUILD)/sram.stamp
@@ -139,7 +139,7 @@ $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 # cells, which would otherwise count into every arc of the model, and reads the parasitics of
 # its own corner's extraction rules; a view is given as mode:corner:rules
 HANDOFF := $(BUILD)/handoff
-MODEL_VIEWS := func:ss_100C_1v60:rcmax func:ff_n40C_1v95:rcmin shift:ss_100C_1v60:rcmax
+MODEL_VIEWS := func:ss_100C_1v60:rcmax func:ff_n40C_1v95:rcmin shift:ss_100C_1v60:rcmax shift:ff_n40C_1v95:rcmin
 $(BUILD)/handoff.done: $(BUILD)/handoff.stamp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/final/pfs.gds $(HANDOFF)/pfs.gds

@@ -243,7 +243,12 @@ kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF f
      - ``pfs_shift_ss_100C_1v60.lib``
      - ss_100C_1v60 with maximum RC, shift
      - ``flow/timing_model.tcl`` with ``pfs_rcmax.spef``
-     - the fast corner, so hold on the scan ports in shift is checked flat, with the netlist and ``pfs_rcmin.spef``
+     - as for ss in the func mode
+   * - Liberty
+     - ``pfs_shift_ff_n40C_1v95.lib``
+     - ff_n40C_1v95 with minimum RC, shift
+     - ``flow/timing_model.tcl`` with ``pfs_rcmin.spef``
+     - as for ss in the func mode
    * - netlist
      - ``pfs.v``
      -
