@@ -9,13 +9,16 @@ scan_dir = $(SIM_DIR)/scan_shift
 unknowns_dir = $(SIM_DIR)/xcheck
 zero_count_dir = $(SIM_DIR)/zero_count
 zero_count_files = tb/pfs_ref_pkg.sv tb/pfs_tb.sv tests/zero_count_tb.sv
+bench_dir = $(SIM_DIR)/bench_c$(1)
+bench_files = tb/pfs_ref_pkg.sv tb/pfs_tb.sv tests/bench_verdict_tb.sv
+bench_tests = workload golden gaps alternation commit arm_count srst hrst backpressure status phase_edge
 start_states = 1 2 3 4 5 6 7 8
 
-# source list of a run
+# source list of a run, with any further options as a third argument
 # every flop of the kit's models takes one unit of delay, so that a flop behind a zero-delay
 # clock gate or buffer can't take the data that its neighbour launched on the same edge
 define sim_files
-	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(abspath $(sim_cells) $(sim_sram) $(2)) > $(1)/files.f
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(3) $(abspath $(sim_cells) $(sim_sram) $(2)) > $(1)/files.f
 endef
 
 # copy of the RTL in $(1)/rtl spoiled by a sed script of tests/cases given as CASE, which must
@@ -85,4 +88,32 @@ define check_zero_count
 		echo "zero_saturation: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
 	fi; \
 	echo "zero-count: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
+endef
+
+# the bench at another channel count
+# every run of bench_tests with the bench and the RTL at $(1) channels, inside a wrapper that
+# prints the closing count from the bench's error count; the bench reads its golden files from
+# tests/cases in the run folder, which a link provides. The run takes a copy of the RTL whose top
+# has $(1) as its default channel count, spoiled first by a sed script of tests/cases given as CASE. Each run must pass and give BENCH PASS, and every miss is listed.
+define check_bench
+	$(call need_files,$(sim_cells) $(sim_sram) $(RTL) $(bench_files) $(CASE))
+	rm -rf $(bench_dir)
+	mkdir -p $(bench_dir)/rtl $(bench_dir)/tests
+	ln -s $(abspath tests/cases) $(bench_dir)/tests/cases
+	$(call spoil_rtl,$(bench_dir))
+	$(if $(CASE),,cp $(RTL) $(bench_dir)/rtl/)
+	sed -i 's/^\(    parameter int CHANNELS = \)16$$/\1$(1)/' $(bench_dir)/rtl/pfs.sv
+	grep -qx '    parameter int CHANNELS = $(1)' $(bench_dir)/rtl/pfs.sv || (echo "pfs.sv: no default channel count to set"; exit 1)
+	$(call sim_files,$(bench_dir),$(addprefix $(bench_dir)/rtl/,$(notdir $(RTL))) $(bench_files),-DPFS_TB_CHANNELS=$(1))
+	missed=""; \
+	for test in $(bench_tests); do \
+		log=$(bench_dir)/$$test.log; status=0; \
+		$(sim_run) $(bench_dir) $$test bench_verdict_tb --timescale 1ns/1ps +test=$$test || status=1; \
+		if ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+			echo "$$test: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
+		fi; \
+		[ $$status = 0 ] || missed="$$missed $$test"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bench-$(1): FAIL, missed:$$missed"; exit 1; fi; \
+	echo "bench-$(1): pass"
 endef
