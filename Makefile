@@ -29,7 +29,7 @@ export PFS_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 export PFS_RESULTS := $(abspath $(BUILD))
 export PFS_HANDOFF := $(abspath $(BUILD))/handoff
 
-.PHONY: all signoff synth floorplan place picture check equivalence scan-shift xcheck zero-count bad-inputs versions clean
+.PHONY: all signoff synth floorplan place picture check equivalence scan-shift xcheck zero-count bench-8 bad-inputs versions clean
 .PHONY: cts grt route eco final gds handoff rules clock-report picture-routed
 all: place
 
@@ -240,6 +240,11 @@ xcheck:
 zero-count:
 	$(check_zero_count)
 
+# the bench's runs at 8 channels on a copy of the RTL, which a sed script of tests/cases given as
+# CASE spoils first
+bench-8:
+	$(call check_bench,8)
+
 # spoiled constraints, floorplans, netlists and RTL, each of which must be refused by its check
 bad-inputs: $(BUILD)/placed.odb
 	LAYOUT="$(layout)" tests/run_bad_inputs.sh $(BUILD)
@@ -250,4 +255,4 @@ versions:
 clean:
 	rm -f $(BUILD)/*.stamp $(BUILD)/*.done $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.sdc $(BUILD)/sram.lib $(BUILD)/sram.lef
 	rm -rf $(BUILD)/stages $(BUILD)/equivalence $(BUILD)/bad_inputs $(BUILD)/final $(BUILD)/handoff
-	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count
+	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count $(SIM_DIR)/bench_c8

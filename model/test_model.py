@@ -364,17 +364,14 @@ class GoldenTest(unittest.TestCase):
     def test_files_match_model(self):
         import gen_golden
 
-        with tempfile.TemporaryDirectory() as folder:
-            committed = gen_golden.OUTPUT
-            gen_golden.OUTPUT = folder
-            try:
-                gen_golden.main()
-            finally:
-                gen_golden.OUTPUT = committed
-            names = sorted(os.listdir(folder))
-            self.assertEqual(names, sorted(os.listdir(committed)))
-            match, mismatch, errors = filecmp.cmpfiles(folder, committed, names, shallow=False)
-            self.assertEqual((mismatch, errors), ([], []))
+        for channels in (16, 8):
+            with self.subTest(channels=channels), tempfile.TemporaryDirectory() as folder:
+                gen_golden.main(channels, folder)
+                committed = gen_golden.output_folder(channels)
+                names = sorted(os.listdir(folder))
+                self.assertEqual(names, sorted(os.listdir(committed)))
+                match, mismatch, errors = filecmp.cmpfiles(folder, committed, names, shallow=False)
+                self.assertEqual((mismatch, errors), ([], []))
 
 
 if __name__ == '__main__':

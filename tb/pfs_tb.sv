@@ -4,7 +4,12 @@ module pfs_tb;
 
     import pfs_ref_pkg::*;
 
+`ifdef PFS_TB_CHANNELS
+    localparam int CHANNELS = `PFS_TB_CHANNELS;
+`else
     localparam int CHANNELS = 16;
+`endif
+    localparam int BINS = 1024 / CHANNELS;
     localparam int PROFILE_WORDS = 4104;
     localparam int HEADER_WORDS = 7;
     localparam int STATUS_WORDS = 4;
@@ -13,6 +18,10 @@ module pfs_tb;
 
     // latest sclk cycle, after the last pair of a sub-integration, at which its header counts may be taken
     localparam int HEADER_LATENCY = 256;
+
+    // latest first spectrum of the sub-integration after hrst_n, in spectra after its release: the clear
+    // of 512 sclk cycles and as much again, which is twice as many spectra at 8 channels
+    localparam int HRST_START_SPECTRA = 1024 / (2 * CHANNELS);
 
     typedef struct packed {
         longint              load;
@@ -461,6 +470,15 @@ module pfs_tb;
         write_registers(0, data);
     endtask
 
+    // a run's DET_SHIFT, written for 16 channels, keeps its headroom below the detector's saturation at 8,
+    // where the FFT parts are half as large and FFT_SHIFT has no bit 3
+    function automatic logic [15:0] det_shift_for(int det_shift, int fft_shift);
+        int shift;
+        if (CHANNELS == 16) return 16'(det_shift);
+        shift = det_shift - 2 + 2 * ((fft_shift >> 3) & 1);
+        return 16'(shift < 0 ? 0 : shift);
+    endfunction
+
     function automatic phase_model_t random_model();
         phase_model_t model;
         model.load = 0;
@@ -544,6 +562,13 @@ module pfs_tb;
             scale_pending_cycle = cycle;
         end
     endtask
+
+    // a request that meets a dump is answered after the trailer, by when the waiting phase model may
+    // have loaded, so a clear waiting bit is taken from two spectra before its load count on
+    function automatic bit model_loaded_by(longint counter);
+        if (epoch.models.size() == 0 || !epoch.zero_known) return 1'b0;
+        return counter >= epoch.models[epoch.models.size() - 1].load - 2;
+    endfunction
 
     function automatic bit model_waiting(longint counter);
         if (epoch.models.size() == 0) return 1'b0;
@@ -853,7 +878,9 @@ module pfs_tb;
         end
         if (expect_armed >= 0 && armed != expect_armed) fail($sformatf("status armed %0d, expected %0d", armed, expect_armed));
         if (expect_running >= 0 && running != expect_running) fail($sformatf("status running %0d, expected %0d", running, expect_running));
-        if (expect_waiting >= 0 && waiting != expect_waiting) fail($sformatf("status phase model waiting %0d, expected %0d", waiting, expect_waiting));
+        if (expect_waiting >= 0 && waiting != expect_waiting && !(expect_waiting == 1 && model_loaded_by(counter))) begin
+            fail($sformatf("status phase model waiting %0d, expected %0d", waiting, expect_waiting));
+        end
         if (expect_valid >= 0 && valid != expect_valid) fail($sformatf("status phase model valid %0d, expected %0d", valid, expect_valid));
         if (last_rejected >= 0) begin
             int expected;
@@ -962,9 +989,9 @@ module pfs_tb;
                 if (first < first_profile_count) fail($sformatf("first profile after arming starts at %0d, before the load count %0d", first, first_profile_count));
                 if (skipped >= 0 && skipped != 0) fail($sformatf("first profile after arming skips %0d", skipped));
             end else if (number == 1) begin
-                if (first < hrst_counter_low - 1 || first > hrst_counter_high + 32) begin
+                if (first < hrst_counter_low - 1 || first > hrst_counter_high + HRST_START_SPECTRA) begin
                     fail($sformatf("profile after a host domain reset starts at %0d, outside %0d to %0d", first,
-                                   hrst_counter_low - 1, hrst_counter_high + 32));
+                                   hrst_counter_low - 1, hrst_counter_high + HRST_START_SPECTRA));
                 end
             end else begin
                 fail($sformatf("profile number %0d after arming and a host domain reset", number));
@@ -977,9 +1004,9 @@ module pfs_tb;
             if (number != previous_number + 1 && number != previous_number + 2) begin
                 fail($sformatf("profile number %0d after a host domain reset, last seen %0d", number, previous_number));
             end
-            if (first < hrst_counter_low - 1 || first > hrst_counter_high + 32) begin
+            if (first < hrst_counter_low - 1 || first > hrst_counter_high + HRST_START_SPECTRA) begin
                 fail($sformatf("profile after a host domain reset starts at %0d, outside %0d to %0d", first,
-                               hrst_counter_low - 1, hrst_counter_high + 32));
+                               hrst_counter_low - 1, hrst_counter_high + HRST_START_SPECTRA));
             end
         end else begin
             if (number != previous_number + 1) fail($sformatf("profile number %0d after %0d", number, previous_number));
@@ -1215,7 +1242,7 @@ module pfs_tb;
 
     // golden vectors from the reference model
 
-    localparam string GOLDEN = "tests/cases/golden_c16/";
+    localparam string GOLDEN = CHANNELS == 8 ? "tests/cases/golden_c8/" : "tests/cases/golden_c16/";
 
     logic [23:0] golden_stokes[0:4095];
     logic [7:0]  golden_bins[0:8191];
@@ -1242,7 +1269,7 @@ module pfs_tb;
         found = 0;
         file = $fopen({GOLDEN, "params.txt"}, "r");
         if (file == 0) begin
-            fail("cannot open tests/cases/golden_c16/params.txt");
+            fail({"cannot open ", GOLDEN, "params.txt"});
             return 1'b0;
         end
         while ($fgets(line, file) > 0) begin
@@ -1279,7 +1306,7 @@ module pfs_tb;
         end
         $fclose(file);
         if (found < 8 + CHANNELS || golden_cycles == 0 || golden_blocks == 0 || golden_bins_count == 0) begin
-            fail("tests/cases/golden_c16/params.txt is incomplete");
+            fail({GOLDEN, "params.txt is incomplete"});
             return 1'b0;
         end
         if (golden_cycles > 4096 || golden_blocks * CHANNELS * 6 > 4096 || golden_bins_count * CHANNELS > 8192) begin
@@ -1357,7 +1384,7 @@ module pfs_tb;
         state = '0;
         file = $fopen({GOLDEN, "predictor.txt"}, "r");
         if (file == 0) begin
-            fail("cannot open tests/cases/golden_c16/predictor.txt");
+            fail({"cannot open ", GOLDEN, "predictor.txt"});
             return;
         end
         while ($fgets(line, file) > 0) begin
@@ -1367,7 +1394,7 @@ module pfs_tb;
             if ($sscanf(line, "diff3 %h", value) == 1) begin state.diff3 = value; found++; end
         end
         $fclose(file);
-        if (found != 4) fail("tests/cases/golden_c16/predictor.txt lacks a register");
+        if (found != 4) fail({GOLDEN, "predictor.txt lacks a register"});
     endtask
 
     // the one-second polynomial, stepped in full
@@ -1382,7 +1409,7 @@ module pfs_tb;
         checked = 0;
         file = $fopen({GOLDEN, "predictor.txt"}, "r");
         if (file == 0) begin
-            fail("cannot open tests/cases/golden_c16/predictor.txt");
+            fail({"cannot open ", GOLDEN, "predictor.txt"});
             return;
         end
         state = '0;
@@ -1403,7 +1430,7 @@ module pfs_tb;
             end
         end
         $fclose(file);
-        if (checked == 0) fail("tests/cases/golden_c16/predictor.txt has no steps");
+        if (checked == 0) fail({GOLDEN, "predictor.txt has no steps"});
     endfunction
 
     // the device's first profile against a fold of the model's Stokes values and bins
@@ -1580,7 +1607,7 @@ module pfs_tb;
     task automatic standard_start(input int length, input longint count, input int fft_shift, input int det_shift);
         power_up();
         phase_name = "configure";
-        write_configuration(random_model(), 16'(fft_shift), 16'(det_shift), length);
+        write_configuration(random_model(), 16'(fft_shift), det_shift_for(det_shift, fft_shift), length);
         arm(count);
     endtask
 
@@ -1633,7 +1660,7 @@ module pfs_tb;
         gap_percent = 12;
         gap_burst_max = 4;
         phase_name = "configure";
-        write_configuration(random_model(), 16'b1010, 16'd3, 8);
+        write_configuration(random_model(), 16'b1010, det_shift_for(3, 4'b1010), 8);
         arm(1);
         phase_name = "gaps";
         wait_profiles(2);
@@ -1649,7 +1676,7 @@ module pfs_tb;
     task automatic run_alternation();
         power_up(1'b1);
         phase_name = "configure";
-        write_configuration(random_model(), 16'b0011, 16'd12, 8);
+        write_configuration(random_model(), 16'b0011, det_shift_for(12, 4'b0011), 8);
         arm(2);
         phase_name = "alternation";
         for (int k = 0; k < 4; k++) begin
@@ -1707,7 +1734,7 @@ module pfs_tb;
         model.state.diff2 = '0;
         model.state.diff3 = '0;
         for (int p = 0; p < CHANNELS; p++) model.offsets[p] = '0;
-        write_configuration(model, 16'b0000, 16'd9, 12);
+        write_configuration(model, 16'b0000, det_shift_for(9, 4'b0000), 12);
         arm(0);
         phase_name = "rising to the edge";
         wait_profiles(1);
@@ -1721,7 +1748,7 @@ module pfs_tb;
         model.state.diff2 = {16'hffff, 48'd0};
         model.state.diff3 = '0;
         for (int p = 0; p < CHANNELS; p++) model.offsets[p] = '0;
-        write_configuration(model, 16'b0000, 16'd9, 12);
+        write_configuration(model, 16'b0000, det_shift_for(9, 4'b0000), 12);
         pulse_srst(4);
         check_status(0, 0, 0, 0);
         arm(0);
@@ -1737,7 +1764,7 @@ module pfs_tb;
         model.state.diff2 = '0;
         model.state.diff3 = '0;
         for (int p = 0; p < CHANNELS; p++) model.offsets[p] = {6'(p), 10'd0, 16'(1 + p % 11)};
-        write_configuration(model, 16'b0000, 16'd9, 16);
+        write_configuration(model, 16'b0000, det_shift_for(9, 4'b0000), 16);
         pulse_srst(4);
         check_status(0, 0, 0, 0);
         arm(0);
@@ -1754,7 +1781,7 @@ module pfs_tb;
         model.state.diff2 = '0;
         model.state.diff3 = '0;
         for (int p = 0; p < CHANNELS; p++) model.offsets[p] = '0;
-        write_configuration(model, 16'b0000, 16'd9, 8);
+        write_configuration(model, 16'b0000, det_shift_for(9, 4'b0000), 8);
         pulse_srst(4);
         check_status(0, 0, 0, 0);
         arm(0);
@@ -1764,7 +1791,7 @@ module pfs_tb;
             predictor_t state;
             logic [15:0][31:0] offsets;
             state = predictor_at(epoch, n, offsets);
-            if (phase_bin(state.phase, offsets[0], CHANNELS) != (n == 7 ? 0 : 63)) begin
+            if (phase_bin(state.phase, offsets[0], CHANNELS) != (n == 7 ? 0 : BINS - 1)) begin
                 fail($sformatf("bench set-up: spectrum %0d folds into bin %0d", n,
                                phase_bin(state.phase, offsets[0], CHANNELS)));
             end
@@ -1891,7 +1918,7 @@ module pfs_tb;
         power_up(1'b0, 2);
         phase_name = "configure";
         model = random_model();
-        write_configuration(model, 16'b1111, 16'd5, 8);
+        write_configuration(model, 16'b1111, det_shift_for(5, 4'b1111), 8);
         arm(2);
         wait_profiles(1);
 
@@ -1904,7 +1931,7 @@ module pfs_tb;
             // an inbound packet that meets the reset stalls, and its next word is offered as the reset ends
             begin
                 model = random_model();
-                write_configuration(model, 16'b1111, 16'd5, 8);
+                write_configuration(model, 16'b1111, det_shift_for(5, 4'b1111), 8);
                 if (srst_n !== 1'b1) fail("configuration packet ended before the sample domain reset did");
                 check_status(0, 0, 0, 0);
             end
@@ -1954,7 +1981,7 @@ module pfs_tb;
         #10000;
 
         phase_name = "configure";
-        write_configuration(random_model(), 16'b0110, 16'd8, 8);
+        write_configuration(random_model(), 16'b0110, det_shift_for(8, 4'b0110), 8);
         arm(2);
         wait_profiles(1);
 
@@ -1962,7 +1989,7 @@ module pfs_tb;
         repeat (3 * 2 * CHANNELS) @(posedge sclk);
         fork
             begin
-                write_configuration(random_model(), 16'b0110, 16'd8, 8);
+                write_configuration(random_model(), 16'b0110, det_shift_for(8, 4'b0110), 8);
                 written = packet_taken;
             end
             begin
