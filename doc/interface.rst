@@ -275,7 +275,10 @@ A sub-integration folds ``SUBINT_LEN`` consecutive spectra. The fold then drains
 accumulators as one profile packet, clearing each word as it is read. Spectra that arrive during the dump are not
 folded, and the predictor keeps stepping through them. The next sub-integration starts at the first spectrum after
 the dump. Every accumulator word is cleared after a reset, in 512 cycles, and no sub-integration starts before that
-clear has ended. Every outbound packet ends with ``host_out_last`` on its last word, and bits [31:28] of its first word give
+clear has ended. The start is decided where the block two ahead of the first spectrum enters the FFT. If the clear
+has more than one block (2C cycles) left to run at that point, the first sub-integration after an arm starts two
+blocks after the first block that enters once the clear has ended, and word 1 of its header gives that spectrum.
+This happens only when the PPS that starts the count comes within 512 cycles of the reset's release. Every outbound packet ends with ``host_out_last`` on its last word, and bits [31:28] of its first word give
 the type. Packets never interleave.
 
 .. list-table:: Profile packet

@@ -101,7 +101,9 @@ block enters the FFT. To start a sub-integration it loads the waiting scale set 
 enters two blocks later as the first of the sub-integration. The marks travel with the blocks through the FFT, the
 detector and the fold, and the blocks in between are not folded. A delay-feedback stage still holds part of the
 previous block while the next one enters, and the two-block distance keeps any block that met both scales out of the
-profile.
+profile. The fold must be idle when the first block reaches it. The control therefore decides the first start
+after an arm only when the clear after a reset ends within one block, and otherwise waits for the clear to end
+and marks the block two blocks later.
 
 A 48-bit spectrum counter in the sclk domain counts the spectra, and the first PPS after an arm zeroes it. Spectrum 0
 is the first block formed after that PPS. A commit copies the register file into the sclk domain through

@@ -194,6 +194,7 @@ module pfs #(
     // sub-integration sequencer
     logic                    commit_accept;
     logic                    fold_ready;
+    logic                    fold_ready_soon;
     logic [CHANNEL_BITS-1:0] fft_shift;
     logic [4:0]              det_shift;
     logic [23:0]             hdr_number;
@@ -215,6 +216,7 @@ module pfs #(
         .f_start        (f_start),
         .f_tag          (f_tag),
         .fold_ready     (fold_ready),
+        .fold_ready_soon(fold_ready_soon),
         .cap_valid      (cap_valid),
         .commit_accept  (commit_accept),
         .cap_flags      (cap_flags),
@@ -368,6 +370,7 @@ module pfs #(
         .hdr_folded     (hdr_folded),
         .hdr_skipped    (hdr_skipped),
         .fold_ready     (fold_ready),
+        .fold_ready_soon(fold_ready_soon),
         .alt_error      (alt_error),
         .zero_pair      (zero_pair),
         .status_req_s   (status_req_s),

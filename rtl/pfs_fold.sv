@@ -27,6 +27,7 @@ module pfs_fold #(
     input  logic [23:0]             hdr_folded,
     input  logic [31:0]             hdr_skipped,
     output logic                    fold_ready,
+    output logic                    fold_ready_soon,
 
     input  logic                    alt_error,
     input  logic                    zero_pair,
@@ -175,6 +176,17 @@ module pfs_fold #(
             fold_ready <= 1'b0;
         end else begin
             fold_ready <= (fold_state == FOLD_IDLE) && !hclear_s;
+        end
+    end
+
+    // ready within one block
+    // a clear that ends within the next 2C cycles is over before a block marked now enters the FFT
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_ready_soon <= 1'b0;
+        end else begin
+            fold_ready_soon <= !hclear_s && ((fold_state == FOLD_IDLE)
+                                             || (fold_state == FOLD_CLEAR && timer >= 9'(512 - 2 * CHANNELS)));
         end
     end
 
@@ -429,6 +441,8 @@ module pfs_fold #(
     even_load: assert property (@(posedge clk) disable iff (checks_off) e0_fold_load |-> !parity);
     one_source: assert property (@(posedge clk) disable iff (checks_off) !(e0_fold_load && dump_issue));
     one_word: assert property (@(posedge clk) disable iff (checks_off) !(direct_issue && dump_valid2));
+    start_after_clear: assert property (@(posedge clk) disable iff (checks_off || hclear_s)
+                                        d_valid && d_first_slot && d_tag[1] |-> fold_state == FOLD_IDLE);
 `endif
 
 endmodule

@@ -13,6 +13,7 @@ module pfs_subint #(
     output logic [2:0]              f_tag,
 
     input  logic                    fold_ready,
+    input  logic                    fold_ready_soon,
 
     input  logic                    cap_valid,
     input  logic                    commit_accept,
@@ -100,10 +101,10 @@ module pfs_subint #(
 
     always_comb begin
         decide = 1'b0;
-        if (block && !hclear_s && fold_ready) begin
-            if (state == SEQ_FIRST) begin
+        if (block && !hclear_s) begin
+            if (state == SEQ_FIRST && fold_ready_soon) begin
                 decide = f_start ? arm_two : decision_due;
-            end else if (state == SEQ_WAIT) begin
+            end else if (state == SEQ_WAIT && fold_ready) begin
                 decide = fold_seen_low;
             end
         end
@@ -145,7 +146,7 @@ module pfs_subint #(
                     first <= 1'b0;
                     fold_seen_low <= 1'b0;
                     state <= last_tag ? SEQ_WAIT : SEQ_OPEN;
-                end else if (decide || (first_due && fold_ready)) begin
+                end else if (decide || (first_due && fold_ready_soon)) begin
                     state <= SEQ_GUARD;
                     fold_seen_low <= 1'b0;
                 end else if (first_due) begin

@@ -134,3 +134,12 @@ SIGNOFF_FLAGS=--record``.
      -
      - 0 antenna violations
      -
+   * - ``bench-8.rst``
+     - ``1f05ca8``, working tree
+     - bench at 8 channels, golden FAIL, then pass with the RTL fix
+     -
+     -
+     -
+     -
+     -
+     -
