@@ -3,7 +3,7 @@ Vanilla-PFS design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to
 R14 are the faults found there, each with the change made to the plan. Rows S1 to S6 are cases that the plan left
-open, which Vanilla-PFS specification and Vanilla-PFS interface now decide. Rows F1 to F6 are findings of the
+open, which Vanilla-PFS specification and Vanilla-PFS interface now decide. Rows F1 to F7 are findings of the
 first whole sign-offs that changed the design, its constraints or its layout.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
@@ -191,3 +191,9 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - The floorplan and the sign-off read a copy of the abstract with 0.06 um^2 of gate area on each input pin.
        The layout is unchanged.
      - ``runs/antenna-memory.rst``, sign-off antenna check
+   * - F7
+     - With the PPS soon after a reset, the first sub-integration after an arm started a block after its load count,
+       because the start was decided two blocks ahead only if the clear after reset had already ended.
+     - minor
+     - The first start is decided when the clear ends within one block, and the documents say when it still moves.
+     - ``runs/bench-8.rst``, ``make bench-8`` golden run
