@@ -11,7 +11,8 @@ zero_count_dir = $(SIM_DIR)/zero_count
 zero_count_files = tb/pfs_ref_pkg.sv tb/pfs_tb.sv tests/zero_count_tb.sv
 bench_dir = $(SIM_DIR)/bench_c$(1)
 bench_files = tb/pfs_ref_pkg.sv tb/pfs_tb.sv tests/bench_verdict_tb.sv
-bench_tests = workload golden gaps alternation commit arm_count srst hrst backpressure status phase_edge
+# the bench's tests are those that design.json gives the sign-off
+bench_tests = $(shell python3 -c "import json; print(' '.join(arg[6:] for arg in json.load(open('design.json'))['bench']['plusargs'] if arg.startswith('+test=')))")
 start_states = 1 2 3 4 5 6 7 8
 
 # source list of a run, with any further options as a third argument
@@ -97,6 +98,7 @@ endef
 # has $(1) as its default channel count, spoiled first by a sed script of tests/cases given as CASE. Each run must pass and give BENCH PASS, and every miss is listed.
 define check_bench
 	$(call need_files,$(sim_cells) $(sim_sram) $(RTL) $(bench_files) $(CASE))
+	$(if $(bench_tests),,$(error design.json gives the bench no test))
 	rm -rf $(bench_dir)
 	mkdir -p $(bench_dir)/rtl $(bench_dir)/tests
 	ln -s $(abspath tests/cases) $(bench_dir)/tests/cases
