@@ -71,7 +71,8 @@
       "+test=hrst",
       "+test=backpressure",
       "+test=status",
-      "+test=phase_edge"
+      "+test=phase_edge",
+      "+test=early_arm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -109,6 +109,39 @@ design, bench, mutants and coverage checks were run on the fixed RTL with ``--on
 items, 29 of 30 mutants caught over all modules and 18 of 20 in control logic). None of the drawn mutants changed the
 new flag, and no run at 16 channels arms so close to a reset.
 
+Early arm at 16 channels
+------------------------
+
+The bench has a twelfth run, ``early_arm``, which the sign-off runs at 16 channels and ``make bench-8`` at 8. It
+pulses ``srst_n``, arms at once and gives the PPS 274 sclk cycles after the release (266 at 8 channels), three
+times. The load counts put the decision in the last block of the clear, where the profile must start at the load
+count, one block earlier, and several blocks earlier, where it must start two blocks after the first block that
+enters once the clear has ended. The expected first spectrum is worked out from the release cycle, and every word
+of the profile is checked against the bench's reference fold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - load count, 16 / 8 channels
+     - first spectrum expected, 16 / 8 channels
+   * - in the last block of the clear
+     - 8 / 16
+     - 8 / 16
+   * - one block earlier
+     - 7 / 15
+     - 9 / 17
+   * - several blocks earlier
+     - 3 / 3
+     - 9 / 17
+
+On the fixed RTL the run passes at both counts, and the sign-off's ``--only design,bench,mutants,coverage`` passed
+with 16 of 16 bench items, 29 of 30 and 18 of 20 mutants, and lines 952 of 952 and branches 456 of 462. With
+``rtl_first_start_late.sed`` it fails in the first case at 16 channels ("starts at 9, not at the load count 8"),
+where golden still passes, and at 8 channels ``make bench-8`` misses golden and ``early_arm``. The design check
+allows at most 12 runs, so the bench is now at that limit. The run uses one sample stream without gaps, and does
+not arm with a load count below 3 or reset the host domain after an early arm.
+
 Spoiled case
 ------------
 
@@ -126,6 +159,6 @@ both cases.
 Not checked
 -----------
 
-The runs use one seed each. With the request answered after a dump, the commit run at 8 channels no longer sees the
+The runs use one seed each. The test list of ``make bench-8`` is read from ``design.json``. With the request answered after a dump, the commit run at 8 channels no longer sees the
 waiting bit set, which the arm count run still checks while the block is armed. The sign-off's bench, mutants and
 coverage stay at 16 channels.

@@ -1476,7 +1476,8 @@ module pfs_tb;
 
     // resets
 
-    task automatic pulse_srst(input int hold_cycles, input bit first_y = 1'b0, input bit golden = 1'b0);
+    task automatic pulse_srst(input int hold_cycles, input bit first_y = 1'b0, input bit golden = 1'b0,
+                              input int idle_cycles = 2);
         @(posedge sclk);
         #(sclk_period_ns * 0.3);
         srst_n = 1'b0;
@@ -1496,7 +1497,7 @@ module pfs_tb;
             // the sample domain leaves reset at the second sclk edge after the release, so the
             // first sample that it can take is the one at the third edge
             force_pol_value = first_y;
-            force_idle_cycles = 2;
+            force_idle_cycles = idle_cycles;
             force_pol_request = 1'b1;
         end
         @(negedge sclk);
@@ -1913,6 +1914,82 @@ module pfs_tb;
         wait_profiles(2);
     endtask
 
+    // first start after an arm that meets the clear after srst_n
+    // the first sample comes 2C + 2 cycles after the release, so that the clear ends one cycle before the
+    // first pair of a block forms. The expected start then holds for any delay below 2C - 1 cycles between
+    // a block's first pair and its entry into the FFT, a delay that has no specified value.
+    localparam int CLEAR_CYCLES = 512;
+    localparam int EARLY_IDLE_CYCLES = 2 * CHANNELS + 1;
+    localparam int EARLY_ZERO_BLOCK = 256 / (2 * CHANNELS);
+    localparam int EARLY_LAST_BLOCK = CLEAR_CYCLES / (2 * CHANNELS) - 2;
+
+    function automatic longint first_pair_cycle(longint count);
+        longint index;
+        index = (longint'(epoch.zero_block) + count) * CHANNELS;
+        if (index < 0 || index >= epoch.pair_cycle.size()) return -1;
+        return epoch.pair_cycle[index];
+    endfunction
+
+    task automatic early_arm_case(input string name, input int blocks_early);
+        longint released;
+        longint clear_end;
+        longint load;
+        longint pps_cycle;
+        longint decision_left;
+        longint after_clear;
+        longint expected;
+        phase_name = name;
+        pulse_srst(4, 1'b0, 1'b0, EARLY_IDLE_CYCLES);
+        released = cycle;
+        clear_end = released + 2 + CLEAR_CYCLES;
+        load = EARLY_LAST_BLOCK - blocks_early - EARLY_ZERO_BLOCK + 2;
+        commit(3'b111, load);
+        running_known = 1'b0;
+
+        // pps on the X sample in the middle of the block ahead of spectrum 0
+        while (epoch.start_cycle < 0) @(negedge sclk);
+        pps_cycle = epoch.start_cycle + 2 * ((EARLY_ZERO_BLOCK - 1) * CHANNELS + CHANNELS / 2);
+        if (pps_cycle - last_ack_cycle <= longint'(1000.0 / sclk_period_ns) + 2 || cycle > pps_cycle - 2) begin
+            fail($sformatf("bench set-up: arm acknowledged at cycle %0d, too late for a pps at cycle %0d",
+                           last_ack_cycle, pps_cycle));
+            return;
+        end
+        while (cycle < pps_cycle - 2) @(negedge sclk);
+        pps_request = 1'b1;
+        wait_pps();
+        if (epoch.pps_cycle != pps_cycle || epoch.zero_block != EARLY_ZERO_BLOCK) begin
+            fail($sformatf("bench set-up: pps at cycle %0d with spectrum 0 at block %0d, meant %0d and %0d",
+                           epoch.pps_cycle, epoch.zero_block, pps_cycle, EARLY_ZERO_BLOCK));
+        end
+
+        // expected start, decided where the block two ahead of the load count enters the FFT
+        while (cycle < clear_end + 4 * CHANNELS) @(negedge sclk);
+        decision_left = clear_end - first_pair_cycle(load - 2);
+        after_clear = load - 2;
+        while (first_pair_cycle(after_clear) >= 0 && first_pair_cycle(after_clear) < clear_end) after_clear++;
+        if (first_pair_cycle(after_clear) != clear_end + 1) begin
+            fail($sformatf("bench set-up: clear ends at cycle %0d, first pair of spectrum %0d at cycle %0d",
+                           clear_end, after_clear, first_pair_cycle(after_clear)));
+        end
+        expected = decision_left <= 2 * CHANNELS ? load : after_clear + 2;
+        if (decision_left != 2 * CHANNELS * (blocks_early + 1) - 1) begin
+            fail($sformatf("bench set-up: clear has %0d cycles left at the decision", decision_left));
+        end
+        first_profile_count = expected;
+        note($sformatf("released at cycle %0d, clear ends at cycle %0d with %0d cycles left at the decision for load count %0d, first spectrum %0d expected",
+                       released, clear_end, decision_left, load, expected));
+        wait_profiles(1);
+    endtask
+
+    task automatic run_early_arm();
+        power_up();
+        phase_name = "configure";
+        write_configuration(random_model(), 16'b0000, det_shift_for(9, 4'b0000), 8);
+        early_arm_case("clear ends in the last block", 0);
+        early_arm_case("clear ends a block later", 1);
+        early_arm_case("clear ends several blocks later", EARLY_LAST_BLOCK - EARLY_ZERO_BLOCK - 1);
+    endtask
+
     task automatic run_srst();
         phase_model_t model;
         power_up(1'b0, 2);
@@ -2130,6 +2207,7 @@ module pfs_tb;
             "backpressure": run_backpressure();
             "status": run_status();
             "phase_edge": run_phase_edge();
+            "early_arm": run_early_arm();
             "zero_saturation": run_zero_saturation();
             default: fail($sformatf("unknown test %s", test_name));
         endcase

@@ -104,7 +104,7 @@ own_check_case scan_link_cut scan-shift tests/cases/netlist_scan_link_cut.sed '[
 own_check_case xcheck_last_without_reset xcheck tests/cases/rtl_last_without_reset.sed '^[a-z]+_first(_start[0-9]+)?: outputs differ from the four-state run'
 own_check_case xcheck_checks_before_reset xcheck tests/cases/rtl_checks_before_reset.sed 'rtl/pfs_fold_lane.sv:[0-9]+'
 own_check_case bench_8_twiddle bench-8 tests/cases/rtl_twiddle_c8_conjugated.sed '^bench-8: FAIL, missed: workload.*'
-own_check_case bench_8_first_start bench-8 tests/cases/rtl_first_start_late.sed '^bench-8: FAIL, missed: golden$'
+own_check_case bench_8_first_start bench-8 tests/cases/rtl_first_start_late.sed '^bench-8: FAIL, missed: golden early_arm$'
 own_check_case zero_count_wraps zero-count tests/cases/rtl_zero_count_wraps.sed 'zero_saturation: the bench gives BENCH FAIL.*'
 
 if ((missed)); then
