@@ -143,3 +143,12 @@ SIGNOFF_FLAGS=--record``.
      -
      -
      -
+   * - ``route-3.rst``
+     - ``2281625``, working tree
+     - global route, placement trials
+     - +0.645 (flow's timer)
+     - 0
+     - +0.116 (ff)
+     - 22 edges, one track each
+     - 21 router markers, false class
+     -
