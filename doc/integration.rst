@@ -6,7 +6,7 @@ block. Samples and ``sclk`` enter at the inner corner of the notch, and the host
 block is one flat level on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function and
 floorplan are given in Vanilla-PFS specification, and its ports and packets in Vanilla-PFS interface.
 
-The block is signed off only where a release run of the sign-off command says so. Release 1.0, commit ``d82a9f8``,
+The block is signed off only where a release run of the sign-off command says so. Release 1.0, commit ``4075414``,
 gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. The outline,
 pins and supply figures below are those of that release's layout, and move with the cell area if the logic changes.
 
@@ -90,16 +90,16 @@ chip's tree must balance.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``sclk``
-     - 3.11 ns
-     - 1.73 ns
-     - 1.16 ns
-   * - ``hclk``
-     - 1.79 ns
+     - 2.64 ns
+     - 1.48 ns
      - 1.01 ns
-     - 0.68 ns
+   * - ``hclk``
+     - 1.62 ns
+     - 0.91 ns
+     - 0.62 ns
 
 The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The latest
-``sclk`` pin, macros' clock pins included, is reached after 3.23 ns at ss, and the skew over them is 0.47 ns (the
+``sclk`` pin, macros' clock pins included, is reached after 2.75 ns at ss, and the skew over them is 0.28 ns (the
 project's clock report in the release run).
 
 .. list-table:: Port budgets
@@ -179,11 +179,11 @@ stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the gr
      - 0.049%, 0.88 mV
      - 0.041%, 0.74 mV
      - the macros of lane 0, x = 438.6
-   * - strap ends on every edge
-     - 0.349%, 6.28 mV
-     - 0.341%, 6.13 mV
+   * - strap ends on every edge (release layout)
+     - 0.348%, 6.26 mV
+     - 0.340%, 6.12 mV
      - ``u_fold.g_lane[2].u_lane.u_sram_high``, x = 2,233.5, y = 2,042.6
-   * - strap ends, the lower arm from the right edge only
+   * - strap ends, the lower arm from the right edge only (layout of ``64c5404``)
      - 0.358%, 6.45 mV
      - 0.347%, 6.24 mV
      - ``u_fold.g_lane[2].u_lane.u_sram_low``, x = 2,233.5, y = 1,387.1

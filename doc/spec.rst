@@ -13,8 +13,8 @@ and the same throughput at either value. The ports, registers, packets and arith
 Vanilla-PFS interface. This document gives the design behind them, its widths, timing, clocking and floorplan. The
 block is built on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros as one flat level, ``pfs``.
 
-The plan estimated about 36,000 cells at 16 channels, the top of the range. The measured size there is 26,285
-synthesized cells, and 36,410 once placed with taps, buffers and antenna diodes (release run at commit ``d82a9f8``).
+The plan estimated about 36,000 cells at 16 channels, the top of the range. The measured size there is 26,015
+synthesized cells, and 36,213 once placed with taps, buffers and antenna diodes (release run at commit ``4075414``).
 The synthesized count is lower because the tap store and the delay lines are plain flip-flops behind clock gates, with
 no enable multiplexers, and because the filter-bank and FFT saturations that the number ranges make unreachable are
 left out. The limit of 72,000 cells is a ceiling on the synthesized count, set at twice the estimate because synthesis

@@ -123,3 +123,8 @@ the largest via4 current is 3.90 mA through two cuts (1.95 mA a cut). The whole 
 Not run: the chip's grid, whose drop adds to these figures, and corners other than the typical one that the sign-off
 uses for power. The wider-strap figures are of the layout that the release run at ``d82a9f8`` built again (the same DEF,
 SHA-256 ``14a0936e455ac1ba...``); the earlier ones are of the layout before.
+
+On the release layout of ``4075414`` (DEF SHA-256 ``eaf2741bdadebb6f...``), ``make edge-ir`` wrote the same feed
+points and gave 0.348% on ``VDD`` and 0.340% on ``VSS``, at the upper macro of lane 2, in 309 s. Its largest via4
+currents, read from the current files of that run, are 3.60 mA on ``VSS`` at (99.3, 1,384.5) and 2.56 mA on ``VDD``,
+each through two cuts. The run without the notch's edge was not repeated on that layout.

@@ -116,8 +116,8 @@ SIGNOFF_FLAGS=--record``.
      -
      -
      -
-   * - ``release-1.rst``
-     - ``213c41c``
+   * - ``release-1.rst`` (earlier release run)
+     - ``213c41c``, ``d82a9f8``
      - whole sign-off, PASS
      - +0.698
      - 0
@@ -152,3 +152,12 @@ SIGNOFF_FLAGS=--record``.
      - 22 edges, one track each
      - 21 router markers, false class
      -
+   * - ``release-1.rst``
+     - ``c04b626``, release ``4075414``
+     - whole sign-off, PASS
+     - +0.728
+     - 0
+     - +0.109 (ff)
+     - 22 edges, one track each
+     - 0 (21 false router markers)
+     - 430,950

@@ -33,8 +33,9 @@ was added to reach a size.
 The sign-off's ``cells = 72000`` is the ceiling on the synthesized count, set at twice the estimate because
 synthesis settings alone move the count by half, and the size check reads it as a bound. It agrees with the
 requirements, and an earlier pending row that read it as a misstated estimate was removed. The specification now
-gives the measured size at 16 channels in place of the estimate: 26,285 synthesized cells, and 36,410 placed in the
-release run at commit ``d82a9f8`` (``runs/release-1.rst``; 36,838 at ``5655189``), with the reasons above.
+gives the measured size at 16 channels in place of the estimate: 26,015 synthesized cells, and 36,213 placed in the
+release run at commit ``4075414`` (``runs/release-1.rst``; 26,285 and 36,410 at ``d82a9f8`` before the first-start
+fix, and 36,838 placed at ``5655189``), with the reasons above.
 
 Before the first count, the slowest path ran from the spectrum counter through the 48-bit compare of a commit's
 load count to the load enables of the sequencer (11.96 ns of 12.4 ns at ideal clocks), and a path from the host
