@@ -3,8 +3,8 @@ Bench at 8 channels
 
 The bench now takes its channel count from the define ``PFS_TB_CHANNELS``, 16 when it is not set. The sign-off
 allows a bench no override of the design's parameters, so ``make bench-8`` builds a copy of the RTL whose top has
-8 as the default of ``CHANNELS``, and runs the eleven runs that ``design.json`` lists at 8 channels, golden
-included, with golden files that ``model/gen_golden.py`` writes at 8 channels into ``tests/cases/golden_c8``. The
+8 as the default of ``CHANNELS``, and runs every run that ``design.json`` lists at 8 channels (eleven at first, twelve
+with ``early_arm`` below), golden included, with golden files that ``model/gen_golden.py`` writes at 8 channels into ``tests/cases/golden_c8``. The
 figures below come from ``make bench-8 THREADS=4`` on the working tree over commit ``7e1c7fc``, before the RTL fix.
 
 The first runs at 8 channels failed on three assumptions of 16 channels in the bench, which now follow the

@@ -218,7 +218,7 @@ at ff by 0.011 ns on ``db3b563``, and setup rose by 0.102 ns on ``201a96c``. Whi
 port-1 ties of columns 1 and 2 still stand beside their side pins in gap 1-2. The other sign-off checks were not run
 on this layout.
 
-The layout of the release run (commits ``213c41c`` and ``d82a9f8``, with the wider met5 straps of
+The layout of the earlier release run (commits ``213c41c`` and ``d82a9f8``, with the wider met5 straps of
 ``runs/ir-edge.rst``) ends the same way: 4 gcell edges over the adjusted capacity by one track each, and 21 router
 markers, all of the false class of the notch-edge pins. Trials on that layout with met1 and met2 cut to 40% and 30%,
 with more rounds of the global router, and with global placement kept out of a strip across the mouth of gap 2-3
