@@ -9,6 +9,7 @@
     "rtl/pfs_pfb_rom.sv",
     "rtl/pfs_fft_twiddle.sv",
     "rtl/pfs_sample_in.sv",
+    "rtl/pfs_delay_store.sv",
     "rtl/pfs_pfb.sv",
     "rtl/pfs_fft.sv",
     "rtl/pfs_detect.sv",

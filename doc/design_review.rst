@@ -4,7 +4,11 @@ Vanilla-PFS design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to
 R14 are the faults found there, each with the change made to the plan. Rows S1 to S6 are cases that the plan left
 open, which Vanilla-PFS specification and Vanilla-PFS interface now decide. Rows F1 to F7 are findings of the
-first whole sign-offs that changed the design, its constraints or its layout.
+first whole sign-offs that changed the design, its constraints or its layout. Rows P1 to P4 come from the review of
+the addressed delay stores of release 1.1, which replaced the shift registers of the filter bank's tap store and the
+FFT's delay lines to save power. Concrete cases were worked through a model of the change and compared with the
+shift registers cycle by cycle (both channel counts, gaps in the valid, resets in mid-block), and none changed the
+ports. The rows are the costs and gaps that the review found.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -197,3 +201,28 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - The first start is decided when the clear ends within one block, and the documents say when it still moves.
      - ``runs/bench-8.rst``, ``make bench-8`` golden run
+   * - P1
+     - The read multiplexers of the addressed stores add about 1,700 cells, most with five or more signal pins and
+       therefore padded, to the flop-dense arm that already ended global routing over capacity.
+     - minor
+     - The size is stated in the specification, and the new layout's congestion is read and recorded.
+     - ``runs/power-1.rst``, global route of the new layout
+   * - P2
+     - The write data of each store now drives every word of the line (15, 7 and 3 words in FFT stages 0 to 2, 31 in
+       the filter bank) instead of one flip-flop, so the paths into the line grow by the fanout buffering.
+     - minor
+     - Timing is judged at placement and global route on the new word endpoints, with the flow's repair.
+     - ``runs/power-1.rst``, sign-off slack check
+   * - P3
+     - In test mode every gate is open, so a word enable that is stuck at zero passes scan shift and capture, while in
+       operation it leaves one word of each line stale.
+     - minor
+     - None in the design. The word enables are as observable as the profile FIFO's entry enables, and the
+       specification states that scan does not test them.
+     - bench runs, whose outputs read every word
+   * - P4
+     - The specification's clock-gate table and size paragraph did not describe the per-word gates and read
+       multiplexers.
+     - minor
+     - The specification gives the stores, their gates and the cell count.
+     - reading of the specification

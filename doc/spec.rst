@@ -15,7 +15,7 @@ block is built on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macr
 
 The plan estimated about 36,000 cells at 16 channels, the top of the range. The measured size there is 26,015
 synthesized cells, and 36,213 once placed with taps, buffers and antenna diodes (release run at commit ``4075414``).
-The synthesized count is lower because the tap store and the delay lines are plain flip-flops behind clock gates, with
+The synthesized count is lower because the tap store and the delay lines are flip-flop words behind clock gates, with
 no enable multiplexers, and because the filter-bank and FFT saturations that the number ranges make unreachable are
 left out. The limit of 72,000 cells is a ceiling on the synthesized count, set at twice the estimate because synthesis
 settings alone move the count by half.
@@ -35,7 +35,7 @@ Pipeline
    * - filter bank
      - ``pfs_pfb``
      - 4-tap polyphase filter with ``4C`` fixed coefficients, tap store of ``3C`` samples per polarization in
-       flip-flops
+       addressed flip-flop words
    * - FFT
      - ``pfs_fft``
      - radix-2^2 single-path delay feedback FFT of ``C`` points on the interleaved stream (all delays doubled), a
@@ -62,6 +62,9 @@ Pipeline
    * - host outbound
      - ``pfs_profile_tx``
      - profile and status packets on the outbound stream
+   * - delay stores
+     - ``pfs_delay_store``
+     - addressed flip-flop stores of the filter bank's taps and of the FFT's delay lines
    * - wrappers
      - ``pfs_sram``, ``pfs_clock_gate``, ``pfs_sync``, ``pfs_reset_sync``
      - the macro, the integrated clock gate ``sky130_fd_sc_hd__sdlclkp``, the two-flop synchronizer and the reset
@@ -72,6 +75,18 @@ With one sample per sclk cycle, each polarization runs at 39.0625 MS/s and a spe
 the detector. Each stage advances its delay lines and counters on the valid at its own input, through a clock gate
 rather than an enable multiplexer. One enable for all stages would push the empty slot held between two stages into a
 delay line and swap X and Y in all later spectra.
+
+The filter bank's tap store and the delay line of each FFT stage are addressed stores of flip-flop words, so that a
+sample clocks only the words that it writes. A store that delays by ``D`` samples has an output register and ``D - 1``
+words, which a counter of the valid samples writes in turn. At each valid sample the output register takes the word at
+the counter's address, and the same edge writes the new sample there, so the register holds the sample from ``D``
+samples before. Each word address has its own clock gate, enabled by the valid while the counter is at that address.
+The filter bank's taps 1 to 3 are three chained lines with ``D = 2C``, each written with the output of the line
+before, and they share their gates. FFT stage ``i`` has one line with ``D = C / 2^i``. A line of two samples stays a
+pair of registers behind the stage's gate. The read is a multiplexer from the words into the output register, so the
+filter's multipliers and the butterfly adders still start at a register. None of the words has a reset, and a tap
+reads zero until as many whole blocks have passed since reset as it reaches back. At 16 channels the stores have 56
+word gates (31 in the filter bank, 15, 7 and 3 in the FFT), and at 8 channels 25.
 
 The sample input holds an X sample until a Y sample arrives and forwards only complete pairs. An X sample therefore
 always occupies an X slot of the stream. After a lost Y the next X finds an X already held, and the older one is
@@ -391,10 +406,12 @@ the L within the insertion delay. hclk enters on the right edge next to the host
 
    * - clock gate ahead of
      - enabled by
-   * - filter-bank tap store
+   * - filter-bank counters and tap registers
      - a valid sample at the filter bank's input
-   * - delay lines of each FFT stage
+   * - counters and output registers of each FFT stage
      - a valid sample at that stage's input
+   * - each word address of the tap store and of the FFT delay lines
+     - a valid sample at the store's input while its write counter is at that address
    * - predictor registers
      - the step, once per spectrum
    * - configuration registers, in both domains
@@ -430,6 +447,9 @@ header.
 Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are split between the two domains in proportion to their
 flip-flops, and no chain mixes clocks. They are stitched by location after placement, and ``scan_out`` is driven only
 in the laid-out netlist.
+
+In test mode every clock gate is open, so scan does not test the gates' enables. A word enable stuck at zero passes
+scan shift and capture, and in operation it leaves one word of each line stale.
 
 Floorplan
 ---------

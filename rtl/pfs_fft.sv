@@ -76,8 +76,8 @@ module pfs_fft #(
         logic                     line_clk;
         logic [POSITION_BITS-1:0] position;
         logic [DELAY-1:0]         line_first;
-        logic signed [15:0]       line_re [DELAY];
-        logic signed [15:0]       line_im [DELAY];
+        logic [31:0]              line_in;
+        logic [0:0][31:0]         line_out;
         logic                     running;
         logic [2:0]               tag_hold;
 
@@ -114,8 +114,8 @@ module pfs_fft #(
             assign swap = 1'b0;
         end
 
-        assign early_re = line_re[DELAY-1];
-        assign early_im = line_im[DELAY-1];
+        assign early_re = line_out[0][31:16];
+        assign early_im = line_out[0][15:0];
         assign late_re = swap ? in_im[i] : in_re[i];
         assign late_im = swap ? in_re[i] : in_im[i];
 
@@ -148,14 +148,21 @@ module pfs_fft #(
             end
         end
 
-        always_ff @(posedge line_clk) begin
-            line_re[0] <= fill ? in_re[i] : diff_scaled_re;
-            line_im[0] <= fill ? in_im[i] : diff_scaled_im;
-            for (int k = 1; k < DELAY; k++) begin
-                line_re[k] <= line_re[k-1];
-                line_im[k] <= line_im[k-1];
-            end
-        end
+        assign line_in = fill ? {in_re[i], in_im[i]} : {diff_scaled_re, diff_scaled_im};
+
+        pfs_delay_store #(
+            .WIDTH(32),
+            .DEPTH(DELAY),
+            .LINES(1)
+        ) u_line (
+            .clk      (clk),
+            .rst_n    (rst_n),
+            .test_mode(test_mode),
+            .valid    (in_valid[i]),
+            .valid_clk(line_clk),
+            .in_data  (line_in),
+            .taps     (line_out)
+        );
 
         // output
         // samples leave only from the first block on, so every later stage starts its count on block zero.

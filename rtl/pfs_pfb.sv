@@ -21,13 +21,12 @@ module pfs_pfb #(
 
     localparam int CHANNEL_BITS = $clog2(CHANNELS);
     localparam int BLOCK = 2 * CHANNELS;
-    localparam int STORE = 3 * BLOCK;
 
     logic                     tap_clk;
     logic [CHANNEL_BITS:0]    position;
     logic [CHANNEL_BITS-1:0]  phase_next;
     logic [1:0]               history;
-    logic [15:0]              store [STORE];
+    logic [2:0][15:0]         store_taps;
 
     logic signed [11:0]       coef_next [4];
     logic signed [11:0]       coef [4];
@@ -64,12 +63,19 @@ module pfs_pfb #(
         end
     end
 
-    always_ff @(posedge tap_clk) begin
-        store[0] <= {s_re, s_im};
-        for (int k = 1; k < STORE; k++) begin
-            store[k] <= store[k-1];
-        end
-    end
+    pfs_delay_store #(
+        .WIDTH(16),
+        .DEPTH(BLOCK),
+        .LINES(3)
+    ) u_store (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .test_mode(test_mode),
+        .valid    (s_valid),
+        .valid_clk(tap_clk),
+        .in_data  ({s_re, s_im}),
+        .taps     (store_taps)
+    );
 
     // coefficients
     // the coefficients of the next sample are registered on the free-running clock, so the ROM is off the
@@ -94,8 +100,8 @@ module pfs_pfb #(
     // the store has no reset. Instead, a tap reads zero until as many whole blocks have passed since reset
     // as it reaches back, which gives the zero history before the start.
     for (genvar t = 1; t < 4; t++) begin : g_taps
-        assign tap_re[t] = (history >= 2'(t)) ? store[t * BLOCK - 1][15:8] : 8'd0;
-        assign tap_im[t] = (history >= 2'(t)) ? store[t * BLOCK - 1][7:0] : 8'd0;
+        assign tap_re[t] = (history >= 2'(t)) ? store_taps[t-1][15:8] : 8'd0;
+        assign tap_im[t] = (history >= 2'(t)) ? store_taps[t-1][7:0] : 8'd0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
