@@ -33,9 +33,9 @@ module pfs_delay_store #(
     end else begin : g_addressed
         localparam int ADDRESS_BITS = $clog2(WORDS);
 
-        logic [ADDRESS_BITS-1:0]     address;
-        logic [WORDS-1:0]            word_clk;
-        logic [LINES-1:0][WIDTH-1:0] word [WORDS];
+        logic [ADDRESS_BITS-1:0]                 address;
+        logic [WORDS-1:0]                        word_clk;
+        logic [WORDS-1:0][LINES-1:0][WIDTH-1:0]  stored;
 
         always_ff @(posedge valid_clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -56,14 +56,18 @@ module pfs_delay_store #(
                 .gated_clk(word_clk[w])
             );
 
+            logic [LINES-1:0][WIDTH-1:0] word;
+
             always_ff @(posedge word_clk[w]) begin
-                word[w] <= line_in;
+                word <= line_in;
             end
+
+            assign stored[w] = word;
         end
 
         // the tap takes the word at the address before the same edge writes it
         always_ff @(posedge valid_clk) begin
-            taps <= word[address];
+            taps <= stored[address];
         end
     end
 
@@ -74,9 +78,9 @@ module pfs_delay_store #(
     localparam int SPAN = LINES * DEPTH;
     localparam int FILL_BITS = $clog2(SPAN + 1);
 
-    logic                 checks_off;
-    logic [FILL_BITS-1:0] filled;
-    logic [WIDTH-1:0]     shadow [SPAN];
+    logic                       checks_off;
+    logic [FILL_BITS-1:0]       filled;
+    logic [SPAN-1:0][WIDTH-1:0] shadow;
 
     pfs_check_enable u_check_enable (
         .clk       (clk),
@@ -99,10 +103,7 @@ module pfs_delay_store #(
 
     always @(posedge clk) begin
         if (valid) begin
-            shadow[0] <= in_data;
-            for (int k = 1; k < SPAN; k++) begin
-                shadow[k] <= shadow[k-1];
-            end
+            shadow <= {shadow[SPAN-2:0], in_data};
         end
     end
 
