@@ -465,7 +465,9 @@ die of 3,657.0 x 2,284.8 um (1.601:1), with the notch 1,828.5 x 1,142.4 um.
 The core is the die's L set in by 11.5 um (25 sites) at the left and right edges and by 10.88 um (four rows) at the
 top and bottom edges, the notch's edges included, which leaves room for the pins. The figures below were derived at
 the estimate, from the lower-left corner of the die's box, and move with ``A_cells``. The script snaps them to rows
-and sites.
+and sites. The outline is frozen at that of release 1.0 (3,657.0 x 2,284.8 um), by which the chip places the block, so
+a later netlist keeps the die and the utilization follows its cell area. The floorplan script still reports the die
+that the netlist alone would give.
 
 The upper arm holds the macro field. Column ``p`` holds the macro pair of Stokes parameter ``p`` (I, Q, U and V for
 ``p`` = 0 to 3). Row 1 stands near the top edge with its port-0 edge facing down, and row 2 is mirrored so its port-0

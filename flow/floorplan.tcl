@@ -49,8 +49,14 @@ while {$high - $low > 0.01} {
     set area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $width * $height / 4.0}]
     if {$area < $core_area} { set low $width } else { set high $width }
 }
-set half_width [expr {6.9 * round($width / 2.0 / 6.9)}]
-set half_height [expr {2.72 * round($width / $aspect / 2.0 / 2.72)}]
+set derived_width [expr {2 * 6.9 * round($width / 2.0 / 6.9)}]
+set derived_height [expr {2 * 2.72 * round($width / $aspect / 2.0 / 2.72)}]
+
+# frozen outline
+# the chip places the block by the outline of release 1.0, so a later netlist keeps that die
+# and takes the utilization that results; the die that the netlist alone would give is reported
+set half_width 1828.5
+set half_height 1142.4
 set die_width [expr {2 * $half_width}]
 set die_height [expr {2 * $half_height}]
 set die_polygon [list $half_width 0 $die_width 0 $die_width $die_height 0 $die_height 0 $half_height $half_width $half_height]
@@ -61,8 +67,8 @@ set core_polygon [list \
     $margin_x [expr {$die_height - $margin_y}] \
     $margin_x [expr {$half_height + $margin_y}] \
     [expr {$half_width + $margin_x}] [expr {$half_height + $margin_y}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_area $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2, die %.2f x %.2f um (derived %.2f x %.2f um)" \
+    $cell_area $macro_area $core_area $die_width $die_height $derived_width $derived_height]
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site unithd
 source $platform/make_tracks.tcl
