@@ -119,3 +119,21 @@ define check_bench
 	if [ -n "$$missed" ]; then echo "bench-$(1): FAIL, missed:$$missed"; exit 1; fi; \
 	echo "bench-$(1): pass"
 endef
+
+# activity of the bench's workload run in the final netlist
+# the bench holds the scan ports at 0 itself. The activity file gives the nets of the netlist's
+# scope from POWER_FROM_NS to the end of the run, a start that the simulator counts in steps of
+# the precision (1 ps), and the run must give BENCH PASS
+power_sim_dir = $(POWER_DIR)/sim
+define power_activity
+	$(call need_files,$(sim_cells) $(sim_sram) $(POWER_NETLIST) $(bench_files))
+	rm -rf $(power_sim_dir) $(POWER_RUN)
+	mkdir -p $(power_sim_dir)/tests
+	ln -s $(abspath tests/cases) $(power_sim_dir)/tests/cases
+	$(call sim_files,$(power_sim_dir),$(POWER_NETLIST) $(bench_files))
+	$(sim_run) $(power_sim_dir) workload bench_verdict_tb --timescale 1ns/1ps -nospecify +test=workload \
+		--activity $(abspath $(POWER_RUN)) --activity-scope $(subst /,.,$(POWER_SCOPE)) \
+		--activity-from $$(($(POWER_FROM_NS) * 1000))
+	grep -qx 'BENCH PASS' $(power_sim_dir)/workload.log \
+		|| { echo "workload: the bench gives $$(grep -E '^BENCH ' $(power_sim_dir)/workload.log || echo no verdict)"; exit 1; }
+endef
