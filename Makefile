@@ -204,6 +204,28 @@ edge-ir: $(BUILD)/final/pfs.odb
 		|| { tail -20 $(BUILD)/edge_sources.log; exit 1; }
 	signoff run signoff/pfs-edge.toml --only ir -v --out $(EDGE_OUT)
 
+# power of the final layout at the typical corner, with the activity of the bench's workload run
+# in its netlist; POWER_ACTIVITY may name another activity file, which is then read in place of
+# the run's, and POWER_SPEF parasitics in place of the extraction
+POWER_DIR ?= $(BUILD)/power
+POWER_NETLIST := $(BUILD)/final/pfs.v
+POWER_RUN := $(POWER_DIR)/workload.saif
+POWER_ACTIVITY ?= $(POWER_RUN)
+POWER_SCOPE ?= bench_verdict_tb/bench/dut
+POWER_FROM_NS ?= 12000
+POWER_SPEF ?=
+power_env = PFS_POWER_DB=$(abspath $(BUILD))/final/pfs.odb PFS_POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) \
+	PFS_POWER_SCOPE=$(POWER_SCOPE) PFS_POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
+	PFS_POWER_TABLE=$(abspath $(POWER_DIR))/power.tsv
+.PHONY: power
+power:
+	@mkdir -p $(POWER_DIR)
+	$(if $(filter $(POWER_RUN),$(POWER_ACTIVITY)),$(power_activity))
+	$(power_env) $(layout) flow/power.tcl > $(POWER_DIR)/power.log 2>&1 \
+		|| { grep -E '^(Error|\[ERROR)' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; exit 1; }
+	@grep '^power:' $(POWER_DIR)/power.log
+	python3 flow/power_table.py $(POWER_DIR)/power.tsv $(POWER_DIR)/power.txt
+
 picture-routed: $(BUILD)/final/pfs.png
 $(BUILD)/final/pfs.png: $(BUILD)/final/pfs.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/pfs.def $@ $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
@@ -255,5 +277,5 @@ versions:
 
 clean:
 	rm -f $(BUILD)/*.stamp $(BUILD)/*.done $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.sdc $(BUILD)/sram.lib $(BUILD)/sram.lef
-	rm -rf $(BUILD)/stages $(BUILD)/equivalence $(BUILD)/bad_inputs $(BUILD)/final $(BUILD)/handoff
+	rm -rf $(BUILD)/stages $(BUILD)/equivalence $(BUILD)/bad_inputs $(BUILD)/final $(BUILD)/handoff $(BUILD)/power
 	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count $(SIM_DIR)/bench_c8

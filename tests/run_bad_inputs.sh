@@ -90,6 +90,20 @@ own_check_case() {
     fi
 }
 
+# make power on an activity file of tests/cases in place of the workload run's, which must be refused
+power_case() {
+    local name=$1 activity=$2 expected=$3
+    local dir=$root/$name
+    mkdir -p "$dir"
+    if make power BUILD="$build" POWER_ACTIVITY="$activity" POWER_DIR="$dir" > "$dir/make.log" 2>&1; then
+        verdict "$name" 0 "make power passed"
+    elif grep -Eq "$expected" "$dir/make.log"; then
+        verdict "$name" 1 "$(grep -Eom1 "$expected" "$dir/make.log")"
+    else
+        verdict "$name" 0 "make power failed elsewhere, see $dir/make.log"
+    fi
+}
+
 place_case unconstrained_endpoint tests/cases/sdc_output_delay_dropped.sed 'unconstrained or unclocked pins'
 place_case unmatched_constraint tests/cases/sdc_port_misspelled.sed 'warnings while reading the constraints'
 place_case illegal_macro tests/cases/macro_in_notch.tcl '^\[ERROR DPL-'
@@ -106,6 +120,7 @@ own_check_case xcheck_checks_before_reset xcheck tests/cases/rtl_checks_before_r
 own_check_case bench_8_twiddle bench-8 tests/cases/rtl_twiddle_c8_conjugated.sed '^bench-8: FAIL, missed: workload.*'
 own_check_case bench_8_first_start bench-8 tests/cases/rtl_first_start_late.sed '^bench-8: FAIL, missed: golden early_arm$'
 own_check_case zero_count_wraps zero-count tests/cases/rtl_zero_count_wraps.sed 'zero_saturation: the bench gives BENCH FAIL.*'
+power_case power_activity_empty tests/cases/activity_empty.saif 'power: activity file [^ ]+ is empty'
 
 if ((missed)); then
     echo "bad inputs: $missed not caught"
