@@ -126,3 +126,8 @@ reason = "profile words are read only behind the synchronized write pointer"
 [[timing.macro_pin]]
 name = ["u_fold.*.u_macro/addr0*", "u_fold.*.u_macro/wmask0*", "u_fold.*.u_macro/addr1*"]
 reason = "the SRAM view limits its address and mask pins to a 0.04 ns transition that no cell of the library can drive; the constraints hold them to 0.5 ns"
+
+# release 1.1 power recovery, at the power check's workload, corner and macro budget
+[[goal]]
+figure = "power_mw"
+max = 138.0
