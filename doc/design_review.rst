@@ -8,7 +8,10 @@ first whole sign-offs that changed the design, its constraints or its layout. Ro
 the addressed delay stores of release 1.1, which replaced the shift registers of the filter bank's tap store and the
 FFT's delay lines to save power. Concrete cases were worked through a model of the change and compared with the
 shift registers cycle by cycle (both channel counts, gaps in the valid, resets in mid-block), and none changed the
-ports. The rows are the costs and gaps that the review found.
+ports. The rows are the costs and gaps that the review found. Rows M1 to M3 come from the review of the clock gates
+in front of the memory macros, also for release 1.1, which worked the first access after idle cycles, back-to-back
+and alternating accesses, the clear, resets in mid-traffic and the timing of the enables through a model of one lane
+against the ungated lane.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -225,4 +228,26 @@ The covering tests are listed as planned, and runs/ records which of them have r
        multiplexers.
      - minor
      - The specification gives the stores, their gates and the cell count.
+     - reading of the specification
+   * - M1
+     - The saving was estimated from the clock pins alone at 14 mW, while every internal power figure of the macro's
+       view sits on its two clock pins, 34.5 mW for the eight at release 1.0, so gating both clocks at the workload's
+       share of selected cycles (18%) would save about 28 mW, and at sustained folding (about 49%) about 18 mW.
+     - minor
+     - The figures are stated as estimates from the macro's typical view. Only ``clk1`` is gated (row M2 and
+       ``runs/power-1.rst``), which saves its whole 17.3 mW whatever the workload.
+     - ``runs/power-1.rst``, ``make power`` and the sign-off's power check
+   * - M2
+     - With ``clk1`` on the gate of ``clk0``, one gated net runs about 1,030 um round each macro from the port-0
+       corner to the port-1 corner, beyond what the gate can drive within the slew limit, and every later edge on the
+       unused port is wasted power.
+     - moderate
+     - Port 1 has its own gate beside its pin, enabled only while the fold clears the memory after reset, which keeps
+       its select register at the tied value and its clock pin timed.
+     - clock report, sign-off clocks and electrical checks
+   * - M3
+     - The specification said that ``clk1`` is tied low, while the RTL drove it with the clock, and its clock-gate
+       table had no row for the macros.
+     - minor
+     - The specification describes the gate of ``clk1`` and why ``clk0`` has none.
      - reading of the specification

@@ -313,7 +313,13 @@ Fold
 
 Each Stokes parameter has one macro pair. The accumulator address ``a = bin x C + p`` has 10 bits. Words 0 to 511 are
 in the macro of row 1 and words 512 to 1023 in the macro of row 2, and the top address bit selects the macro. The fold
-uses only port 0, for read and write. Port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low).
+uses only port 0, for read and write. Port 1 is tied off (``csb1`` high, ``addr1`` low).
+
+The macro's view puts all of its internal power on its two clock pins, whether the macro is selected or not, so the
+unused port's clock has a gate beside its pin. The gate of ``clk1`` opens only while the fold clears the memory after
+reset, which keeps port 1's select register at the tied value and its clock pin timed. ``clk0`` is not gated, because
+its pin lies at the channel's end of the macro, where a gate would draw the clock tree's trunk, with its double
+spacing, into the mouth of gap 2-3 and the channel beside it, which global routing already fills.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +418,8 @@ the L within the insertion delay. hclk enters on the right edge next to the host
      - a valid sample at that stage's input
    * - each word address of the tap store and of the FFT delay lines
      - a valid sample at the store's input while its write counter is at that address
+   * - ``clk1`` of each memory macro
+     - the clear of the memory after reset
    * - predictor registers
      - the step, once per spectrum
    * - configuration registers, in both domains

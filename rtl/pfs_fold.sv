@@ -242,6 +242,7 @@ module pfs_fold #(
         pfs_fold_lane u_lane (
             .clk          (clk),
             .rst_n        (rst_n),
+            .test_mode    (test_mode),
             .read_enable  (e0_fold | (e0_dump && e0_lane == lane)),
             .read_fold    (e0_fold),
             .address      (e0_address),

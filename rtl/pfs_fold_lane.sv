@@ -1,6 +1,7 @@
 module pfs_fold_lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        read_enable,
     input  logic        read_fold,
     input  logic [9:0]  address,
@@ -73,21 +74,25 @@ module pfs_fold_lane (
     assign write_high = clear3 | (valid3 & address3[9]);
 
     pfs_sram u_sram_low (
-        .clk       (clk),
-        .select_n  (~(read_low | write_low)),
-        .write_n   (~write_low),
-        .address   (write_low ? address3[8:0] : address[8:0]),
-        .write_data(sum3),
-        .read_data (read_data_low)
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .select_n    (~(read_low | write_low)),
+        .write_n     (~write_low),
+        .port1_enable(clear3),
+        .address     (write_low ? address3[8:0] : address[8:0]),
+        .write_data  (sum3),
+        .read_data   (read_data_low)
     );
 
     pfs_sram u_sram_high (
-        .clk       (clk),
-        .select_n  (~(read_high | write_high)),
-        .write_n   (~write_high),
-        .address   (write_high ? address3[8:0] : address[8:0]),
-        .write_data(sum3),
-        .read_data (read_data_high)
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .select_n    (~(read_high | write_high)),
+        .write_n     (~write_high),
+        .port1_enable(clear3),
+        .address     (write_high ? address3[8:0] : address[8:0]),
+        .write_data  (sum3),
+        .read_data   (read_data_high)
     );
 
 `ifndef SYNTHESIS

@@ -1,13 +1,27 @@
 module pfs_sram (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        select_n,
+    input  logic        port1_enable,
     input  logic        write_n,
     input  logic [8:0]  address,
     input  logic [31:0] write_data,
     output logic [31:0] read_data
 );
 
-    // port 1 is unused; its clock follows port 0 so that the macro's clock pins are all timed
+    logic port1_clk;
+
+    // port 1 clock
+    // the macro draws power on every edge of each clock, selected or not. Port 1 is unused, and
+    // its clock runs only while the caller enables it, which keeps its select register at the
+    // tied value and its pin timed; the gate lies by the pin, at the corner opposite port 0.
+    pfs_clock_gate u_port1_gate (
+        .clk      (clk),
+        .enable   (port1_enable),
+        .test_mode(test_mode),
+        .gated_clk(port1_clk)
+    );
+
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0  (clk),
         .csb0  (select_n),
@@ -16,7 +30,7 @@ module pfs_sram (
         .addr0 (address),
         .din0  (write_data),
         .dout0 (read_data),
-        .clk1  (clk),
+        .clk1  (port1_clk),
         .csb1  (1'b1),
         .addr1 (9'd0),
         .dout1 ()
