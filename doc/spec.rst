@@ -596,6 +596,10 @@ the channel within 150 um of its ``dout0`` pin. The 252.8 um left by the outline
 on a macro's port-0 edge are as close as 0.68 um, less than the met4 pitch, and the halo leaves the router room to
 reach neighbouring pins off the track grid.
 
+Beside the two corners of the row-2 macro of column 3 that face gap 2-3, a strip 15 um wide and 60 um high outside
+the halo is kept free of cells in global placement. The detector output turns out of the gap there, and the vertical
+routes beside the corners ran over capacity in global routing when cells and their pins filled the strip.
+
 The two reserved bands are vertical, 25 um wide, on met4, centred in gap 0-1 (x = 906.2 to 931.2 um) and gap 1-2 (x =
 1,813.3 to 1,838.3 um), and run from the top edge down to the notch's top edge (y = 1,156). No met4 shape of the block
 lies in them. Cells may stand under them, and met1 to met3 and met5 may cross them.

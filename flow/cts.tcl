@@ -22,7 +22,7 @@ report_scene_slack "cts: before repair"
 
 # repair at both corners
 repair_design
-repair_timing -setup_margin 0.1 -hold_margin 0.1
+repair_timing_host_margin
 puts "cts: repair [expr {[clock seconds] - $start}] s"
 
 # legal placement

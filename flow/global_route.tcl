@@ -22,7 +22,7 @@ report_scene_slack "grt: routed"
 # the routes are updated in one incremental session around the repair and the legalization
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0.1 -hold_margin 0.1
+repair_timing_host_margin
 
 # port buffers
 # each port that switches meets a buffer or inverter first, and repair may have taken the

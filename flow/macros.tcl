@@ -57,6 +57,20 @@ foreach name $macros {
         [expr {double([$box xMax]) / $micron + $halo}] [expr {double([$box yMax]) / $micron + $halo}]]
 }
 
+# gap 2-3 beside column 3
+# the detector bus turns out of gap 2-3 into the fold channel at the top corner of the row-2
+# macro of column 3, and the lower arm's nets enter the gap at its bottom corner; global routing
+# ran over capacity beside both, so a strip beside each is kept free of cells in global placement
+set corner_strip 15.0
+set corner_height 60.0
+set strip_right [expr {[lindex $column_x 3] - $halo}]
+set strip_left [expr {$strip_right - $corner_strip}]
+set corner_strips [list \
+    [list $strip_left [expr {$row2_top - $corner_height}] $strip_right $row2_top] \
+    [list $strip_left $row2_y $strip_right [expr {$row2_y + $corner_height}]]]
+foreach region $corner_strips { create_blockage -region $region -soft }
+puts "macros: cells kept out of $corner_strips in global placement"
+
 # reserved bands
 # the host control bus crosses the block on met4 here, so met4 is blocked from the top
 # edge down to the notch, the grid's straps included; cells may sit below

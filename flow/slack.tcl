@@ -6,3 +6,20 @@ proc report_scene_slack {stage} {
             [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
 }
+
+# timing repair with more hold margin on the host paths
+# the host logic lies beside the mouth of gap 2-3, where detours after global routing ate its
+# hold margin, so its hclk paths are repaired against 0.05 ns more hold uncertainty than the
+# constraints give, and the constraints are read again afterwards
+proc repair_timing_host_margin {} {
+    foreach mode [dict keys $::mode_sdc] {
+        set_mode $mode
+        set_clock_uncertainty -hold 0.1 [get_clocks hclk]
+    }
+    set_mode func
+    repair_timing -setup_margin 0.1 -hold_margin 0.1
+    dict for {mode sdc} $::mode_sdc {
+        read_sdc -mode $mode $sdc
+    }
+    set_mode func
+}
