@@ -307,7 +307,8 @@ proc clock_trunks::check {block trunks bands {visit {}}} {
     dict for {index owner} $too_close {
         lassign [lindex $trunk_shapes $index] name layer box
         lassign $box x0 y0 x1 y1
-        lappend found [list trunk_spacing $name "$name [$layer getName] at ([um $x0] [um $y0]) ([um $x1] [um $y1]) closer than its rule to $owner"]
+        lappend found [list trunk_spacing $name "$name [$layer getName] at ([um $x0] [um $y0]) ([um $x1] [um $y1]) closer than its rule to $owner" \
+            [list $layer $box]]
     }
     return $found
 }
