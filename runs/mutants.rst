@@ -150,3 +150,34 @@ count``. With the bench so changed, ``signoff run --only lock,design,bench`` pas
 
    PASS  mutants      2 of 2 items passed, 273 s
            all: 28 of 30 caught (3 set aside); control: 18 of 20 caught (1 set aside)
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 adds ``pfs_delay_store`` and the gate of each macro's ``clk1``, so the sign-off drew again. On
+the first draw the delay store's words were an unpacked array read at a variable address, which the mutant check's
+reader turns into a memory cell that its prover cannot model, and no survivor was tried for equivalence (27 of 30
+caught). With the words in per-word registers and a packed read vector (``c85b3a4``) the proofs ran again. The
+record run at ``2aff8fa`` gives:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 405 s
+           survivor 4 (all): u_detect.take_x inverted as the condition of 'if (take_x) begin'
+           survivor 31 (all): 'timer == 9'd3' stuck at 1, in the logic of u_fold.fold_state
+           survivor 32 (all): u_predict.step_high is never reset
+           survivor 100 (control): u_fft.g_stage[0].position[1] inverted
+
+That is 27 of 30 over all modules and 19 of 20 in control logic. Three survivors are those above: the detector tag,
+the FFT position bit and the drain timer. The new one is ``step_high`` without its reset, and no run at the ports
+can see it either. ``step_high`` only opens the gate of the high halves of the phase model's registers, for the
+step after each low step. Without the reset it keeps its value while the reset lasts and for one cycle after, so
+the high halves may take a few extra steps then. A reset of the sclk domain clears ``model_valid`` and leaves the
+predictor unarmed, and the next arm commit loads every half of the model before ``model_valid`` is set and before
+any spectrum reads the phase, so the extra steps are overwritten. The zero-pair saturation was not drawn this time,
+and ``make zero-count`` still tests it.
+
+Two mutants fell in ``pfs_delay_store``, both on the write counter of FFT stage 0 (bit 2 inverted, and bit 0 stuck
+at 1 in the increment), and the run ``golden`` caught both. The unit's check ``tap_delayed`` compares each tap with a
+shift register of the whole store from reset on, and ``make bad-inputs`` shows it failing on
+``tests/cases/rtl_store_wraps_early.sed``.
