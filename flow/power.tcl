@@ -6,7 +6,8 @@ set spef [expr {[info exists ::env(PFS_POWER_SPEF)] ? $::env(PFS_POWER_SPEF) : "
 set min_share 0.90
 
 # inputs
-foreach {kind path} [list database $database activity $activity] {
+# the activity file is checked first, so that a bad one is refused before any layout is built
+foreach {kind path} [list activity $activity database $database] {
     if {![file isfile $path]} { error "power: no $kind file $path" }
     if {[file size $path] == 0} { error "power: $kind file $path is empty" }
 }
