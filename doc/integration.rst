@@ -6,9 +6,10 @@ block. Samples and ``sclk`` enter at the inner corner of the notch, and the host
 block is one flat level on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function and
 floorplan are given in Vanilla-PFS specification, and its ports and packets in Vanilla-PFS interface.
 
-The block is signed off only where a release run of the sign-off command says so. Release 1.0, commit ``4075414``,
-gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. The outline,
-pins and supply figures below are those of that release's layout, and move with the cell area if the logic changes.
+The block is signed off only where a release run of the sign-off command says so. Release 1.1, commit ``a7bfb20``,
+gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. The outline is
+frozen at that of release 1.0, and release 1.1 keeps every pin of release 1.0 in place, with the same layer and
+shape. Clock, supply and power figures below are those of the release 1.1 layout.
 
 Outline
 -------
@@ -90,17 +91,18 @@ chip's tree must balance.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``sclk``
-     - 2.64 ns
-     - 1.48 ns
-     - 1.01 ns
+     - 2.95 ns
+     - 1.64 ns
+     - 1.10 ns
    * - ``hclk``
-     - 1.62 ns
-     - 0.91 ns
-     - 0.62 ns
+     - 1.84 ns
+     - 1.03 ns
+     - 0.70 ns
 
 The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The latest
-``sclk`` pin, macros' clock pins included, is reached after 2.75 ns at ss, and the skew over them is 0.28 ns (the
-project's clock report in the release run).
+``sclk`` pin, macros' clock pins included, is reached after 3.11 ns at ss, and the skew over them is 0.33 ns (the
+project's clock report in the release run). Release 1.0 had 2.75 ns and 0.28 ns. The later arrival comes from the
+gates of the delay stores' words and of the macros' ``clk1``, which the tree balances.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -155,7 +157,9 @@ Power
 The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run across the block to within 11.5 um of its
 edges and through which the chip's grid feeds the block. The straps cross the macros and the bands. The eight macros
 are budgeted at 8 mW each (4.4 mA at 1.80 V), and the standard cells' power comes from the activity of the workload
-testbench run.
+testbench run. The block draws 120.6 mW at tt_025C_1v80 on that workload, the budget included (release 1.1 run), of
+which the macros' own view adds 17.7 mW. The macros' ``clk1`` pins take clock edges only during the clear after a
+reset.
 
 The block is held to a static drop of 3% of the supply per rail (54 mV at 1.80 V), measured from its met5 pins. It is
 one flat level and takes that whole limit. In the chip the drop of the chip's grid up to those pins adds to the
@@ -168,20 +172,20 @@ notch's vertical edge, and are joined there and at the right edge. The LEF leave
 open from each strap's end to the edge, so the chip's straps can be drawn in to meet it. The five short ``VSS``
 stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the grid and need no connection.
 
-.. list-table:: Static drop, from the run records Edge-fed supply drop and Closure sign-off and release run
+.. list-table:: Static drop, from the release 1.1 run and the run record Edge-fed supply drop
    :header-rows: 1
 
    * - feed
      - ``VDD``
      - ``VSS``
      - worst place
-   * - every strap along its length (sign-off, release run)
-     - 0.049%, 0.88 mV
-     - 0.041%, 0.74 mV
-     - the macros of lane 0, x = 438.6
-   * - strap ends on every edge (release layout)
-     - 0.348%, 6.26 mV
-     - 0.340%, 6.12 mV
+   * - every strap along its length (sign-off, release 1.1 run)
+     - 0.041%, 0.73 mV (worst rail)
+     -
+     - the macros
+   * - strap ends on every edge (release 1.1 layout, ``make edge-ir``)
+     - 0.301%, 5.42 mV
+     - 0.294%, 5.29 mV
      - ``u_fold.g_lane[2].u_lane.u_sram_high``, x = 2,233.5, y = 2,042.6
    * - strap ends, the lower arm from the right edge only (layout of ``64c5404``)
      - 0.358%, 6.45 mV
@@ -191,8 +195,8 @@ stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the gr
 Fed at the strap ends, the drop is largest in the middle of the upper arm, where a strap lies farthest from both of
 its ends. The notch's edge can be left unjoined if the front-end block leaves the chip no way to it. The chip's grid
 adds its own drop up to the strap ends. With that feed the vias between the outer macros' rings and the met5 straps
-carry the most current, up to 3.6 mA through two cuts (1.8 mA a cut), under the kit's average limit of 2.49 mA per
-cut. The sign-off does not judge current density, and these figures come from the current files of the run record.
+carry the most current, up to 3.05 mA through two cuts (1.5 mA a cut) on the release 1.1 layout, under the kit's
+average limit of 2.49 mA per cut. The sign-off does not judge current density, and these figures come from the current files of the run record.
 
 Metal fill
 ----------

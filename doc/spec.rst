@@ -13,12 +13,13 @@ and the same throughput at either value. The ports, registers, packets and arith
 Vanilla-PFS interface. This document gives the design behind them, its widths, timing, clocking and floorplan. The
 block is built on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros as one flat level, ``pfs``.
 
-The plan estimated about 36,000 cells at 16 channels, the top of the range. The measured size there is 26,015
-synthesized cells, and 36,213 once placed with taps, buffers and antenna diodes (release run at commit ``4075414``).
-The synthesized count is lower because the tap store and the delay lines are flip-flop words behind clock gates, with
-no enable multiplexers, and because the filter-bank and FFT saturations that the number ranges make unreachable are
-left out. The limit of 72,000 cells is a ceiling on the synthesized count, set at twice the estimate because synthesis
-settings alone move the count by half.
+The plan estimated about 36,000 cells at 16 channels, the top of the range. The measured size there is 28,261
+synthesized cells, and 40,342 once placed with taps, buffers and antenna diodes (release 1.1, commit ``a7bfb20``).
+The synthesized count is lower because the tap store and the delay lines are flip-flop words behind clock gates,
+with no enable multiplexers, and because the filter-bank and FFT saturations that the number ranges make unreachable
+are left out. The read multiplexers of the addressed stores add about 2,200 cells to release 1.0's 26,015. The limit
+of 72,000 cells is a ceiling on the synthesized count, set at twice the estimate because synthesis settings alone
+move the count by half.
 
 Pipeline
 --------

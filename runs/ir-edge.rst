@@ -128,3 +128,8 @@ On the release layout of ``4075414`` (DEF SHA-256 ``eaf2741bdadebb6f...``), ``ma
 points and gave 0.348% on ``VDD`` and 0.340% on ``VSS``, at the upper macro of lane 2, in 309 s. Its largest via4
 currents, read from the current files of that run, are 3.60 mA on ``VSS`` at (99.3, 1,384.5) and 2.56 mA on ``VDD``,
 each through two cuts. The run without the notch's edge was not repeated on that layout.
+
+On the release 1.1 layout (DEF SHA-256 ``5245e1a71667a64c...``, 120.6 mW), ``make edge-ir`` gave 0.301% (5.42 mV)
+on ``VDD`` and 0.294% (5.29 mV) on ``VSS``, at the upper macro of lane 2, in 367 s. Its largest via4 currents, read
+from the current files of that run, are 3.05 mA on ``VSS`` at (99.3, 1,384.5) and 2.17 mA on ``VDD`` at (102.7,
+2,050.9), each through two cuts. The run without the notch's edge was not repeated.

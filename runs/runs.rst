@@ -161,3 +161,30 @@ SIGNOFF_FLAGS=--record``.
      - 22 edges, one track each
      - 0 (21 false router markers)
      - 430,950
+   * - ``power-1.rst``
+     - ``c6d1af9``, ``21f17c2``, ``76a1077``
+     - final stage, ``make power`` and the sign-off's power check
+     - +0.573 (``76a1077``)
+     - 0
+     - +0.078 (ff)
+     - 8 edges, one track each
+     - 0 (21 false router markers)
+     - 458,712
+   * - ``route-4.rst``
+     - ``c6d1af9`` to ``22e30e6``
+     - global route, trials against the overflow
+     - +0.416 (flow's timer)
+     - 0
+     - +0.110 (ff)
+     - 40 edges before, 8 after, one track each
+     - 21 router markers, false class
+     -
+   * - ``release-2.rst``
+     - ``2aff8fa``, release ``a7bfb20``
+     - whole sign-off, PASS
+     - +0.573
+     - 0
+     - +0.078 (ff)
+     - 8 edges, one track each
+     - 0 (21 false router markers)
+     - 458,712
