@@ -148,7 +148,8 @@ Channel slots
 Detector
    With ``X = xr + j xi`` and ``Y = yr + j yi`` of one slot, the full-precision Stokes values are
    ``I = xr^2 + xi^2 + yr^2 + yi^2``, ``Q = xr^2 + xi^2 - yr^2 - yi^2``, ``U = 2 (xr yr + xi yi)`` and
-   ``V = 2 (xi yr - xr yi)``. Each is delivered as ``sat_24(floor(value, DET_SHIFT))``.
+   ``V = 2 (xi yr - xr yi)``. Each is delivered as ``sat_24(floor(value, DET_SHIFT))``. A value is clamped when
+   ``floor(value, DET_SHIFT)`` lies outside ``[-2^23, 2^23 - 1]``.
 
 Predictor
    The phase ``phi`` is in turns, unsigned 0.64 fixed point. ``d1``, ``d2`` and ``d3`` are signed 64-bit values with
@@ -159,7 +160,9 @@ Predictor
 
 Fold
    The Stokes value ``s`` (0 = I, 1 = Q, 2 = U, 3 = V) of slot ``p`` goes to accumulator word ``a = bin * C + p`` of
-   parameter ``s``, which becomes ``sat_32(word + value)``. Every word is zero at the start of a sub-integration.
+   parameter ``s``, which becomes ``sat_32(word + value)``. The update is clamped when the exact sum
+   ``word + value`` lies outside ``[-2^31, 2^31 - 1]``, and a sum equal to a bound is not clamped. Every word is zero
+   at the start of a sub-integration.
 
 Registers
 ---------
@@ -293,7 +296,7 @@ the type. Packets never interleave.
    * - 2
      - [15:0] first spectrum count [47:32], [23:16] ``FFT_SHIFT``, [28:24] ``DET_SHIFT`` in force
    * - 3
-     - [23:0] spectra folded
+     - [23:0] spectra folded, [27:24] fold clamp flags, [31:28] detector clamp flags
    * - 4
      - spectra between the previous sub-integration and this one, not folded (saturating), 0 for the first after
        arming; after a host-domain reset that aborts the first sub-integration after arming, every spectrum since
@@ -306,6 +309,18 @@ the type. Packets never interleave.
      - word ``a`` of parameter ``s`` at ``7 + 4a + s``, for ``a`` = 0 to 1023 and ``s`` = I, Q, U, V
    * - 4103
      - trailer: [31:28] 0xF, [27] truncated, [15:0] words ahead of the trailer (4103)
+
+Bit ``24 + s`` of header word 3 is set when at least one accumulator update of parameter ``s`` (0 = I, 1 = Q, 2 = U,
+3 = V) in the sub-integration was clamped. Bit ``28 + s`` is set when at least one Stokes value of parameter ``s``
+that the sub-integration folded was clamped in the detector. A clamp at either bound sets the flag. The flags cover
+exactly the vectors of the spectra that bits [23:0] count, so a spectrum that arrives during a dump or before the next
+sub-integration starts sets none. Every sub-integration starts with all eight flags clear, the first after a reset of
+either domain included. Stokes I is a sum of squares and never negative, and its words start at zero, so bits 24 and
+28 are never set by the lower bound. Q, U and V can be clamped at both bounds.
+
+The clamp flags are new in release 1.2, and bits [31:24] of word 3 were zero before. Nothing else at the ports
+differs from release 1.1. The packet lengths, the register map, the status packet, the throughput, the pause for the
+dump and the port timing are unchanged.
 
 .. list-table:: Status packet
    :header-rows: 1
@@ -380,3 +395,14 @@ Ordering
      - rejected with reason 1
    * - read and write-back on one macro
      - cannot happen: reads fall on odd cycles and write-backs on even ones, and an assertion checks it
+   * - clamp in the last folded spectrum of a sub-integration, against the drain
+     - flagged in the header of that sub-integration, because the last sum is complete within the drain, before
+       header word 3 is sent
+   * - clamp in the first folded spectrum after a dump
+     - flagged in the header of the sub-integration that the spectrum starts, not in the one before
+   * - detector clamp in a spectrum that arrives during a dump, or before the next sub-integration starts
+     - no flag in any header, because the spectrum is not folded
+   * - ``srst_n`` or ``hrst_n`` in a sub-integration that has clamped
+     - a sub-integration aborted before its dump gives no header. One aborted during its dump gives a cut packet, as
+       section Resets describes, whose header words already sent carry its flags. The next header starts with all
+       flags clear

@@ -19,7 +19,8 @@ The synthesized count is lower because the tap store and the delay lines are fli
 with no enable multiplexers, and because the filter-bank and FFT saturations that the number ranges make unreachable
 are left out. The read multiplexers of the addressed stores add about 2,200 cells to release 1.0's 26,015. The limit
 of 72,000 cells is a ceiling on the synthesized count, set at twice the estimate because synthesis settings alone
-move the count by half.
+move the count by half. Release 1.2 adds the clamp flags of the profile header, 12 flip-flops and a few tens of gates,
+to the release 1.1 layout. Its figures are given in the run record Release 1.2 sign-off.
 
 Pipeline
 --------
@@ -43,14 +44,16 @@ Pipeline
        configured right shift and saturation per stage
    * - detector
      - ``pfs_detect``
-     - Stokes values from the X and Y values of one channel, right shift and saturation to 24 bits
+     - Stokes values from the X and Y values of one channel, right shift and saturation to 24 bits, with a clamp bit
+       for each value
    * - predictor
      - ``pfs_predict``
      - phase polynomial stepped once per spectrum by three 64-bit forward-difference adds, bin of each channel from
        its dispersion offset
    * - fold
      - ``pfs_fold``, ``pfs_fold_lane`` (four)
-     - sub-integration control, dispatch of Stokes vectors, read-modify-write of the accumulators, dump and clear
+     - sub-integration control, dispatch of Stokes vectors, read-modify-write of the accumulators, clamp flags, dump
+       and clear
    * - host inbound
      - ``pfs_host_rx``
      - packet parser and the register file in the hclk domain
@@ -187,6 +190,11 @@ right shift ``DET_SHIFT``, with saturation. Because the FFT parts stay within 27
 full-precision value stays below 3.02 x 10^9 (7.5 x 10^8), and a ``DET_SHIFT`` of 9 or more (7 or more at 8 channels)
 keeps each single value clear of saturation.
 
+A value that the shift leaves outside 24 bits is clamped, and the detector registers a clamp bit for each parameter
+(``d_clamp``) beside the four values. The profile header reports the clamps of the folded vectors, so the host can see
+that ``DET_SHIFT`` was too small for the signal. Stokes I is never negative, so it is clamped only at the upper bound,
+and Q, U and V at either bound.
+
 Accumulators
 ~~~~~~~~~~~~
 
@@ -194,6 +202,12 @@ An accumulator word is 32 bits signed, with saturation. A delivered value is at 
 = 256 full-scale updates fill a word. A word is updated at most once per spectrum, and a sub-integration holds up to
 2^24 - 1 spectra (6.87 s at 16 channels and 3.44 s at 8). The host must therefore choose ``DET_SHIFT`` for the
 expected signal level.
+
+A sum that does not fit 32 bits is clamped to the nearer bound, and the profile header reports it for each parameter.
+A fold flag without a detector flag shows that single values were in range but the sub-integration put too many of
+them into one word, so ``DET_SHIFT`` was too small for that ``SUBINT_LEN``. The host can then raise ``DET_SHIFT`` or
+shorten ``SUBINT_LEN`` in the next scale set. A word of I starts at zero and only grows, so it is clamped only at the
+upper bound.
 
 For noise of rms ``s`` counts in each of I and Q at the sample bus, the mean full-precision Stokes I of one channel is
 ``4 s^2 S / 2^16``, divided by four for each bit set in ``FFT_SHIFT``, where ``S`` is the sum of the squared
@@ -335,7 +349,7 @@ spacing, into the mouth of gap 2-3 and the channel beside it, which global routi
    * - E2
      - read data, launched after the falling edge, registered within 150 um of the macro's ``dout0`` pins
    * - E3
-     - 32-bit saturating sum registered, in one cycle
+     - 32-bit saturating sum registered, in one cycle, and the lane's clamp taken into the fold's flags
    * - E4
      - the macro samples the write-back on port 0, from the lane's copy of the address
 
@@ -355,6 +369,55 @@ to 0.5 ns with that reason.
 
 After a reset the fold writes zero to all 512 words of each macro, in 512 cycles, before the first sub-integration
 starts, because the macro contents are undefined at power-up and after a reset that cut a dump.
+
+The fold keeps two sets of clamp flags for header word 3 (Vanilla-PFS interface, section Outbound packets),
+``fold_clamped`` and ``det_clamped``, with bit ``s`` for Stokes parameter ``s``. Each lane signals ``clamped`` in the E3
+cycle of a fold update, and never for a dump read or a clear, when the 33-bit sum of the read word and its Stokes
+value does not fit 32 bits. The flags are cleared in the cycle
+in which the first vector of a sub-integration reaches the idle fold (``fold_start``), and in every cycle they take in
+the lanes' clamps and, for a vector that is folded, its ``d_clamp`` bits:
+
+``fold_clamped <= (fold_start ? 0 : fold_clamped) | lane_clamped``
+
+``det_clamped <= (fold_start ? 0 : det_clamped) | (fold_vector ? d_clamp : 0)``
+
+In the cycle of the clear the flags take the first vector's own detector clamps, so nothing from before the start
+reaches the header. The last folded vector registers its sum at E3 within the four drain cycles, and header word 3 is
+issued at least four cycles after the last E3, so every flag of the sub-integration is in place when the header reads it. No
+vector is folded during the dump, and the flags hold until the next start.
+
+.. list-table:: Clamp registers
+   :header-rows: 1
+
+   * - register
+     - module
+     - bits
+     - clock
+     - reset
+     - content
+   * - ``d_clamp``
+     - ``pfs_detect``
+     - 4
+     - ``sclk``, ungated
+     - none, like ``d_i`` to ``d_v``
+     - detector clamps of the vector delivered in the same cycle
+   * - ``fold_clamped``
+     - ``pfs_fold``
+     - 4
+     - ``sclk``, ungated
+     - sclk-domain reset
+     - an accumulator update of the sub-integration was clamped
+   * - ``det_clamped``
+     - ``pfs_fold``
+     - 4
+     - ``sclk``, ungated
+     - sclk-domain reset
+     - a folded vector of the sub-integration was clamped in the detector
+
+A reset of the sclk domain clears the flags. A reset of the hclk domain, seen as the synchronous clear, aborts the
+sub-integration but does not clear them, and vectors still in the lanes can set fold flags during the abort. The
+first vector of the next sub-integration clears them before any header reads them, so an aborted sub-integration
+leaves nothing in the next header.
 
 Dump
 ----
@@ -428,7 +491,8 @@ the L within the insertion delay. hclk enters on the right edge next to the host
    * - profile FIFO storage
      - a write into the FIFO
 
-All gates are instances of ``pfs_clock_gate``, and ``test_mode`` forces them open.
+All gates are instances of ``pfs_clock_gate``, and ``test_mode`` forces them open. The detector's output register,
+its clamp bits included, and the fold's clamp flags are clocked by the ungated sclk.
 
 Each crossing between the domains is one of three kinds: the configuration copy (request and acknowledge through
 ``pfs_sync``, data taken under the synchronized request), the profile FIFO (Gray pointers through ``pfs_sync``, words

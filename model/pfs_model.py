@@ -10,6 +10,7 @@ PROFILE_WORDS = 7 + 4 * ACCUMULATOR_WORDS
 
 Pair = namedtuple('Pair', 'x y cycle x_cycle y_cycle')
 SampleStream = namedtuple('SampleStream', 'pairs start pps_cycles alternation_errors zero_pairs carry held')
+Subint = namedtuple('Subint', 'words fold_clamped det_clamped')
 
 
 # integer helpers
@@ -191,17 +192,28 @@ def slot_bin(p, channels):
 
 # detector
 
-def detect(x, y, det_shift):
+def stokes_values(x, y):
     xr, xi = x
     yr, yi = y
-    values = (xr * xr + xi * xi + yr * yr + yi * yi,
-              xr * xr + xi * xi - yr * yr - yi * yi,
-              2 * (xr * yr + xi * yi),
-              2 * (xi * yr - xr * yi))
-    return tuple(sat(value >> det_shift, 24) for value in values)
+    return (xr * xr + xi * xi + yr * yr + yi * yi,
+            xr * xr + xi * xi - yr * yr - yi * yi,
+            2 * (xr * yr + xi * yi),
+            2 * (xi * yr - xr * yi))
 
 
-def stokes_blocks(pairs, channels, fft_shift, det_shift):
+def detect(x, y, det_shift):
+    return tuple(sat(value >> det_shift, 24) for value in stokes_values(x, y))
+
+
+def detect_clamps(x, y, det_shift):
+    flags = 0
+    for s, value in enumerate(stokes_values(x, y)):
+        if sat(value >> det_shift, 24) != value >> det_shift:
+            flags |= 1 << s
+    return flags
+
+
+def spectrum_blocks(pairs, channels, fft_shift):
     stream = blocks(pairs, channels)
     x_filtered = filter_bank([[pair.x for pair in block] for block in stream], channels)
     y_filtered = filter_bank([[pair.y for pair in block] for block in stream], channels)
@@ -209,8 +221,12 @@ def stokes_blocks(pairs, channels, fft_shift, det_shift):
     for m in range(len(stream)):
         x_spectrum = fft(x_filtered[m], channels, fft_shift)
         y_spectrum = fft(y_filtered[m], channels, fft_shift)
-        result.append([detect(x_spectrum[p], y_spectrum[p], det_shift) for p in range(channels)])
+        result.append(list(zip(x_spectrum, y_spectrum)))
     return result
+
+
+def stokes_blocks(pairs, channels, fft_shift, det_shift):
+    return [[detect(x, y, det_shift) for x, y in block] for block in spectrum_blocks(pairs, channels, fft_shift)]
 
 
 # predictor
@@ -259,31 +275,44 @@ def bin_table(state, offsets, channels, count):
 
 # fold
 
-def fold(stokes_by_count, bins_by_count, first, length, channels):
+def fold_flagged(stokes_by_count, clamps_by_count, bins_by_count, first, length, channels):
     words = [[0] * ACCUMULATOR_WORDS for _ in range(4)]
+    fold_clamped = 0
+    det_clamped = 0
     for n in range(first, first + length):
         for p in range(channels):
             address = bins_by_count[n][p] * channels + p
+            det_clamped |= clamps_by_count[n][p]
             for s in range(4):
-                words[s][address] = sat(words[s][address] + stokes_by_count[n][p][s], 32)
-    return words
+                total = words[s][address] + stokes_by_count[n][p][s]
+                if sat(total, 32) != total:
+                    fold_clamped |= 1 << s
+                words[s][address] = sat(total, 32)
+    return Subint(words, fold_clamped, det_clamped)
+
+
+def fold(stokes_by_count, bins_by_count, first, length, channels):
+    clamps = [[0] * channels for _ in stokes_by_count]
+    return fold_flagged(stokes_by_count, clamps, bins_by_count, first, length, channels).words
 
 
 def fold_subint(pairs, spectrum_zero, state, offsets, channels, first, length, fft_shift, det_shift):
     # state is the phase model loaded at count 0
-    stokes = stokes_blocks(pairs, channels, fft_shift, det_shift)[spectrum_zero:]
+    spectra = spectrum_blocks(pairs, channels, fft_shift)[spectrum_zero:]
+    stokes = [[detect(x, y, det_shift) for x, y in block] for block in spectra]
+    clamps = [[detect_clamps(x, y, det_shift) for x, y in block] for block in spectra]
     table = bin_table(state, offsets, channels, first + length)
-    return fold(stokes, table, first, length, channels)
+    return fold_flagged(stokes, clamps, table, first, length, channels)
 
 
 # outbound packets
 
 def profile_packet(number, first, fft_shift, det_shift, folded, skipped, alternation_errors, zero_pairs,
-                   words, truncated_after=None):
+                   words, truncated_after=None, fold_clamped=0, det_clamped=0):
     packet = [(0x1 << 28) | (number & 0xFFFFFF),
               first & MASK32,
               ((first >> 32) & 0xFFFF) | ((fft_shift & 0xFF) << 16) | ((det_shift & 0x1F) << 24),
-              folded & 0xFFFFFF,
+              (folded & 0xFFFFFF) | ((fold_clamped & 0xF) << 24) | ((det_clamped & 0xF) << 28),
               min(skipped, MASK32),
               min(alternation_errors, MASK32),
               min(zero_pairs, MASK32)]

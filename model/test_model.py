@@ -1,5 +1,6 @@
 import cmath
 import filecmp
+import itertools
 import math
 import os
 import random
@@ -231,6 +232,47 @@ class DetectorTest(unittest.TestCase):
         self.assertEqual(model.detect((32767, -32768), (-32768, -32768), 0), (8388607, -65535, 65536, 8388607))
         self.assertEqual(model.detect((32767, 0), (0, 32767), 0), (8388607, 0, 0, -8388608))
 
+    def test_clamps_at_each_bound(self):
+        # (x, y, shift, full-precision values, flags); U and V never exceed I, so they clamp only with I
+        cases = [((2048, 0), (0, 2048), 0, (1 << 23, 0, 0, -(1 << 23)), 0b0001),
+                 ((4095, 90), (8, 5), 1, (16777214, 16777036, 66420, -39510), 0b0000),
+                 ((2048, 2048), (0, 0), 0, (1 << 23, 1 << 23, 0, 0), 0b0011),
+                 ((2896, 43), (7, 3), 0, (8388723, 8388607, 40802, -16774), 0b0001),
+                 ((0, 0), (2048, 2049), 0, (8392705, -8392705, 0, 0), 0b0011),
+                 ((0, 0), (4096, 0), 1, (1 << 24, -(1 << 24), 0, 0), 0b0001),
+                 ((0, 0), (4096, 1), 1, ((1 << 24) + 1, -(1 << 24) - 1, 0, 0), 0b0011),
+                 ((2048, 0), (2048, 0), 0, (1 << 23, 0, 1 << 23, 0), 0b0101),
+                 ((4096, 1), (2048, -1), 1, (20971522, 12582912, 16777214, 12288), 0b0001),
+                 ((2049, 0), (-2048, 0), 0, (8392705, 4097, -8392704, 0), 0b0101),
+                 ((0, 2048), (2049, 0), 0, (8392705, -4097, 0, 8392704), 0b1001),
+                 ((1, 4096), (2048, 1), 1, (20971522, 12582912, 12288, 16777214), 0b0001),
+                 ((2049, 0), (0, 2048), 0, (8392705, 4097, 0, -8392704), 0b1001)]
+        for x, y, shift, values, flags in cases:
+            with self.subTest(x=x, y=y, shift=shift):
+                self.assertEqual(model.stokes_values(x, y), values)
+                self.assertEqual(model.detect_clamps(x, y, shift), flags)
+                delivered = model.detect(x, y, shift)
+                for s in range(4):
+                    clamped = delivered[s] != values[s] >> shift
+                    self.assertEqual(clamped, bool(flags >> s & 1))
+
+    def test_clamps_of_full_range(self):
+        self.assertEqual(model.detect_clamps((-32768, -32768), (-32768, -32768), 0), 0b0101)
+        self.assertEqual(model.detect_clamps((32767, 0), (16384, 16384), 0), 0b1111)
+        self.assertEqual(model.detect_clamps((-32768, -32768), (-32768, -32768), 9), 0b0101)
+        self.assertEqual(model.detect_clamps((-32768, -32768), (-32768, -32768), 10), 0)
+        self.assertEqual(model.detect_clamps((-32768, -32768), (-32768, -32768), 31), 0)
+
+    def test_i_never_negative(self):
+        parts = (-32768, -32767, -1, 0, 1, 32767)
+        for x in itertools.product(parts, repeat=2):
+            for y in itertools.product(parts, repeat=2):
+                value = model.stokes_values(x, y)[0]
+                self.assertGreaterEqual(value, 0)
+                for shift in (0, 1, 8, 9, 31):
+                    self.assertGreaterEqual(model.detect(x, y, shift)[0], 0)
+                    self.assertEqual(model.detect_clamps(x, y, shift) & 1, value >> shift >= 1 << 23)
+
 
 class PredictorTest(unittest.TestCase):
 
@@ -329,6 +371,144 @@ class FoldTest(unittest.TestCase):
         self.assertEqual(words[0][1], 10)
 
 
+def one_word(values, channels, s):
+    # spectrum n puts values[n] on parameter s of slot 0 and nothing elsewhere
+    stokes = []
+    for value in values:
+        spectrum = [(0, 0, 0, 0)] * channels
+        vector = [0, 0, 0, 0]
+        vector[s] = value
+        spectrum[0] = tuple(vector)
+        stokes.append(spectrum)
+    return stokes
+
+
+def detector_spectra(parts_by_count, det_shift):
+    stokes = [[model.detect(x, y, det_shift) for x, y in spectrum] for spectrum in parts_by_count]
+    clamps = [[model.detect_clamps(x, y, det_shift) for x, y in spectrum] for spectrum in parts_by_count]
+    return stokes, clamps
+
+
+class ClampFlagTest(unittest.TestCase):
+
+    channels = 8
+
+    def fold_one_word(self, values, s, length):
+        stokes = one_word(values, self.channels, s)
+        clamps = [[0] * self.channels for _ in values]
+        table = [[0] * self.channels for _ in values]
+        return model.fold_flagged(stokes, clamps, table, 0, length, self.channels)
+
+    def test_fold_upper_bound(self):
+        # 256 full-scale updates leave 255 below the bound
+        values = [(1 << 23) - 1] * 256 + [255, 1, -5]
+        for s in range(4):
+            with self.subTest(s=s):
+                result = self.fold_one_word(values, s, 256)
+                self.assertEqual((result.words[s][0], result.fold_clamped), ((1 << 31) - 256, 0))
+                result = self.fold_one_word(values, s, 257)
+                self.assertEqual((result.words[s][0], result.fold_clamped), ((1 << 31) - 1, 0))
+                result = self.fold_one_word(values, s, 258)
+                self.assertEqual((result.words[s][0], result.fold_clamped), ((1 << 31) - 1, 1 << s))
+                result = self.fold_one_word(values, s, 259)
+                self.assertEqual((result.words[s][0], result.fold_clamped), ((1 << 31) - 6, 1 << s))
+                self.assertEqual(result.det_clamped, 0)
+
+    def test_fold_lower_bound(self):
+        # I is never delivered negative, so only Q, U and V reach this bound
+        values = [-(1 << 23)] * 256 + [-1, 7]
+        for s in range(1, 4):
+            with self.subTest(s=s):
+                result = self.fold_one_word(values, s, 256)
+                self.assertEqual((result.words[s][0], result.fold_clamped), (-(1 << 31), 0))
+                result = self.fold_one_word(values, s, 257)
+                self.assertEqual((result.words[s][0], result.fold_clamped), (-(1 << 31), 1 << s))
+                result = self.fold_one_word(values, s, 258)
+                self.assertEqual((result.words[s][0], result.fold_clamped), (-(1 << 31) + 7, 1 << s))
+
+    def test_fold_i_stays_positive(self):
+        parts = [((-32768, -32768), (-32768, -32768))] * self.channels
+        stokes, clamps = detector_spectra([parts] * 300, 0)
+        table = [[0] * self.channels for _ in stokes]
+        result = model.fold_flagged(stokes, clamps, table, 0, 300, self.channels)
+        self.assertEqual(result.words[0][0], (1 << 31) - 1)
+        self.assertEqual((result.fold_clamped, result.det_clamped), (0b0101, 0b0101))
+        self.assertTrue(all(word >= 0 for word in result.words[0]))
+
+    def test_detector_flags_per_parameter(self):
+        quiet = ((100, -20), (30, 40))
+        loud = {0: ((2048, 0), (0, 2048)), 1: ((0, 0), (2048, 2049)), 2: ((2049, 0), (-2048, 0)),
+                3: ((0, 2048), (2049, 0))}
+        for s, flags in ((0, 0b0001), (1, 0b0011), (2, 0b0101), (3, 0b1001)):
+            with self.subTest(s=s):
+                spectra = [[quiet] * self.channels for _ in range(4)]
+                spectra[2][5] = loud[s]
+                stokes, clamps = detector_spectra(spectra, 0)
+                table = [[0] * self.channels for _ in spectra]
+                result = model.fold_flagged(stokes, clamps, table, 0, 4, self.channels)
+                self.assertEqual((result.det_clamped, result.fold_clamped), (flags, 0))
+
+    def test_last_folded_spectrum(self):
+        quiet = ((100, -20), (30, 40))
+        spectra = [[quiet] * self.channels for _ in range(6)]
+        spectra[4][self.channels - 1] = ((2049, 0), (0, 2048))
+        stokes, clamps = detector_spectra(spectra, 0)
+        table = [[0] * self.channels for _ in spectra]
+        result = model.fold_flagged(stokes, clamps, table, 1, 4, self.channels)
+        self.assertEqual(result.det_clamped, 0b1001)
+        result = model.fold_flagged(stokes, clamps, table, 0, 4, self.channels)
+        self.assertEqual(result.det_clamped, 0)
+
+        values = [(1 << 23) - 1] * 256 + [255, 1]
+        stokes = one_word(values, self.channels, 2)
+        clamps = [[0] * self.channels for _ in values]
+        table = [[0] * self.channels for _ in values]
+        self.assertEqual(model.fold_flagged(stokes, clamps, table, 0, 258, self.channels).fold_clamped, 0b0100)
+        self.assertEqual(model.fold_flagged(stokes, clamps, table, 1, 257, self.channels).fold_clamped, 0)
+
+    def test_clamps_outside_the_subint(self):
+        # the spectra before the first and after the last, which arrive between sub-integrations or during a dump
+        quiet = ((100, -20), (30, 40))
+        loud = ((32767, 0), (16384, 16384))
+        spectra = [[quiet] * self.channels for _ in range(8)]
+        for n in (0, 1, 6, 7):
+            spectra[n] = [loud] * self.channels
+        stokes, clamps = detector_spectra(spectra, 0)
+        self.assertEqual(clamps[0][0], 0b1111)
+        table = [[0] * self.channels for _ in spectra]
+        result = model.fold_flagged(stokes, clamps, table, 2, 4, self.channels)
+        self.assertEqual((result.det_clamped, result.fold_clamped), (0, 0))
+        self.assertEqual(result.words[0][0], 4 * stokes[2][0][0])
+
+    def test_subint_after_clamped_subint(self):
+        channels = self.channels
+        pairs = []
+        for k in range(24 * channels):
+            amplitude = 120 if k < 4 * channels else 10
+            tone = amplitude * cmath.exp(2j * math.pi * k / channels)
+            sample = (round(tone.real), round(tone.imag))
+            pairs.append(model.Pair(sample, (0, 0), 2 * k + 1, 2 * k, 2 * k + 1))
+        state = model.predictor_state(0, 0, 0, 0)
+        offsets = [0] * channels
+
+        first = model.fold_subint(pairs, 0, state, offsets, channels, 0, 4, 0, 0)
+        self.assertEqual((first.det_clamped, first.fold_clamped), (0b0011, 0))
+        second = model.fold_subint(pairs, 0, state, offsets, channels, 10, 8, 0, 0)
+        self.assertEqual((second.det_clamped, second.fold_clamped), (0, 0))
+        self.assertNotEqual(second.words[0], [0] * model.ACCUMULATOR_WORDS)
+
+        # a larger shift takes the same loud spectra clear of the detector's bound
+        third = model.fold_subint(pairs, 0, state, offsets, channels, 0, 4, 0, 5)
+        self.assertEqual((third.det_clamped, third.fold_clamped), (0, 0))
+
+        packet = model.profile_packet(0, 0, 0, 0, 4, 0, 0, 0, first.words,
+                                      fold_clamped=first.fold_clamped, det_clamped=first.det_clamped)
+        self.assertEqual(packet[3], 0x30000004)
+        packet = model.profile_packet(1, 10, 0, 0, 8, 6, 0, 0, second.words,
+                                      fold_clamped=second.fold_clamped, det_clamped=second.det_clamped)
+        self.assertEqual(packet[3], 8)
+
+
 class PacketTest(unittest.TestCase):
 
     def test_profile(self):
@@ -340,6 +520,13 @@ class PacketTest(unittest.TestCase):
         self.assertEqual(packet[1], 0x12345678)
         self.assertEqual(packet[2], 0x130AABCD)
         self.assertEqual(packet[3:7], [1000, 5, 0xFFFFFFFF, 2])
+
+        flagged = model.profile_packet(0, 0, 0, 0, 0xFFFFFF, 0, 0, 0, words, fold_clamped=0b1010, det_clamped=0b0101)
+        self.assertEqual(flagged[3], 0x5AFFFFFF)
+        flagged = model.profile_packet(0, 0, 0, 0, 1, 0, 0, 0, words, fold_clamped=0b0001, det_clamped=0b1000)
+        self.assertEqual(flagged[3], 0x81000001)
+        cut = model.profile_packet(0, 0, 0, 0, 1, 0, 0, 0, words, truncated_after=5, det_clamped=0b0010)
+        self.assertEqual(cut[3], 0x20000001)
         self.assertEqual(packet[7 + 4 * 3 + 2], (2 << 20) + 3 - 512)
         self.assertEqual(packet[7], (-512) & 0xFFFFFFFF)
         self.assertEqual(packet[-1], 0xF0000000 | 4103)
