@@ -11,7 +11,11 @@ shift registers cycle by cycle (both channel counts, gaps in the valid, resets i
 ports. The rows are the costs and gaps that the review found. Rows M1 to M3 come from the review of the clock gates
 in front of the memory macros, also for release 1.1, which worked the first access after idle cycles, back-to-back
 and alternating accesses, the clear, resets in mid-traffic and the timing of the enables through a model of one lane
-against the ungated lane.
+against the ungated lane. Rows C1 to C10 come from the review of the clamp flags of release 1.2 and of the plan to
+add them as a functional ECO on the release 1.1 layout (run record Clamp flags as a functional ECO). It worked a clamp
+on the last spectrum before the drain, a clamp in the first spectrum after a dump, clamps of each sign on Q, U and V,
+a detector clamp during the dump, both resets in a clamped sub-integration, scan through the new flip-flops, the flag
+logic on the fold's one-cycle add at ss and the padding of new cells in the fold channel.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -251,3 +255,71 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - The specification describes the gate of ``clk1`` and why ``clk0`` has none.
      - reading of the specification
+   * - C1
+     - Each new cell was to be placed at the mean of the cells that it connects to, which puts a lane's fold flag
+       hundreds of microns from the lane's overflow term, on the E3 path of the 32-bit add at ss. The first ECO run
+       showed it: the flag of lane 1 missed setup by 1.73 ns and the lane's own sum by 1.61 ns.
+     - serious
+     - A new gate that taps a start net with less than 3 ns of setup slack is placed at that net's driver, so the
+       long wire falls on the flag's own output, which has the cycle to itself. Repair then buffers the new nets
+       only, with every start cell and untouched start net kept from it.
+     - ECO run record, sign-off slack
+   * - C2
+     - A clamp term taken from the lane's raw overflow would be set by dump reads and by stale values ahead of a
+       start, and would be unknown after a reset in a four-state run.
+     - moderate
+     - The lane's ``clamped`` is the overflow of a fold update alone (the fold valid at E3), and the specification
+       says so.
+     - bench runs with dumps and starts, unknown-output check
+   * - C3
+     - If the detector's clamp bits were taken at E0, a vector held for one cycle by the parity hold would take its
+       neighbour's bits.
+     - minor
+     - No change: ``det_clamped`` takes ``d_clamp`` in the cycle in which the vector reaches the fold, with
+       ``fold_vector``, before the parity hold.
+     - bench runs with gaps, which move the parity
+   * - C4
+     - The plan set no bound on how far legalization may move a new cell in a full channel, and a new cell could
+       take the padding site of a locked start cell.
+     - moderate
+     - The ECO reports each new cell's distance from its wanted place, the legalizer keeps the padding of every
+       cell, and the product rules are checked on the final database. A broken rule stops the release.
+     - ECO run record, product rules report
+   * - C5
+     - A new flip-flop stitched after a hold buffer or a lockup latch would bypass the hold fix between its
+       neighbour and the next flop.
+     - moderate
+     - A new flip-flop follows only a neighbour whose output feeds the next flop's scan input directly, and takes
+       over that input, so every hold buffer of the chain stays. Hold in the shift mode is judged at ff and ss.
+     - sign-off slack in the shift mode, scan flush
+   * - C6
+     - The new flip-flops lengthen the chains beside the fold and detector, which the plan did not record.
+     - minor
+     - The chain lengths are recorded, and the scan flush runs through all eight chains of the final netlist.
+     - scan flush
+   * - C7
+     - A start net equal to the wanted one only with ``test_mode`` at 0, such as a reset before the test bypass,
+       would reset the new flip-flops during a shift.
+     - moderate
+     - The patch simulation drives every port, ``test_mode`` and ``scan_en`` included, with random values, so a net
+       is taken only where it matches in every mode. The equivalence checks prove the result.
+     - equivalence checks, scan flush
+   * - C8
+     - Random values almost never reach a sum or a shifted value exactly at a bound, so a start select that also
+       fires at equality could be taken for the clamp term.
+     - moderate
+     - The sign-off's equivalence checks prove the patched netlist, and a failure stops the release. The model
+       tests and the bench include exact-bound values, which must not set a flag.
+     - equivalence checks, model tests, bench
+   * - C9
+     - The plan did not say how the frozen check treats fill, resized start cells, clock leaves with new sinks and
+       neighbours that the router moves.
+     - minor
+     - Fill is not counted by the frozen check. No start cell is resized. The new flip-flops are excepted by name
+       from the clock tree, and the rerouted neighbours are counted in ``nets_rerouted``.
+     - sign-off frozen check
+   * - C10
+     - A start database that differs from release 1.1 would give a release that is not an ECO of it.
+     - moderate
+     - make checks the start DEF against the SHA-256 of release 1.1 before the ECO and stops on a mismatch.
+     - ``make eco``
