@@ -81,8 +81,10 @@ $(BUILD)/grt.stamp: FORCE $(BUILD)/cts.odb
 $(BUILD)/route.stamp: FORCE $(BUILD)/grt.odb
 	$(call stamp,$(BUILD)/grt.odb $(STAGE_COMMON) flow/route.tcl $(PFS_TRUNK_LAYERS))
 
+ifndef ECO_START
 $(BUILD)/eco.stamp: FORCE $(BUILD)/routed.odb
 	$(call stamp,$(BUILD)/routed.odb $(STAGE_COMMON) flow/eco.tcl flow/clock_trunks.tcl $(PFS_TRUNK_LAYERS))
+endif
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(BUILD)/eco.odb $(STAGE_COMMON) flow/final.tcl)
@@ -125,14 +127,78 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
 	$(layout) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 
+ifndef ECO_START
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(layout) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+endif
 
 $(BUILD)/final/pfs.odb: $(BUILD)/final.stamp
 	$(layout) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 
 $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/pfs.def $@ $(PLATFORM)/sky130hd.lyt > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+
+# release 1.2
+# the clamp flags are a functional ECO on the release 1.1 database, which the stages above rebuild
+# from the unchanged RTL and scripts. The RTL and bench changes are patches in eco/, applied to
+# copies in the ECO's build folder, and the ECO's stages run in a make of their own on that folder,
+# with ECO_START naming the start's build; from its routed database on, the stages above serve both
+ECO ?= build/eco
+ECO_SIGNOFF_OUT ?= build/signoff/pfs-eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+START_DEF_SHA256 := 5245e1a71667a64c3893f08acc076bd82a53ded093acdae68bae6a5ba94906ef
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=eco/design.json \
+	SIM_DIR=$(ECO)/sim SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_START=$(BUILD)
+.PHONY: eco-build eco-sources eco-start
+
+$(ECO)/sources.stamp: FORCE
+	$(call stamp,$(RTL) $(wildcard tb/*) $(ECO_PATCHES))
+
+$(ECO)/sources.done: $(ECO)/sources.stamp
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	mkdir -p $(ECO)/rtl $(ECO)/tb
+	cp $(RTL) $(ECO)/rtl/
+	cp tb/* $(ECO)/tb/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO)/sources.done
+
+# the start must be release 1.1's layout to the bit
+eco-start: $(BUILD)/final/pfs.odb
+	@echo "$(START_DEF_SHA256)  $(BUILD)/final/pfs.def" | sha256sum --check --quiet \
+		|| { echo "eco: the start DEF is not release 1.1's"; exit 1; }
+	@echo "eco: start DEF $(BUILD)/final/pfs.def has SHA-256 $(START_DEF_SHA256)"
+
+eco-build: eco-start eco-sources
+	$(ECO_MAKE) $(ECO)/sram.lef $(ECO)/final/pfs.gds $(ECO)/handoff.done
+
+# any other target on the ECO's build and sources, such as eco-power or eco-picture-routed
+eco-%: eco-sources
+	$(ECO_MAKE) $*
+
+ifdef ECO_START
+$(BUILD)/patch.stamp: FORCE $(BUILD)/synth.v
+	$(call stamp,$(ECO_START)/final/pfs.v $(BUILD)/synth.v eco/patch.py eco/netlist.py)
+
+$(BUILD)/patch.tcl: $(BUILD)/patch.stamp
+	python3 eco/patch.py $(ECO_START)/final/pfs.v $(BUILD)/synth.v $@ --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--liberty $(BUILD)/sram.lib --inserted 'scan_out*' > $(BUILD)/patch.log 2>&1 || (tail -20 $(BUILD)/patch.log; exit 1)
+	@grep '^patch: [0-9]* registers' $(BUILD)/patch.log
+
+$(BUILD)/apply.stamp: FORCE $(BUILD)/patch.tcl $(BUILD)/sram.lib
+	$(call stamp,$(ECO_START)/final/pfs.odb $(BUILD)/patch.tcl $(STAGE_COMMON) eco/apply.tcl)
+
+$(BUILD)/eco_placed.odb: $(BUILD)/apply.stamp
+	PFS_ECO_START=$(abspath $(ECO_START))/final/pfs.odb PFS_ECO_PATCH=$(abspath $(BUILD))/patch.tcl PFS_FLOW=$(abspath flow) \
+		$(layout) eco/apply.tcl > $(BUILD)/apply.log 2>&1 || (tail -20 $(BUILD)/apply.log; exit 1)
+
+$(BUILD)/eco.stamp: FORCE $(BUILD)/eco_placed.odb
+	$(call stamp,$(BUILD)/eco_placed.odb $(BUILD)/eco_nets.txt $(STAGE_COMMON) eco/route.tcl flow/clock_trunks.tcl)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	PFS_FLOW=$(abspath flow) $(layout) eco/route.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+endif
 
 # hand-off views
 # each timing model is written in a session of its own, from constraints without the driving
@@ -164,17 +230,20 @@ rules: $(BUILD)/final/pfs.odb
 clock-report: $(BUILD)/final/pfs.odb
 	PFS_CLOCK_DB=$(abspath $(BUILD))/final/pfs.odb PFS_CLOCK_CASE=$(CASE) $(layout) tests/clock_report.tcl
 
-# the whole sign-off from the committed files: every stage to GDS and the hand-off views, the sign-off
-# command, then the project's own reports; every step runs, and any failure fails the target
-signoff: $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
+# the whole sign-off of the release from the committed files: release 1.1's stages to GDS, the ECO of
+# release 1.2 and its hand-off views, the sign-off command on the ECO's configuration, then the
+# project's own reports on the ECO's database and sources; every step runs, and any failure fails
+# the target
+SIGNOFF_CONFIG ?= signoff/pfs-eco.toml
+signoff: eco-build
 	@failed=""; \
-	signoff run signoff/pfs.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory rules || failed="$$failed rules"; \
-	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory zero-count || failed="$$failed zero-count"; \
-	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(ECO_MAKE) rules || failed="$$failed rules"; \
+	$(ECO_MAKE) clock-report || failed="$$failed clock-report"; \
+	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO)/final/pfs.v || failed="$$failed scan-shift"; \
+	$(ECO_MAKE) xcheck || failed="$$failed xcheck"; \
+	$(ECO_MAKE) zero-count || failed="$$failed zero-count"; \
+	$(ECO_MAKE) bench-8 || failed="$$failed bench-8"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: all steps pass"
 
@@ -194,6 +263,18 @@ paths: $(BUILD)/final/pfs.odb
 	$(call paths_run,scan_en_setup_ss,ss_100C_1v60,$(SHIFT_SDC),PFS_PATHS_FROM=scan_en)
 	$(call paths_run,scan_en_hold_ff,ff_n40C_1v95,$(SHIFT_SDC),PFS_PATHS_FROM=scan_en)
 	@head -3 $(PATHS)/*.txt
+
+# worst path through each new cell of the ECO, in the func mode's setup at ss and hold at ff, on the
+# sign-off's extracted parasitics
+.PHONY: new-paths
+new_paths_run = PFS_PATHS_CORNER=$(2) PFS_PATHS_SDC=$(abspath $(FUNC_SDC)) PFS_PATHS_REPORT=$(abspath $(PATHS))/$(1).txt \
+	PFS_PATHS_DB=$(abspath $(BUILD))/final/pfs.odb PFS_PATHS_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(2).spef \
+	PFS_ECO_CELLS=$(abspath $(BUILD))/eco_cells.txt $(layout) eco/new_paths.tcl > $(PATHS)/$(1).log 2>&1 \
+	|| { tail -20 $(PATHS)/$(1).log; exit 1; }; grep '^new paths:' $(PATHS)/$(1).log
+new-paths: $(BUILD)/final/pfs.odb
+	@mkdir -p $(PATHS)
+	$(call new_paths_run,new_setup_ss,ss_100C_1v60)
+	$(call new_paths_run,new_hold_ff,ff_n40C_1v95)
 
 # supply drop with the met5 straps fed only at their ends on the block's edges, as the chip can
 # feed them; the feed points are written into the second sign-off configuration first

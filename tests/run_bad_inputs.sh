@@ -104,6 +104,44 @@ power_case() {
     fi
 }
 
+# the ECO's patch on a netlist pair of tests/cases, which must be refused with the message given;
+# the good pair, given 'made', must give a patch that adds its register
+patch_case() {
+    local name=$1 new=$2 expected=$3
+    local dir=$root/$name
+    mkdir -p "$dir"
+    if python3 eco/patch.py tests/cases/eco_start.v "$new" "$dir/patch.tcl" --width 256 \
+        --liberty "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" > "$dir/patch.log" 2>&1; then
+        if [[ $expected == made ]] && grep -q '^patch: added r2' "$dir/patch.log"; then
+            verdict "$name" 1 "$(grep -m1 '^patch: [0-9]* registers' "$dir/patch.log")"
+        else
+            verdict "$name" 0 "the patch was made"
+        fi
+    elif [[ $expected == made ]]; then
+        verdict "$name" 0 "the good pair was refused, see $dir/patch.log"
+    elif grep -Eq "$expected" "$dir/patch.log"; then
+        verdict "$name" 1 "$(grep -Em1 "$expected" "$dir/patch.log")"
+    else
+        verdict "$name" 0 "the patch failed elsewhere, see $dir/patch.log"
+    fi
+}
+
+# the ECO's start, a DEF other than release 1.1's
+start_case() {
+    local name=$1
+    local dir=$root/$name
+    mkdir -p "$dir/final"
+    cp "$build/placed.def" "$dir/final/pfs.def"
+    touch "$dir/final/pfs.odb"
+    if make eco-start BUILD="$dir" -o "$dir/final/pfs.odb" > "$dir/make.log" 2>&1; then
+        verdict "$name" 0 "make eco-start passed"
+    elif grep -q "the start DEF is not release 1.1's" "$dir/make.log"; then
+        verdict "$name" 1 "the start DEF is not release 1.1's"
+    else
+        verdict "$name" 0 "make eco-start failed elsewhere, see $dir/make.log"
+    fi
+}
+
 place_case unconstrained_endpoint tests/cases/sdc_output_delay_dropped.sed 'unconstrained or unclocked pins'
 place_case unmatched_constraint tests/cases/sdc_port_misspelled.sed 'warnings while reading the constraints'
 place_case illegal_macro tests/cases/macro_in_notch.tcl '^\[ERROR DPL-'
@@ -121,6 +159,10 @@ own_check_case bench_8_twiddle bench-8 tests/cases/rtl_twiddle_c8_conjugated.sed
 own_check_case bench_8_first_start bench-8 tests/cases/rtl_first_start_late.sed '^bench-8: FAIL, missed: golden early_arm$'
 own_check_case bench_8_store_wraps bench-8 tests/cases/rtl_store_wraps_early.sed '^bench-8: FAIL, missed: workload golden gaps alternation commit arm_count srst hrst backpressure status phase_edge early_arm$'
 own_check_case zero_count_wraps zero-count tests/cases/rtl_zero_count_wraps.sed 'zero_saturation: the bench gives BENCH FAIL.*'
+patch_case eco_patch_good tests/cases/eco_new.v made
+patch_case eco_output_changed tests/cases/eco_new_output.v 'output y changes its function'
+patch_case eco_port_added tests/cases/eco_new_port.v 'port d of the new netlist is missing from the start'
+start_case eco_start_other
 power_case power_activity_empty tests/cases/activity_empty.saif 'power: activity file [^ ]+ is empty'
 
 if ((missed)); then

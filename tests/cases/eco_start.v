@@ -1,0 +1,13 @@
+// a hand-written pair for the bad inputs of the ECO patch
+module top (clk, a, b, c, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output y;
+  wire n1;
+  wire q1;
+  sky130_fd_sc_hd__and2_1 g1 (.A(a), .B(b), .X(n1));
+  sky130_fd_sc_hd__sdfxtp_1 \r1$_DFF_P_  (.CLK(clk), .D(n1), .Q(q1), .SCD(1'b0), .SCE(1'b0));
+  sky130_fd_sc_hd__buf_1 g2 (.A(q1), .X(y));
+endmodule
