@@ -2,17 +2,20 @@ SIMULATOR := poppy
 SIM_SECONDS ?= 120
 
 sim_cells = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-sim_sram = tb/sky130_sram_2kbyte_1rw1r_32x512_8.v
+TB_DIR ?= tb
+DESIGN_JSON ?= design.json
+sim_sram = $(TB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 sim_run = SIMULATOR=$(SIMULATOR) SIM_SECONDS=$(SIM_SECONDS) SIM_THREADS=$(THREADS) tools/sim_run.sh
 need_files = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error missing $(file))))
 scan_dir = $(SIM_DIR)/scan_shift
 unknowns_dir = $(SIM_DIR)/xcheck
 zero_count_dir = $(SIM_DIR)/zero_count
-zero_count_files = tb/pfs_ref_pkg.sv tb/pfs_tb.sv tests/zero_count_tb.sv
+zero_count_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/zero_count_tb.sv
 bench_dir = $(SIM_DIR)/bench_c$(1)
-bench_files = tb/pfs_ref_pkg.sv tb/pfs_tb.sv tests/bench_verdict_tb.sv
-# the bench's tests are those that design.json gives the sign-off
-bench_tests = $(shell python3 -c "import json; print(' '.join(arg[6:] for arg in json.load(open('design.json'))['bench']['plusargs'] if arg.startswith('+test=')))")
+bench_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/bench_verdict_tb.sv
+# the bench's runs are those that DESIGN_JSON gives the sign-off, each as its plusargs joined by
+# commas; a run is named after its test, and any further plusargs join the name
+bench_tests = $(shell python3 -c "import json; print(' '.join(arg.replace(' ', ',') for arg in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs'] if arg.startswith('+test=')))")
 start_states = 1 2 3 4 5 6 7 8
 
 # source list of a run, with any further options as a third argument
@@ -108,9 +111,10 @@ define check_bench
 	grep -qx '    parameter int CHANNELS = $(1)' $(bench_dir)/rtl/pfs.sv || (echo "pfs.sv: no default channel count to set"; exit 1)
 	$(call sim_files,$(bench_dir),$(addprefix $(bench_dir)/rtl/,$(notdir $(RTL))) $(bench_files),-DPFS_TB_CHANNELS=$(1))
 	missed=""; \
-	for test in $(bench_tests); do \
+	for run in $(bench_tests); do \
+		test=$$(echo $${run#+test=} | sed 's/,+/_/g; s/=/_/g'); \
 		log=$(bench_dir)/$$test.log; status=0; \
-		$(sim_run) $(bench_dir) $$test bench_verdict_tb --timescale 1ns/1ps +test=$$test || status=1; \
+		$(sim_run) $(bench_dir) $$test bench_verdict_tb --timescale 1ns/1ps $$(echo $$run | tr , ' ') || status=1; \
 		if ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
 			echo "$$test: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
 		fi; \
