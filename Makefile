@@ -312,6 +312,13 @@ $(BUILD)/final/pfs.png: $(BUILD)/final/pfs.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/pfs.def $@ $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 		$(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
+# the region of the ECO's new cells in the final layout, the new cells in red
+.PHONY: picture-eco
+picture-eco: $(BUILD)/final/eco.png
+$(BUILD)/final/eco.png: $(BUILD)/final/pfs.odb eco/picture.py
+	$(PYTHON_EXE) eco/picture.py $(BUILD)/final/pfs.def $(BUILD)/eco_cells.txt $@ $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+		$(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/placed.def $@ $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \

@@ -367,7 +367,25 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $touched_before_repair [$net getName]]} { $net setDoNotTouch 1 }
 }
+# worst setup at ss and hold at ff through the new cells, on estimated parasitics
+proc new_cell_slack {stage} {
+    foreach {scene type} {func_slow max func_fast min} {
+        set worst ""
+        foreach inst $::new_cells {
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL"} continue
+            set pin [get_pins [string cat [$inst getName] / [[$output getMTerm] getName]]]
+            foreach path [find_timing_paths -through $pin -path_delay $type -scenes $scene -group_path_count 1] {
+                set slack [expr {[$path slack] * 1e9}]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+        }
+        puts [format "apply: %s, new cells, %s %s slack %.3f ns" $stage $scene [expr {$type eq "max" ? "setup" : "hold"}] $worst]
+    }
+}
+
 estimate_parasitics -placement
+new_cell_slack "before repair"
 set cells_before [llength [$block getInsts]]
 repair_design
 puts "apply: repair added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
@@ -379,6 +397,7 @@ foreach net [$block getNets] { $net setDoNotTouch 0 }
 legalize
 global_connect
 estimate_parasitics -placement
+new_cell_slack "after repair"
 report_scene_slack "apply: placed"
 
 # touched nets
