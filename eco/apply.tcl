@@ -29,6 +29,12 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
+# the database keeps the brackets of a flat name escaped, as the netlist writers and the
+# extraction expect, so a new cell's name is escaped the same way
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc start_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
@@ -86,7 +92,7 @@ foreach entry $eco_cells {
     lassign $entry name master_name pins
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "apply: no master $master_name" }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     if {$inst eq "NULL"} { error "apply: cell $name exists already" }
     $inst setSourceType NETLIST
     lappend new_cells $inst
@@ -209,7 +215,7 @@ foreach entry $eco_cells {
 # connections
 foreach entry $eco_cells {
     lassign $entry name master_name pins
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     foreach {pin source} $pins {
         lassign $source kind item
         set iterm [$inst findITerm $pin]
@@ -275,7 +281,7 @@ foreach entry $eco_cells {
     }
     if {$best eq ""} { error "apply: no start flip-flop on $port near $name" }
     set leaf [[$best findITerm CLK] getNet]
-    [[$block findInst $name] findITerm CLK] connect $leaf
+    [[$block findInst [db_name $name]] findITerm CLK] connect $leaf
     puts "apply: $name clocked from [$leaf getName], beside [$best getName]"
 }
 
@@ -284,7 +290,7 @@ foreach entry $eco_cells {
 # one's scan input directly, and takes over that input; it shares the neighbour's scan enable
 foreach entry $eco_cells {
     lassign $entry name master_name pins
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     set scan_in [$inst findITerm SCD]
     if {$scan_in eq "NULL"} continue
     set place [dict get $places $name]
@@ -339,7 +345,7 @@ proc legalize {} {
 }
 
 foreach inst $new_cells {
-    lassign [dict get $places [$inst getName]] x y
+    lassign [dict get $places [string map {\\ {}} [$inst getName]]] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
@@ -347,7 +353,7 @@ legalize
 
 set micron [$block getDbUnitsPerMicron]
 foreach inst $new_cells {
-    set wanted [dict get $places [$inst getName]]
+    set wanted [dict get $places [string map {\\ {}} [$inst getName]]]
     puts [format "apply: %s %s at %.2f %.2f, %.2f um from its mean" [$inst getName] [[$inst getMaster] getName] \
         {*}[lmap value [centre $inst] { expr {double($value) / $micron} }] \
         [expr {double([distance [centre $inst] $wanted]) / $micron}]]

@@ -6,7 +6,7 @@ import klayout.lay as lay
 
 def_path, cells_path, png_path = sys.argv[1:4]
 lef_paths = sys.argv[4:]
-new_cells = set(line.strip() for line in open(cells_path) if line.strip())
+new_cells = set(line.strip().replace("\\", "") for line in open(cells_path) if line.strip())
 
 sizes = {}
 for path in lef_paths:
