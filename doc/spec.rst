@@ -19,8 +19,9 @@ The synthesized count is lower because the tap store and the delay lines are fli
 with no enable multiplexers, and because the filter-bank and FFT saturations that the number ranges make unreachable
 are left out. The read multiplexers of the addressed stores add about 2,200 cells to release 1.0's 26,015. The limit
 of 72,000 cells is a ceiling on the synthesized count, set at twice the estimate because synthesis settings alone
-move the count by half. Release 1.2 adds the clamp flags of the profile header, 12 flip-flops and a few tens of gates,
-to the release 1.1 layout. Its figures are given in the run record Release 1.2 sign-off.
+move the count by half. Release 1.2 adds the clamp flags of the profile header to the release 1.1 layout as a functional
+ECO: 12 flip-flops, 29 gates and 34 buffers, 75 cells in all. Synthesis of the release 1.2 RTL gives 28,300 cells,
+and the layout holds 40,417 placed cells (run record Release 1.2 sign-off).
 
 Pipeline
 --------

@@ -181,3 +181,60 @@ Two mutants fell in ``pfs_delay_store``, both on the write counter of FFT stage 
 at 1 in the increment), and the run ``golden`` caught both. The unit's check ``tap_delayed`` compares each tap with a
 shift register of the whole store from reset on, and ``make bad-inputs`` shows it failing on
 ``tests/cases/rtl_store_wraps_early.sed``.
+
+Release 1.2
+-----------
+
+The RTL and bench of release 1.2 are the patched copies in ``build/eco``, and the sign-off's configuration is
+``signoff/pfs-eco.toml``. Its draw (record run of release 1.2, the same as the function run before it) gives:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 485 s
+           survivor 4 (all): u_detect.take_x inverted as the condition of 'if (take_x) begin'
+           survivor 31 (all): 'timer == 9'd3' stuck at 1, in the logic of u_fold.fold_state
+           survivor 100 (control): u_fft.g_stage[0].position[1] inverted
+
+That is 28 of 30 over all modules and 19 of 20 in control logic. The survivors are three of those of release 1.1,
+with the reasons given above, and ``step_high`` was not drawn. No mutant fell in the clamp logic, so the bench's clamp
+run was also tried against 20 faults planted by hand in a copy of the release 1.2 RTL, each run through every run of
+the bench at 16 and at 8 channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - flags never cleared (both sets, fold only, detector only)
+     - status then clamp, and golden at 16 channels for the detector cases
+   * - detector flag taken from every vector, folded or not
+     - status then clamp (clamps in the spectra that the dump skips)
+   * - flags cleared at the end of the dump in place of the start
+     - status then clamp (after ``hrst_n``)
+   * - fold lanes Q and U swapped, detector lanes U and V swapped
+     - backpressure, status then clamp, and golden at 16 channels for the detector
+   * - fold lanes I and Q swapped, detector lanes I and Q swapped
+     - status then clamp, and golden at 16 channels for the detector
+   * - fold and detector groups swapped
+     - arm_count, status then clamp, and golden at 16 channels
+   * - fold flag on the upper bound only, on the lower bound only
+     - backpressure, status then clamp
+   * - fold flag set by a sum exactly at a bound
+     - status then clamp (a word that ends at exactly -2^31)
+   * - detector comparison with ``>=`` or ``<=`` at its bounds
+     - status then clamp (values delivered at exactly the bounds)
+   * - detector clamp taken before the shift
+     - commit, phase_edge, early_arm, status then clamp, and golden at 16 channels
+   * - fold clamp of the last vector lost
+     - status then clamp
+   * - the first vector's detector clamp lost at the start
+     - status then clamp
+   * - flags always zero, as in release 1.1
+     - arm_count, backpressure, status then clamp, and golden at 16 channels
+   * - no reset of the flags by the sclk-domain reset
+     - none
+
+The last survives because the first vector of every sub-integration clears the flags, so no header can show what
+the reset left. The last-vector fault first survived, because a clamp in slot 0 falls early in the last block, and
+the fold's clamp cases moved to slot ``C - 1`` to catch it. A flag that fired only at a sum of exactly 2^31 - 1 would
+not be caught: 256 full-scale updates reach 2^31 - 256, and no run reaches the upper bound exactly.
