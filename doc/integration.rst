@@ -6,10 +6,40 @@ block. Samples and ``sclk`` enter at the inner corner of the notch, and the host
 block is one flat level on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function and
 floorplan are given in Vanilla-PFS specification, and its ports and packets in Vanilla-PFS interface.
 
-The block is signed off only where a release run of the sign-off command says so. Release 1.1, commit ``a7bfb20``,
-gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. The outline is
-frozen at that of release 1.0, and release 1.1 keeps every pin of release 1.0 in place, with the same layer and
-shape. Clock, supply and power figures below are those of the release 1.1 layout.
+The block is signed off only where a release run of the sign-off command says so. Release 1.2, commit
+``77233c8``, gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as
+open. Release 1.2 is a functional ECO on the routed layout of release 1.1, so the outline, frozen at that of release
+1.0, every pin with its layer and shape, and the abstract LEF are those of release 1.1. Clock, supply and power
+figures below are those of the release 1.2 layout unless a release is named.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+For the chip, release 1.2 changes the content of profile header word 3 and the values of the timing models, and
+nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 against release 1.1
+   * - header word 3
+     - bits [27:24] and [31:28] carry the fold's and the detector's clamp flags, which were zero (Vanilla-PFS
+       interface, section Outbound packets). Packet lengths, the register map, the status packet, throughput and the
+       dump pause are unchanged
+   * - pins, outline, abstract LEF
+     - unchanged, and ``pfs.lef`` is the same file
+   * - Liberty models
+     - the same arcs, with values moved by at most 22 ps in the func models and 180 ps in the shift models, and the
+       area up by 838 um^2 for the ECO's 75 cells
+   * - GDS, netlist, SPEF
+     - rewritten from the ECO's final database, with 12 flip-flops, 29 gates and 34 buffers added and no cell moved
+   * - SDC
+     - unchanged
+   * - scan chains
+     - the same ports, with chains 4, 5 and 6 longer by 4, 6 and 2 flip-flops (1,083, 1,085 and 1,076)
+   * - clock
+     - the latest ``sclk`` pin at 3.126 ns and the skew 0.345 ns at ss (release 1.1: 3.106 ns and 0.333 ns)
 
 Outline
 -------
@@ -100,8 +130,9 @@ chip's tree must balance.
      - 0.70 ns
 
 The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The latest
-``sclk`` pin, macros' clock pins included, is reached after 3.11 ns at ss, and the skew over them is 0.33 ns (the
-project's clock report in the release run). Release 1.0 had 2.75 ns and 0.28 ns. The later arrival comes from the
+``sclk`` pin, macros' clock pins included, is reached after 3.13 ns at ss, and the skew over them is 0.35 ns (the
+project's clock report in the release run). Release 1.1 had 3.11 ns and 0.33 ns, and release 1.0 2.75 ns and
+0.28 ns. The later arrival comes from the
 gates of the delay stores' words and of the macros' ``clk1``, which the tree balances.
 
 .. list-table:: Port budgets
@@ -157,7 +188,7 @@ Power
 The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run across the block to within 11.5 um of its
 edges and through which the chip's grid feeds the block. The straps cross the macros and the bands. The eight macros
 are budgeted at 8 mW each (4.4 mA at 1.80 V), and the standard cells' power comes from the activity of the workload
-testbench run. The block draws 120.6 mW at tt_025C_1v80 on that workload, the budget included (release 1.1 run), of
+testbench run. The block draws 120.7 mW at tt_025C_1v80 on that workload, the budget included (release 1.2 run), of
 which the macros' own view adds 17.7 mW. The macros' ``clk1`` pins take clock edges only during the clear after a
 reset.
 
@@ -172,14 +203,14 @@ notch's vertical edge, and are joined there and at the right edge. The LEF leave
 open from each strap's end to the edge, so the chip's straps can be drawn in to meet it. The five short ``VSS``
 stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the grid and need no connection.
 
-.. list-table:: Static drop, from the release 1.1 run and the run record Edge-fed supply drop
+.. list-table:: Static drop, from the release runs and the run record Edge-fed supply drop
    :header-rows: 1
 
    * - feed
      - ``VDD``
      - ``VSS``
      - worst place
-   * - every strap along its length (sign-off, release 1.1 run)
+   * - every strap along its length (sign-off, release 1.2 run)
      - 0.041%, 0.73 mV (worst rail)
      -
      - the macros
@@ -209,7 +240,8 @@ density on the merged layout.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database into ``build/pfs/handoff``. Each timing model is written in
+``make eco-build`` builds the views of release 1.2 from the ECO's final database into ``build/eco/handoff``, with the
+same scripts with which ``make handoff`` builds those of release 1.1 into ``build/pfs/handoff``. Each timing model is written in
 a session of its own, with one corner loaded, from the committed constraints of its mode without their
 ``set_driving_cell`` lines, and reads the parasitics of its own corner. The sign-off pairs the slow corner with the
 kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF files follow it.

@@ -89,6 +89,33 @@ before the ECO starts::
 The patches of ``eco/`` are applied to copies of the RTL and bench in ``build/eco``, and the synthesis script of
 release 1.1 makes the 1.2 netlist from the copy (28,290 cells, against 28,261 for release 1.1).
 
+Bench
+-----
+
+The bench's change is ``eco/bench.patch``, applied to a copy of ``tb/``. It adds code and extends the header check,
+and takes nothing away. The header check now compares bits [31:24] of word 3 in every profile, cut and truncated
+packets included, with the bench's own expectation, which it forms over exactly the folded spectra from its own
+accumulator and detector model. The detector's model gains an output for the clamps, and the sample generator can
+switch its constant samples at a given block and move them to slot ``C - 1``. The test dispatcher takes a further
+test after ``+then=``, which runs after the first one in the same simulation from a reset of both domains, and the
+watchdog restarts for it, so a run of one test is unchanged.
+
+The new test ``clamp`` works the cases of the review through the block at ``DET_SHIFT`` 0 with the phase frozen, so
+that each slot stays in one bin. Four profiles of 257 spectra clamp every parameter at each bound that it can reach,
+in the fold and in the detector, with every fold clamp on the last vector of the last spectrum. Further profiles
+give a sum that ends at exactly -2^31 and values delivered at exactly the detector's bounds, which must not set a
+flag, a clean sub-integration right after clamped ones, an ``hrst_n`` after a fold clamp, an ``srst_n`` before
+clamps only on the first or only on the last spectrum, and detector clamps only in spectra that the dump skips. The
+run fails unless each parameter was seen clamped alone at each of its bounds. The sign-off allows twelve runs, and
+``eco/design.json`` runs the clamp test after the status test (``+test=status +then=clamp``), so the twelve runs of
+release 1.1 stay, eleven of them unchanged.
+
+With the bench patched, the twelve runs of release 1.1 give the same logs as before apart from the new flag lines,
+at 16 and at 8 channels. Three of them clamp already, and their headers now check it: backpressure (fold and
+detector), arm_count (detector) and golden at 16 channels (detector). The status run with the clamp test takes 4.3
+s at 16 channels (2.08 ms simulated, 1.83 ms of it in the clamp test against a watchdog of 2 ms) and 4.1 s at 8, and
+the twelve runs together about 17 s. The planted faults that the bench catches are listed in the mutant record.
+
 Patch
 -----
 
@@ -207,6 +234,15 @@ Every new path meets setup and keeps more than the flow's 0.1 ns of hold margin 
 routing. The worst hold paths are the scan paths from a new flip-flop to its successor. Over the whole block, setup at
 ss went from +0.573 to +0.568 ns, where the lanes' sums carry the new taps, and hold at ff from +0.078 to +0.080 ns.
 
+Equivalence
+-----------
+
+The sign-off's equivalence check proves the final netlist equal to the 1.2 netlist, register by register, in full:
+8,512 registers' next states, 8,504 clocks and resets and 472 macro inputs, with ``scan_en`` and ``test_mode`` at 0.
+Its rtl check against the patched RTL leaves 329 of 26,008 compare points to 20,000 random cycles, the detector's
+``high_part`` bits among them, where release 1.1 left 332 of 25,972. The 36 new points are all proved, and the
+unproved ones are the partial products of release 1.1.
+
 Frozen check
 ------------
 
@@ -259,9 +295,10 @@ Tried and not kept
 - Leaving a trunk free where its metal lay over a new cell. The router moved it, and one of its vias broke the clock
   rule against a neighbour.
 - New cells named with bare brackets. The database keeps the brackets of every other flat name escaped, so the
-  extraction wrote the new registers' nets under names that the netlist lacks. The first whole sign-off of the ECO
-  then failed its parasitics check (61 nets partly unannotated) and could not run its power and drop checks. Every
-  other check of that run passed, DRC and LVS included. The names are now escaped like the others.
+  extraction wrote the new registers' nets under names that the netlist lacks. The first whole sign-off of the ECO,
+  at ``1a3804f``, then failed its parasitics check (61 nets partly unannotated) and could not run its power and
+  drop checks. Every other check of that run passed, DRC and LVS included. The names are now escaped like the others
+  (``4a528f7``), and the record run at ``4a528f7`` passed.
 
 Not checked
 -----------

@@ -238,3 +238,18 @@ The last survives because the first vector of every sub-integration clears the f
 the reset left. The last-vector fault first survived, because a clamp in slot 0 falls early in the last block, and
 the fold's clamp cases moved to slot ``C - 1`` to catch it. A flag that fired only at a sum of exactly 2^31 - 1 would
 not be caught: 256 full-scale updates reach 2^31 - 256, and no run reaches the upper bound exactly.
+
+A second draw with ``--seed 2``, outside the sign-off (``signoff run signoff/pfs-eco.toml --only mutants --seed 2``
+on the release 1.2 sources), caught 28 of 30 over all modules and 18 of 20 in control logic, and drew no mutant in
+the clamp logic either. Its four survivors lie in release 1.1 logic and have no better test yet:
+
+::
+
+   survivor 12 (all): pfs_host_rx.sv:96: bit 0 of a constant inverted in 'count_index == 2'd2'
+   survivor 23 (all): pfs_predict.sv:187: u_predict.pending_phase[43] stuck at 1
+   survivor 105 (control): pfs_host_rx.sv:178: 'address == i' inverted in 'register_write && address == i',
+       in the logic of u_host_rx.g_model[9].u_gate.enable
+   survivor 106 (control): pfs_subint.sv:169: u_subint.seq_count is never reset
+
+Why the bench misses them was not analysed in this release, and no proof was tried beyond the check's own. They are
+listed as open.

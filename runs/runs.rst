@@ -188,3 +188,21 @@ SIGNOFF_FLAGS=--record``.
      - 8 edges, one track each
      - 0 (21 false router markers)
      - 458,712
+   * - ``eco-1.rst``
+     - ``1a3804f`` to ``4a528f7``
+     - functional ECO of release 1.2 on the release 1.1 database, whole sign-off
+     - +0.568
+     - 0
+     - +0.080 (ff)
+     - not routed again globally (145 touched nets)
+     - 0 (21 false router markers)
+     - 459,551
+   * - ``release-3.rst``
+     - ``4a528f7``, release ``77233c8``
+     - whole sign-off, PASS
+     - +0.568
+     - 0
+     - +0.080 (ff)
+     - 8 edges, one track each (release 1.1's global route)
+     - 0 (21 false router markers)
+     - 459,551
