@@ -307,7 +307,9 @@ Not checked
   because no run moved a start cell or a held net. The clock rule's check and the patch's own comparison were seen to
   fail during the work, and ``make bad-inputs`` shows the patch refusing a changed output and a new port, and the
   start check refusing another DEF.
-- ``eco/route.tcl`` repeats the held-wiring code of the release 1.1 clock-trunk ECO, and ``eco/apply.tcl`` the clock
-  tracing of the chain script, because the release 1.1 scripts stay as they are.
+- ``eco/route.tcl`` repeats the held-wiring code of the release 1.1 clock-trunk ECO, ``eco/apply.tcl`` the clock
+  tracing of the chain script, and ``eco/picture.py`` and ``eco/new_paths.tcl`` the LEF reading and the timing set-up
+  of the picture and worst-path scripts, because the release 1.1 scripts stay as they are and can't be made into
+  shared procedures.
 - The signatures are random simulation, and a net that matches on every vector may still differ. The sign-off's
   equivalence check proves the final netlist against the 1.2 netlist, which covers this.
