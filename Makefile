@@ -5,6 +5,8 @@ RTL_DIR ?= rtl
 THREADS ?= 8
 CHANNELS ?= 16
 UTILIZATION ?= 0.44
+SYNTH_MARGIN ?= 1.0
+SYNTH_EFFORT ?= medium
 PYTHON_EXE ?= python3
 SIGNOFF_FLAGS ?=
 SIM_DIR ?= build/sim
@@ -21,6 +23,8 @@ PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 export PFS_THREADS := $(THREADS)
 export PFS_CHANNELS := $(CHANNELS)
 export PFS_UTILIZATION := $(UTILIZATION)
+export PFS_SYNTH_MARGIN := $(SYNTH_MARGIN)
+export PFS_SYNTH_EFFORT := $(SYNTH_EFFORT)
 export PFS_SRAM_LIB := $(abspath $(BUILD))/sram.lib
 export PFS_SRAM_LEF := $(abspath $(BUILD))/sram.lef
 export PFS_NETLIST := $(abspath $(BUILD))/synth.v
@@ -61,7 +65,7 @@ $(BUILD)/sram.stamp: FORCE
 	$(call stamp,$(SRAM_VIEW) $(SRAM_LEF))
 
 $(BUILD)/synth.stamp: FORCE $(BUILD)/sram.lib
-	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BUILD)/sram.lib,CHANNELS=$(CHANNELS))
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BUILD)/sram.lib,CHANNELS=$(CHANNELS) MARGIN=$(SYNTH_MARGIN) EFFORT=$(SYNTH_EFFORT))
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(BUILD)/sram.lef
 	$(call stamp,$(BUILD)/synth.v $(BUILD)/sram.lef flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
@@ -138,40 +142,54 @@ $(BUILD)/final/pfs.odb: $(BUILD)/final.stamp
 $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/pfs.def $@ $(PLATFORM)/sky130hd.lyt > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 
-# release 1.2
-# the clamp flags are a functional ECO on the release 1.1 database, which the stages above rebuild
-# from the unchanged RTL and scripts. The RTL and bench changes are patches in eco/, applied to
-# copies in the ECO's build folder, and the ECO's stages run in a make of their own on that folder,
-# with ECO_START naming the start's build; from its routed database on, the stages above serve both
+# functional ECO
+# a functional ECO is made on the routed database of a release, which the stages above rebuild
+# from the unchanged RTL and scripts. Its RTL and bench changes are patches, applied to copies in
+# the ECO's build folder, and its stages run in a make of their own on that folder, with ECO_START
+# naming the start's build; from its routed database on, the stages above serve both. The patches,
+# the start's DEF SHA-256 and the sign-off configuration that freezes the start are given on the
+# command line, such as
+#   make eco-build ECO_PATCHES="eco/new.patch" ECO_START_SHA256=... ECO_CONFIG=signoff/pfs-eco.toml
 ECO ?= build/eco
+ECO_PATCHES ?=
+ECO_START_SHA256 ?=
+ECO_CONFIG ?=
 ECO_SIGNOFF_OUT ?= build/signoff/pfs-eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-START_DEF_SHA256 := 5245e1a71667a64c3893f08acc076bd82a53ded093acdae68bae6a5ba94906ef
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=eco/design.json \
+ECO_DESIGN_JSON ?= $(ECO)/design.json
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	SIM_DIR=$(ECO)/sim SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_START=$(BUILD)
-.PHONY: eco-build eco-sources eco-start
+.PHONY: eco-build eco-sources eco-start eco-signoff
 
 $(ECO)/sources.stamp: FORCE
-	$(call stamp,$(RTL) $(wildcard tb/*) $(ECO_PATCHES))
+	$(if $(ECO_PATCHES),,$(error no ECO patch given: set ECO_PATCHES))
+	$(call stamp,$(RTL) $(wildcard tb/*) $(DESIGN_JSON) $(ECO_PATCHES))
 
+# the copies, and a design description that names them
 $(ECO)/sources.done: $(ECO)/sources.stamp
 	rm -rf $(ECO)/rtl $(ECO)/tb
 	mkdir -p $(ECO)/rtl $(ECO)/tb
 	cp $(RTL) $(ECO)/rtl/
 	cp tb/* $(ECO)/tb/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; done
+	sed -e 's|"rtl/|"$(ECO)/rtl/|g; s|"tb/|"$(ECO)/tb/|g' $(DESIGN_JSON) > $(ECO_DESIGN_JSON)
 	touch $@
 
 eco-sources: $(ECO)/sources.done
 
-# the start must be release 1.1's layout to the bit
+# the start must be the release's layout to the bit
 eco-start: $(BUILD)/final/pfs.odb
-	@echo "$(START_DEF_SHA256)  $(BUILD)/final/pfs.def" | sha256sum --check --quiet \
-		|| { echo "eco: the start DEF is not release 1.1's"; exit 1; }
-	@echo "eco: start DEF $(BUILD)/final/pfs.def has SHA-256 $(START_DEF_SHA256)"
+	$(if $(ECO_START_SHA256),,$(error no start DEF SHA-256 given: set ECO_START_SHA256))
+	@echo "$(ECO_START_SHA256)  $(BUILD)/final/pfs.def" | sha256sum --check --quiet \
+		|| { echo "eco: the start DEF does not have SHA-256 $(ECO_START_SHA256)"; exit 1; }
+	@echo "eco: start DEF $(BUILD)/final/pfs.def has SHA-256 $(ECO_START_SHA256)"
 
 eco-build: eco-start eco-sources
 	$(ECO_MAKE) $(ECO)/sram.lef $(ECO)/final/pfs.gds $(ECO)/handoff.done
+
+# the sign-off of the ECO on its own configuration
+eco-signoff: eco-build
+	$(if $(ECO_CONFIG),,$(error no ECO sign-off configuration given: set ECO_CONFIG))
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 # any other target on the ECO's build and sources, such as eco-power or eco-picture-routed
 eco-%: eco-sources
@@ -230,33 +248,42 @@ rules: $(BUILD)/final/pfs.odb
 clock-report: $(BUILD)/final/pfs.odb
 	PFS_CLOCK_DB=$(abspath $(BUILD))/final/pfs.odb PFS_CLOCK_CASE=$(CASE) $(layout) tests/clock_report.tcl
 
-# the whole sign-off of the release from the committed files: release 1.1's stages to GDS, the ECO of
-# release 1.2 and its hand-off views, the sign-off command on the ECO's configuration, then the
-# project's own reports on the ECO's database and sources; every step runs, and any failure fails
-# the target
-SIGNOFF_CONFIG ?= signoff/pfs-eco.toml
-signoff: eco-build
+# the whole sign-off of the release from the committed files: every stage to GDS and the hand-off
+# views, the sign-off command on the release's configuration, then the project's own reports on the
+# final database and the sources; every step runs, and any failure fails the target
+SIGNOFF_CONFIG ?= signoff/pfs.toml
+SLOW_PERIOD_NS ?= 12.8
+.PHONY: bench-slow
+signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(ECO_MAKE) rules || failed="$$failed rules"; \
-	$(ECO_MAKE) clock-report || failed="$$failed clock-report"; \
-	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO)/final/pfs.v || failed="$$failed scan-shift"; \
-	$(ECO_MAKE) xcheck || failed="$$failed xcheck"; \
-	$(ECO_MAKE) zero-count || failed="$$failed zero-count"; \
-	$(ECO_MAKE) bench-8 || failed="$$failed bench-8"; \
+	$(MAKE) --no-print-directory rules || failed="$$failed rules"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory zero-count || failed="$$failed zero-count"; \
+	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
+	$(MAKE) --no-print-directory bench-slow || failed="$$failed bench-slow"; \
+	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: all steps pass"
 
 # worst paths on the sign-off's extracted parasitics: the func mode's setup at ss and hold at ff,
-# and the paths from scan_en in the shift mode, each as a report and a table of its parts
+# and the paths from scan_en in the shift mode, each as a report and a table of its parts with the
+# endpoints below zero and below -5% of the period counted by unit; with PATHS_AT=placed they are
+# read on the placed database, by the placement's estimate with ideal clocks
 SIGNOFF_OUT ?= build/signoff/pfs
-PATHS := $(BUILD)/paths
+PATHS_AT ?= final
+PATHS := $(BUILD)/paths$(if $(filter placed,$(PATHS_AT)),_placed)
+PATHS_DB := $(if $(filter placed,$(PATHS_AT)),$(BUILD)/placed.odb,$(BUILD)/final/pfs.odb)
+period_of = $(shell sed -n 's/^create_clock -name $(2) -period \([0-9.]*\) .*/\1/p' $(1))
 paths_run = PFS_PATHS_CORNER=$(2) PFS_PATHS_SDC=$(abspath $(3)) PFS_PATHS_REPORT=$(abspath $(PATHS))/$(1).rpt \
-	PFS_PATHS_DB=$(abspath $(BUILD))/final/pfs.odb PFS_PATHS_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(2).spef $(4) \
+	PFS_PATHS_DB=$(abspath $(PATHS_DB)) \
+	PFS_PATHS_SPEF=$(if $(filter placed,$(PATHS_AT)),,$(abspath $(SIGNOFF_OUT))/parasitics/$(2).spef) $(4) \
 	$(layout) flow/worst_paths.tcl > $(PATHS)/$(1).log 2>&1 || { tail -20 $(PATHS)/$(1).log; exit 1; }; \
-	python3 flow/path_table.py $(PATHS)/$(1).rpt 20 > $(PATHS)/$(1).txt
+	python3 flow/path_table.py $(PATHS)/$(1).rpt 20 $(PATHS)/$(1)_ends.rpt $(call period_of,$(3),sclk) > $(PATHS)/$(1).txt
 .PHONY: paths
-paths: $(BUILD)/final/pfs.odb
+paths: $(PATHS_DB)
 	@mkdir -p $(PATHS)
 	$(call paths_run,func_setup_ss,ss_100C_1v60,$(FUNC_SDC))
 	$(call paths_run,func_hold_ff,ff_n40C_1v95,$(FUNC_SDC))
@@ -286,8 +313,9 @@ edge-ir: $(BUILD)/final/pfs.odb
 	signoff run signoff/pfs-edge.toml --only ir -v --out $(EDGE_OUT)
 
 # power of the final layout at the typical corner, with the activity of the bench's workload run
-# in its netlist; POWER_ACTIVITY may name another activity file, which is then read in place of
-# the run's, and POWER_SPEF parasitics in place of the extraction
+# in its netlist at an sclk period of POWER_PERIOD_NS, which the constraints read here take too;
+# POWER_ACTIVITY may name another activity file, which is then read in place of the run's, and
+# POWER_SPEF parasitics in place of the extraction
 POWER_DIR ?= $(BUILD)/power
 POWER_NETLIST := $(BUILD)/final/pfs.v
 POWER_RUN := $(POWER_DIR)/workload.saif
@@ -295,13 +323,17 @@ POWER_ACTIVITY ?= $(POWER_RUN)
 POWER_SCOPE ?= bench_verdict_tb/bench/dut
 POWER_FROM_NS ?= 12000
 POWER_SPEF ?=
+POWER_PERIOD_NS ?= 10.0
 power_env = PFS_POWER_DB=$(abspath $(BUILD))/final/pfs.odb PFS_POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) \
+	PFS_SDC=$(abspath $(POWER_DIR))/power.sdc \
 	PFS_POWER_SCOPE=$(POWER_SCOPE) PFS_POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
 	PFS_POWER_TABLE=$(abspath $(POWER_DIR))/power.tsv
 .PHONY: power
 power:
 	@mkdir -p $(POWER_DIR)
 	$(if $(filter $(POWER_RUN),$(POWER_ACTIVITY)),$(power_activity))
+	sed -e 's/^\(create_clock -name sclk -period \)[0-9.]* /\1$(POWER_PERIOD_NS) /' $(FUNC_SDC) > $(POWER_DIR)/power.sdc
+	grep -q '^create_clock -name sclk -period $(POWER_PERIOD_NS) ' $(POWER_DIR)/power.sdc
 	$(power_env) $(layout) flow/power.tcl > $(POWER_DIR)/power.log 2>&1 \
 		|| { grep -E '^(Error|\[ERROR)' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; exit 1; }
 	@grep '^power:' $(POWER_DIR)/power.log
@@ -352,9 +384,15 @@ zero-count:
 	$(check_zero_count)
 
 # the bench's runs at 8 channels on a copy of the RTL, which a sed script of tests/cases given as
-# CASE spoils first
+# CASE spoils first; BENCH_8_PERIOD_NS sets the sclk period of every run in place of its own
+BENCH_8_PERIOD_NS ?=
 bench-8:
-	$(call check_bench,8)
+	$(call check_bench,8,$(BENCH_8_PERIOD_NS))
+
+# the bench's runs at 16 channels with sclk at the 78.125 MHz grade's period, on a copy of the RTL
+# that a sed script of tests/cases given as CASE spoils first
+bench-slow:
+	$(call check_bench,16,$(SLOW_PERIOD_NS))
 
 # spoiled constraints, floorplans, netlists and RTL, each of which must be refused by its check
 bad-inputs: $(BUILD)/placed.odb

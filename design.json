@@ -71,7 +71,7 @@
       "+test=srst",
       "+test=hrst",
       "+test=backpressure",
-      "+test=status",
+      "+test=status +then=clamp",
       "+test=phase_edge",
       "+test=early_arm"
     ]

@@ -270,6 +270,7 @@ module pfs #(
     logic [23:0]             d_q;
     logic [23:0]             d_u;
     logic [23:0]             d_v;
+    logic [3:0]              d_clamp;
     logic                    d_first_slot;
     logic                    d_last_slot;
     logic [2:0]              d_tag;
@@ -292,6 +293,7 @@ module pfs #(
         .d_q         (d_q),
         .d_u         (d_u),
         .d_v         (d_v),
+        .d_clamp     (d_clamp),
         .d_first_slot(d_first_slot),
         .d_last_slot (d_last_slot),
         .d_tag       (d_tag)
@@ -358,6 +360,7 @@ module pfs #(
         .d_q            (d_q),
         .d_u            (d_u),
         .d_v            (d_v),
+        .d_clamp        (d_clamp),
         .d_first_slot   (d_first_slot),
         .d_last_slot    (d_last_slot),
         .d_tag          (d_tag),

@@ -18,6 +18,7 @@ module pfs_detect #(
     output logic [23:0]                     d_q,
     output logic [23:0]                     d_u,
     output logic [23:0]                     d_v,
+    output logic [3:0]                      d_clamp,
     output logic                            d_first_slot,
     output logic                            d_last_slot,
     output logic [2:0]                      d_tag
@@ -174,6 +175,12 @@ module pfs_detect #(
         end
     endfunction
 
+    function automatic logic clamps(input logic signed [33:0] value, input logic [4:0] shift);
+        logic signed [33:0] shifted;
+        shifted = value >>> shift;
+        return shifted > 34'sd8388607 || shifted < -34'sd8388608;
+    endfunction
+
     assign slot_next = stokes_first ? '0 : d_slot + 1'b1;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -201,6 +208,8 @@ module pfs_detect #(
         d_q <= scale(stokes_q, det_shift);
         d_u <= scale(stokes_u, det_shift);
         d_v <= scale(stokes_v, det_shift);
+        d_clamp <= {clamps(stokes_v, det_shift), clamps(stokes_u, det_shift), clamps(stokes_q, det_shift),
+                    clamps(stokes_i, det_shift)};
     end
 
 endmodule

@@ -14,6 +14,7 @@ module pfs_fold #(
     input  logic [23:0]             d_q,
     input  logic [23:0]             d_u,
     input  logic [23:0]             d_v,
+    input  logic [3:0]              d_clamp,
     input  logic                    d_first_slot,
     input  logic                    d_last_slot,
     input  logic [2:0]              d_tag,
@@ -109,6 +110,11 @@ module pfs_fold #(
     logic [31:0]  alt_count;
     logic [31:0]  zero_count;
     logic [15:0]  status_count_high;
+
+    logic         fold_start;
+    logic [3:0]   lane_clamped;
+    logic [3:0]   fold_clamped;
+    logic [3:0]   det_clamped;
 
     // parity
     always_ff @(posedge clk or negedge rst_n) begin
@@ -249,8 +255,24 @@ module pfs_fold #(
             .stokes       (e0_stokes[24*lane +: 24]),
             .clear_enable (fold_state == FOLD_CLEAR),
             .clear_address(timer),
-            .read_data    (lane_data[lane])
+            .read_data    (lane_data[lane]),
+            .clamped      (lane_clamped[lane])
         );
+    end
+
+    // clamp flags of the sub-integration
+    // the flags are cleared as the first vector of a sub-integration arrives, and take that vector's own
+    // detector clamps, so that nothing folded before the start reaches its header
+    assign fold_start = fold_state == FOLD_IDLE && d_valid && d_first_slot && d_tag[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_clamped <= '0;
+            det_clamped <= '0;
+        end else begin
+            fold_clamped <= (fold_start ? 4'd0 : fold_clamped) | lane_clamped;
+            det_clamped <= (fold_start ? 4'd0 : det_clamped) | (fold_vector ? d_clamp : 4'd0);
+        end
     end
 
     // packet writer
@@ -348,7 +370,7 @@ module pfs_fold #(
                 3'd0: direct_word = {4'h1, 4'h0, hdr_number};
                 3'd1: direct_word = hdr_first_count[31:0];
                 3'd2: direct_word = {3'd0, hdr_det_shift, hdr_fft_shift, hdr_first_count[47:32]};
-                3'd3: direct_word = {8'd0, hdr_folded};
+                3'd3: direct_word = {det_clamped, fold_clamped, hdr_folded};
                 3'd4: direct_word = hdr_skipped;
                 3'd5: direct_word = alt_count;
                 default: direct_word = zero_count;

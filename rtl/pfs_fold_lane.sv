@@ -8,7 +8,8 @@ module pfs_fold_lane (
     input  logic [23:0] stokes,
     input  logic        clear_enable,
     input  logic [8:0]  clear_address,
-    output logic [31:0] read_data
+    output logic [31:0] read_data,
+    output logic        clamped
 );
 
     logic        valid1;
@@ -61,6 +62,8 @@ module pfs_fold_lane (
     // E3: saturating sum, zero for a dump read or a clear
     assign wide_sum = {read_data[31], read_data} + {{9{stokes1[23]}}, stokes1};
     assign saturated_sum = (wide_sum[32] != wide_sum[31]) ? {wide_sum[32], {31{~wide_sum[32]}}} : wide_sum[31:0];
+
+    assign clamped = fold2 & (wide_sum[32] != wide_sum[31]);
 
     always_ff @(posedge clk) begin
         address3 <= clear_enable ? {1'b0, clear_address} : address2;

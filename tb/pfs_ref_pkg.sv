@@ -187,6 +187,32 @@ package pfs_ref_pkg;
         for (int s = 0; s < 4; s++) stokes[s] = saturate(value[s] >>> det_shift, 24);
     endfunction
 
+    // the side of the w-bit range that a value lies beyond: 1 above it, -1 below it, 0 inside
+    function automatic int clamp_side(input longint value, input int width);
+        if (value > (64'sd1 <<< (width - 1)) - 1) return 1;
+        if (value < -(64'sd1 <<< (width - 1))) return -1;
+        return 0;
+    endfunction
+
+    // sat_24 of each Stokes value after the shift, as clamp_side gives it
+    function automatic void detect_sides(input int xr, input int xi, input int yr, input int yi, input int det_shift,
+                                         output int sides[4]);
+        longint a;
+        longint b;
+        longint c;
+        longint d;
+        longint value[4];
+        a = xr;
+        b = xi;
+        c = yr;
+        d = yi;
+        value[0] = a * a + b * b + c * c + d * d;
+        value[1] = a * a + b * b - c * c - d * d;
+        value[2] = 2 * (a * c + b * d);
+        value[3] = 2 * (b * c - a * d);
+        for (int s = 0; s < 4; s++) sides[s] = clamp_side(value[s] >>> det_shift, 24);
+    endfunction
+
     // predictor
 
     function automatic predictor_t predictor_step(input predictor_t state);

@@ -126,17 +126,18 @@ patch_case() {
     fi
 }
 
-# the ECO's start, a DEF other than release 1.1's
+# the ECO's start, a DEF other than the release's, here release 1.2's final DEF by its SHA-256
+release_1_2_def=a9504e9dcc02eeaf21569cb8f97a6761a53cffe6e3c1378d4054eeb39583c1ef
 start_case() {
     local name=$1
     local dir=$root/$name
     mkdir -p "$dir/final"
     cp "$build/placed.def" "$dir/final/pfs.def"
     touch "$dir/final/pfs.odb"
-    if make eco-start BUILD="$dir" -o "$dir/final/pfs.odb" > "$dir/make.log" 2>&1; then
+    if make eco-start BUILD="$dir" ECO_START_SHA256=$release_1_2_def -o "$dir/final/pfs.odb" > "$dir/make.log" 2>&1; then
         verdict "$name" 0 "make eco-start passed"
-    elif grep -q "the start DEF is not release 1.1's" "$dir/make.log"; then
-        verdict "$name" 1 "the start DEF is not release 1.1's"
+    elif grep -q "the start DEF does not have SHA-256 $release_1_2_def" "$dir/make.log"; then
+        verdict "$name" 1 "the start DEF does not have the given SHA-256"
     else
         verdict "$name" 0 "make eco-start failed elsewhere, see $dir/make.log"
     fi

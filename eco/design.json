@@ -1,100 +1,0 @@
-{
-  "top": "pfs",
-  "files": [
-    "build/eco/rtl/pfs_clock_gate.sv",
-    "build/eco/rtl/pfs_sync.sv",
-    "build/eco/rtl/pfs_reset_sync.sv",
-    "build/eco/rtl/pfs_sram.sv",
-    "build/eco/rtl/pfs_check_enable.sv",
-    "build/eco/rtl/pfs_pfb_rom.sv",
-    "build/eco/rtl/pfs_fft_twiddle.sv",
-    "build/eco/rtl/pfs_sample_in.sv",
-    "build/eco/rtl/pfs_delay_store.sv",
-    "build/eco/rtl/pfs_pfb.sv",
-    "build/eco/rtl/pfs_fft.sv",
-    "build/eco/rtl/pfs_detect.sv",
-    "build/eco/rtl/pfs_subint.sv",
-    "build/eco/rtl/pfs_predict.sv",
-    "build/eco/rtl/pfs_fold_lane.sv",
-    "build/eco/rtl/pfs_fold.sv",
-    "build/eco/rtl/pfs_host_rx.sv",
-    "build/eco/rtl/pfs_config_cdc.sv",
-    "build/eco/rtl/pfs_async_fifo.sv",
-    "build/eco/rtl/pfs_profile_tx.sv",
-    "build/eco/rtl/pfs.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "sclk",
-      "period_ns": 12.8,
-      "target_ns": 12.8
-    },
-    {
-      "port": "hclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "srst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hrst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "pfs_tb",
-    "files": [
-      "build/eco/tb/pfs_ref_pkg.sv",
-      "build/eco/tb/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-      "build/eco/tb/pfs_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/golden_c16"
-    ],
-    "seconds": 10,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=golden",
-      "+test=gaps",
-      "+test=alternation",
-      "+test=commit",
-      "+test=arm_count",
-      "+test=srst",
-      "+test=hrst",
-      "+test=backpressure",
-      "+test=status +then=clamp",
-      "+test=phase_edge",
-      "+test=early_arm"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/pfs_model.py",
-  "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
-  ],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/pfs_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_samples_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  },
-  "timescale": "1ns/1ps"
-}
