@@ -11,7 +11,7 @@ scan_dir = $(SIM_DIR)/scan_shift
 unknowns_dir = $(SIM_DIR)/xcheck
 zero_count_dir = $(SIM_DIR)/zero_count
 zero_count_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/zero_count_tb.sv
-bench_dir = $(SIM_DIR)/bench_c$(1)
+bench_dir = $(SIM_DIR)/bench_c$(1)$(if $(2),_p$(2))
 bench_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/bench_verdict_tb.sv
 # the bench's runs are those that DESIGN_JSON gives the sign-off, each as its plusargs joined by
 # commas; a run is named after its test, and any further plusargs join the name
@@ -94,8 +94,9 @@ define check_zero_count
 	echo "zero-count: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
 endef
 
-# the bench at another channel count
-# every run of bench_tests with the bench and the RTL at $(1) channels, inside a wrapper that
+# the bench at another channel count or sclk period
+# every run of bench_tests with the bench and the RTL at $(1) channels, and with the sclk period
+# of each run's +period_ns set to $(2) ns where a second argument is given, inside a wrapper that
 # prints the closing count from the bench's error count; the bench reads its golden files from
 # tests/cases in the run folder, which a link provides. The run takes a copy of the RTL whose top
 # has $(1) as its default channel count, spoiled first by a sed script of tests/cases given as CASE. Each run must pass and give BENCH PASS, and every miss is listed.
@@ -112,16 +113,19 @@ define check_bench
 	$(call sim_files,$(bench_dir),$(addprefix $(bench_dir)/rtl/,$(notdir $(RTL))) $(bench_files),-DPFS_TB_CHANNELS=$(1))
 	missed=""; \
 	for run in $(bench_tests); do \
-		test=$$(echo $${run#+test=} | sed 's/,+/_/g; s/=/_/g'); \
+		test=$$(echo $${run#+test=} | sed 's/,+period_ns=[^,]*//; s/,+/_/g; s/=/_/g'); \
 		log=$(bench_dir)/$$test.log; status=0; \
-		$(sim_run) $(bench_dir) $$test bench_verdict_tb --timescale 1ns/1ps $$(echo $$run | tr , ' ') || status=1; \
+		args=$$(echo $$run | tr , ' '); \
+		$(if $(2),echo " $$args " | grep -q ' +period_ns=' || { echo "$$test: the run gives no +period_ns"; exit 1; }; \
+			args=$$(echo " $$args " | sed 's/ +period_ns=[^ ]* / +period_ns=$(2) /');) \
+		$(sim_run) $(bench_dir) $$test bench_verdict_tb --timescale 1ns/1ps $$args || status=1; \
 		if ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
 			echo "$$test: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
 		fi; \
 		[ $$status = 0 ] || missed="$$missed $$test"; \
 	done; \
-	if [ -n "$$missed" ]; then echo "bench-$(1): FAIL, missed:$$missed"; exit 1; fi; \
-	echo "bench-$(1): pass"
+	if [ -n "$$missed" ]; then echo "bench-$(1)$(if $(2), at $(2) ns): FAIL, missed:$$missed"; exit 1; fi; \
+	echo "bench-$(1)$(if $(2), at $(2) ns): pass"
 endef
 
 # activity of the bench's workload run in the final netlist
@@ -135,7 +139,7 @@ define power_activity
 	mkdir -p $(power_sim_dir)/tests
 	ln -s $(abspath tests/cases) $(power_sim_dir)/tests/cases
 	$(call sim_files,$(power_sim_dir),$(POWER_NETLIST) $(bench_files))
-	$(sim_run) $(power_sim_dir) workload bench_verdict_tb --timescale 1ns/1ps -nospecify +test=workload \
+	$(sim_run) $(power_sim_dir) workload bench_verdict_tb --timescale 1ns/1ps -nospecify +test=workload +period_ns=$(POWER_PERIOD_NS) \
 		--activity $(abspath $(POWER_RUN)) --activity-scope $(subst /,.,$(POWER_SCOPE)) \
 		--activity-from $$(($(POWER_FROM_NS) * 1000))
 	grep -qx 'BENCH PASS' $(power_sim_dir)/workload.log \

@@ -24,13 +24,21 @@ set_keep_registers
 read_rtl -top pfs -parameter CHANNELS=$::env(PFS_CHANNELS) {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# layout margin
+# the estimate of the layout that rates the paths here came out up to 0.6 ns short of the placed
+# arithmetic paths at 10.0 ns, so each clock's setup uncertainty is raised by a margin, here only
+set margin $::env(PFS_SYNTH_MARGIN)
+set_clock_uncertainty -setup [expr {0.4 + $margin}] [get_clocks sclk]
+set_clock_uncertainty -setup [expr {0.6 + $margin}] [get_clocks hclk]
+set effort $::env(PFS_SYNTH_EFFORT)
+
 # clock gates are instantiated in the text
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
 # stages folder guides the equivalence check
 set stages [file dirname $netlist]/stages
 file delete -force $stages
-synthesize -stages $stages
+synthesize -effort $effort -stages $stages
 report_results
 stat
 write_netlist -flat $netlist
