@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "sclk",
-      "period_ns": 12.8,
-      "target_ns": 12.8
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "hclk",
@@ -62,18 +62,18 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=golden",
-      "+test=gaps",
-      "+test=alternation",
-      "+test=commit",
-      "+test=arm_count",
-      "+test=srst",
-      "+test=hrst",
-      "+test=backpressure",
-      "+test=status +then=clamp",
-      "+test=phase_edge",
-      "+test=early_arm"
+      "+test=workload +period_ns=10.0",
+      "+test=golden +period_ns=10.0",
+      "+test=gaps +period_ns=10.0",
+      "+test=alternation +period_ns=10.0",
+      "+test=commit +period_ns=10.0",
+      "+test=arm_count +period_ns=10.0",
+      "+test=srst +period_ns=10.0",
+      "+test=hrst +period_ns=10.0",
+      "+test=backpressure +period_ns=10.0",
+      "+test=status +then=clamp +period_ns=10.0",
+      "+test=phase_edge +period_ns=10.0",
+      "+test=early_arm +period_ns=10.0"
     ]
   },
   "spec": "doc/spec.rst",

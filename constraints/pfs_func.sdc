@@ -1,5 +1,5 @@
 # sample clock
-create_clock -name sclk -period 12.8 [get_ports sclk]
+create_clock -name sclk -period 10.0 [get_ports sclk]
 set_clock_uncertainty -setup 0.4 [get_clocks sclk]
 set_clock_uncertainty -hold 0.05 [get_clocks sclk]
 
@@ -75,23 +75,37 @@ foreach pin [concat [all_registers -clock hclk -data_pins] [all_registers -clock
     dict set host_pins [get_full_name $pin] 1
 }
 set chain_arrival [dict create sclk $sample_clock hclk $host_clock]
+set sample_chain_inputs {}
+set sample_chain_outputs {}
 foreach port [get_ports {scan_in[*]}] {
-    set chain [dict get $chain_arrival [chain_clock $port in $host_pins]]
+    set clock [chain_clock $port in $host_pins]
+    set chain [dict get $chain_arrival $clock]
     set_input_delay {*}$chain -max 10.0 $port
     set_input_delay {*}$chain -min 0.0 $port
+    if {$clock eq "sclk"} { lappend sample_chain_inputs $port }
 }
 foreach port $scan_outputs {
-    set chain [dict get $chain_arrival [chain_clock $port out $host_pins]]
+    set clock [chain_clock $port out $host_pins]
+    set chain [dict get $chain_arrival $clock]
     set_output_delay {*}$chain -max 10.0 $port
     set_output_delay {*}$chain -min 0.0 $port
+    if {$clock eq "sclk"} { lappend sample_chain_outputs $port }
 }
+
+# the chains carry data only in the shift mode, where their ports are timed against 50 ns. Here
+# scan_en is held low, so no flop's scan input is selected and the tester reads no scan_out; with
+# sclk at 10.0 ns a budget of 10.0 ns would leave the ports of the sclk chains no time, so their
+# setup checks are removed and the hold checks kept
+set_false_path -setup -from $sample_chain_inputs
+set_false_path -setup -to $sample_chain_outputs
+
 # resets
 # srst_n and hrst_n are asserted asynchronously and each is released through a
 # synchronizer in both domains, so only a bound on their wire delay is kept
 set reset_ports [get_ports {srst_n hrst_n}]
 set_input_delay {*}$sample_clock 0.0 [get_ports srst_n]
 set_input_delay {*}$host_clock 0.0 [get_ports hrst_n]
-set_max_delay 12.8 -ignore_clock_latency -from $reset_ports
+set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # clock crossings
@@ -124,10 +138,16 @@ proc crossing_endpoints {launch capture} {
 # first stage or at a register that a synchronized request or pointer qualifies, so each
 # is bounded to one sclk period without regard to the trees and has no hold check
 set host_to_sample [crossing_endpoints hclk sclk]
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_sample
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_sample
 set_false_path -hold -from [get_clocks hclk] -to $host_to_sample
 
 # the same bound holds the Gray pointers, the acknowledge and the profile words into hclk
 set sample_to_host [crossing_endpoints sclk hclk]
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks sclk] -to $sample_to_host
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks sclk] -to $sample_to_host
 set_false_path -hold -from [get_clocks sclk] -to $sample_to_host
+
+# the write pointer may step on every sclk cycle, so its Gray bits are held to half an sclk
+# period, which keeps any two of them that change on consecutive steps from reaching the first
+# synchronizer stage in the wrong order
+set gray_ends [get_pins -of_objects [get_cells {u_profile_fifo.u_write_sync.stage1[*]*}] -filter "lib_pin_name == D"]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks sclk] -to $gray_ends

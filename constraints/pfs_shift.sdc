@@ -96,7 +96,7 @@ set_input_delay {*}$sample_clock -min 0.0 [get_ports scan_en]
 set reset_ports [get_ports {srst_n hrst_n}]
 set_input_delay {*}$sample_clock 0.0 [get_ports srst_n]
 set_input_delay {*}$host_clock 0.0 [get_ports hrst_n]
-set_max_delay 12.8 -ignore_clock_latency -from $reset_ports
+set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # clock crossings
@@ -123,10 +123,16 @@ proc crossing_endpoints {launch capture} {
 # first stage or at a register that a synchronized request or pointer qualifies, so each
 # is bounded to one sclk period without regard to the trees and has no hold check
 set host_to_sample [crossing_endpoints hclk sclk]
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_sample
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_sample
 set_false_path -hold -from [get_clocks hclk] -to $host_to_sample
 
 # the same bound holds the Gray pointers, the acknowledge and the profile words into hclk
 set sample_to_host [crossing_endpoints sclk hclk]
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks sclk] -to $sample_to_host
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks sclk] -to $sample_to_host
 set_false_path -hold -from [get_clocks sclk] -to $sample_to_host
+
+# the write pointer may step on every sclk cycle, so its Gray bits are held to half an sclk
+# period, which keeps any two of them that change on consecutive steps from reaching the first
+# synchronizer stage in the wrong order
+set gray_ends [get_pins -of_objects [get_cells {u_profile_fifo.u_write_sync.stage1[*]*}] -filter "lib_pin_name == D"]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks sclk] -to $gray_ends

@@ -70,6 +70,34 @@ def parse(text):
     return paths
 
 
+END_LINE = re.compile(r"^(\S+) \(\S+\)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
+
+
+def endpoint_counts(report, period):
+    """Endpoints below zero and below -5% of the period, by unit, from a report in the end format."""
+    text = open(report).read()
+    counts = defaultdict(lambda: [0, 0, 0.0])
+    for line in text.splitlines():
+        found = END_LINE.match(line.strip())
+        if not found:
+            continue
+        slack = float(found.group(4))
+        if slack >= 0:
+            continue
+        name = found.group(1).rsplit("/", 1)[0] if "/" in found.group(1) else found.group(1)
+        entry = counts[unit(name)]
+        entry[0] += 1
+        entry[1] += slack < -0.05 * period
+        entry[2] = min(entry[2], slack)
+    if "Endpoint" not in text and "No paths found" not in text:
+        raise SystemExit(f"{report}: no endpoint table")
+    print(f"\nendpoints below zero and below -5% of {period} ns, by unit")
+    for name, (below, far, worst) in sorted(counts.items(), key=lambda item: item[1][2]):
+        print(f"{name}: {below} below 0, {far} below {-0.05 * period:.3f} ns, worst {worst:.3f} ns")
+    if not counts:
+        print("none")
+
+
 def main():
     report, count = sys.argv[1], int(sys.argv[2])
     paths = sorted(parse(open(report).read()), key=lambda path: path["slack"])[:count]
@@ -86,6 +114,8 @@ def main():
     print("\ngroups")
     for (start, end), slacks in sorted(groups.items(), key=lambda item: min(item[1])):
         print(f"{start} -> {end}: {len(slacks)} paths, worst {min(slacks):.3f} ns")
+    if len(sys.argv) > 4:
+        endpoint_counts(sys.argv[3], float(sys.argv[4]))
 
 
 if __name__ == "__main__":
