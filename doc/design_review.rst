@@ -15,7 +15,11 @@ against the ungated lane. Rows C1 to C10 come from the review of the clamp flags
 add them as a functional ECO on the release 1.1 layout (run record Clamp flags as a functional ECO). It worked a clamp
 on the last spectrum before the drain, a clamp in the first spectrum after a dump, clamps of each sign on Q, U and V,
 a detector clamp during the dump, both resets in a clamped sub-integration, scan through the new flip-flops, the flag
-logic on the fold's one-cycle add at ss and the padding of new cells in the fold channel.
+logic on the fold's one-cycle add at ss and the padding of new cells in the fold channel. Rows V1 to V9 come from the
+review of the plan for release 1.3, the same block with sclk at 10.0 ns in release 1.2's footprint (run record 100 MHz
+speed grade). It worked the reset pulses, the crossings and the Gray pointers at the new ratio of the clocks, the
+memory's half cycle, the sample bus, skew, hold, the dump pause, the power figure and every period-dependent figure of
+the specification through the plan.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -323,3 +327,67 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - moderate
      - make checks the start DEF against the SHA-256 of release 1.1 before the ECO and stops on a mismatch.
      - ``make eco``
+   * - V1
+     - The specification argued that the hclk domain sees the shortest ``srst_n`` pulse because two sclk cycles are
+       longer than one hclk period. At 10.0 ns two cycles are 20 ns, one hclk period, and a pulse whose edges fall at
+       two hclk edges could be missed, with the profile FIFO's pointers then out of step.
+     - moderate
+     - No RTL change. The hclk domain already takes the clear from the output of the sclk reset synchronizer, which
+       is low from the fall of ``srst_n`` to the second sclk edge after its rise, at least 30 ns at 10.0 ns. The
+       specification now gives that argument.
+     - bench run srst, crossing check
+   * - V2
+     - The crossing bound of one sclk period leaves no margin for the profile FIFO's write pointer, which can step on
+       every sclk cycle. Two Gray bits that change on consecutive steps, one on a 9.9 ns path and one on a 0.4 ns
+       path, reach the first hclk stage in the wrong order and show a pointer one ahead of the words written.
+     - moderate
+     - The write pointer's Gray bits into hclk are bounded to 5.0 ns, half an sclk period. The same fault was open at
+       12.8 ns.
+     - sign-off slack (max delay), crossing check
+   * - V3
+     - The plan's power figure adds the 8 mW macro budget to an instance power that already holds the macros' own
+       view.
+     - minor
+     - The figure is the sign-off's ``power_mw``, which adds the limits' macro budget to the Liberty power, and the
+       goal of 140.0 mW is set on that figure: release 1.2's 56.7 mW of instance power scaled to 100 MHz, 5% more,
+       and the 64 mW budget. The records say so.
+     - sign-off power check and goal
+   * - V4
+     - The cells draw about 11% more current at 100 MHz on an unchanged grid, and the plan gave no drop figure.
+     - minor
+     - The release run judges static IR drop with the 100 MHz workload, and the drop with the straps fed at their
+       ends is run too.
+     - sign-off IR check, ``make edge-ir``
+   * - V5
+     - The trial's slacks come from the flow's own parasitic estimate, hold at ff was 0.08 ns against the flow's
+       0.1 ns margin, and the routed setup of +1.24 ns exceeds the 1.0 ns synthesis margin.
+     - moderate
+     - The release run gives the sign-off's extracted figures. Timing repair after the tree and after global routing
+       resizes the arithmetic paths, which the synthesis estimate does not count, so the routed slack can exceed the
+       margin. Hold is repaired with 0.1 ns of margin at ff, and the sign-off target is 0.
+     - sign-off slack at ss and ff in both modes
+   * - V6
+     - The ``DET_SHIFT`` table's one-second column counts 38,147 sums per second, which is 48,828 at 100 MHz, so each
+       recommended value is one too low there.
+     - minor
+     - The table gives the one-second column for both products.
+     - specification
+   * - V7
+     - The predictor's ranges, steps and one-second bound were given for a 409.6 ns spectrum only, and the model's
+       one-second test ran 78.125 MHz alone. At 100 MHz the bound over one second grows from 6.6e-10 to 1.1e-9 turn.
+     - moderate
+     - The specification gives both spectrum periods, and the model tests one second at both products against the
+       bound of its span.
+     - model tests
+   * - V8
+     - The exception that removes the scan ports' setup checks in the func mode also covered the hclk chain, whose
+       ports keep 10 ns of their 20 ns clock.
+     - minor
+     - The exception names only the ports of the sclk chains, found by the clock of each chain's flops.
+     - sign-off exceptions and slack
+   * - V9
+     - Several figures that follow the period were left at 78.125 MHz: the sample clock, the channel spacing, the PPS
+       hold-off, the longest sub-integration, the Gray round trip and the sclk part of the dump pause.
+     - minor
+     - Each figure that depends on the period gives both products.
+     - specification, interface

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 78.125 MHz
+     - sample clock, 100 MHz, or 78.125 MHz in the slower product
    * - ``srst_n``
      - in
      - 1
@@ -91,6 +91,9 @@ Ports
 ``scan_en`` and ``test_mode`` are low in functional operation. The outbound stream follows the usual valid and ready
 rules: once ``host_out_valid`` is high, the word and ``host_out_last`` hold until taken.
 
+One die serves two products, with ``sclk`` at 100 MHz and at 78.125 MHz. Every latency and count on this page is in
+cycles or spectra and is the same in both, and each figure in time or frequency follows from the sclk period.
+
 Sample input
 ------------
 
@@ -142,8 +145,10 @@ FFT
 
 Channel slots
    Position ``p`` of the FFT output is channel slot ``p``. Slots are used, without reordering, for the dispersion
-   offsets and the accumulator addresses. Slot ``p`` holds baseband frequency bin ``k = bitrev(p)``, which is
-   ``k * 2.44 MHz`` above the centre for ``k < C/2`` and ``(k - C) * 2.44 MHz`` below it otherwise.
+   offsets and the accumulator addresses. Slot ``p`` holds baseband frequency bin ``k = bitrev(p)``. Its centre lies
+   ``k * F`` above the band centre for ``k < C/2`` and ``(C - k) * F`` below it otherwise. The channel spacing ``F``
+   is the sclk frequency divided by ``2C``, which gives 3.125 MHz at 16 channels and 6.25 MHz at 8 with sclk at
+   100 MHz, and 2.44 MHz and 4.88 MHz at 78.125 MHz.
 
 Detector
    With ``X = xr + j xi`` and ``Y = yr + j yi`` of one slot, the full-precision Stokes values are
@@ -157,6 +162,8 @@ Predictor
    then all three are stepped together, modulo ``2^64``:
    ``phi += floor(d1, 8)``, ``d1 += floor(d2, 24)``, ``d2 += floor(d3, 32)``.
    For slot ``p`` the bin is the top ``B`` bits of ``phi[63:32] - OFFSET[p]``, modulo ``2^32``.
+   The differences are steps per spectrum, so the host computes ``DIFF1`` to ``DIFF3`` from the spectrum period of
+   the product in use, ``2C`` cycles of its sclk.
 
 Fold
    The Stokes value ``s`` (0 = I, 1 = Q, 2 = U, 3 = V) of slot ``p`` goes to accumulator word ``a = bin * C + p`` of
@@ -320,7 +327,8 @@ either domain included. Stokes I is a sum of squares and never negative, and its
 
 The clamp flags are new in release 1.2, and bits [31:24] of word 3 were zero before. Nothing else at the ports
 differs from release 1.1. The packet lengths, the register map, the status packet, the throughput, the pause for the
-dump and the port timing are unchanged.
+dump and the port timing are unchanged. Release 1.3 adds the 100 MHz product (section Ports) and changes nothing
+that is counted in cycles.
 
 .. list-table:: Status packet
    :header-rows: 1

@@ -2,8 +2,9 @@ Vanilla-PFS specification
 =========================
 
 Vanilla-PFS is the spectral processing block of the pulsar back-end chip. It receives complex baseband from the
-front-end block, one sample of 8-bit I and Q per sclk cycle with the X and Y polarizations interleaved. A 4-tap
-polyphase filter bank and a streaming FFT split each polarization into ``C`` channels (2.44 MHz wide at 16 channels),
+front-end block, one sample of 8-bit I and Q per sclk cycle with the X and Y polarizations interleaved. sclk runs at
+100 MHz, and the same die also serves a product with sclk at 78.125 MHz. A 4-tap polyphase filter bank and a
+streaming FFT split each polarization into ``C`` channels (at 16 channels 3.125 MHz wide, or 2.44 MHz at 78.125 MHz),
 a detector forms Stokes I, Q, U and V for each channel, and the fold adds them into accumulators addressed by channel
 and by a phase bin that a pulsar phase predictor selects once per spectrum. Each sub-integration leaves as one profile
 packet on the host link, which also carries the configuration.
@@ -11,7 +12,9 @@ packet on the host link, which also carries the configuration.
 ``C`` is the parameter ``CHANNELS``, planned at 16 and allowed to be 8. The block has ``BINS = 1024 / C`` phase bins
 and the same throughput at either value. The ports, registers, packets and arithmetic are defined in the document
 Vanilla-PFS interface. This document gives the design behind them, its widths, timing, clocking and floorplan. The
-block is built on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros as one flat level, ``pfs``.
+block is built on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros as one flat level, ``pfs``. Every
+latency is counted in cycles and is the same in both products, and a figure in time or frequency that follows from
+the sclk period is given for both.
 
 The plan estimated about 36,000 cells at 16 channels, the top of the range. The measured size there is 28,261
 synthesized cells, and 40,342 once placed with taps, buffers and antenna diodes (release 1.1, commit ``a7bfb20``).
@@ -75,11 +78,11 @@ Pipeline
      - the macro, the integrated clock gate ``sky130_fd_sc_hd__sdlclkp``, the two-flop synchronizer and the reset
        synchronizer
 
-With one sample per sclk cycle, each polarization runs at 39.0625 MS/s and a spectrum of both takes ``2C`` cycles
-(409.6 ns at 16 channels and 204.8 ns at 8). A valid bit travels with the data through the filter bank, the FFT and
-the detector. Each stage advances its delay lines and counters on the valid at its own input, through a clock gate
-rather than an enable multiplexer. One enable for all stages would push the empty slot held between two stages into a
-delay line and swap X and Y in all later spectra.
+With one sample per sclk cycle, each polarization runs at 50 MS/s (39.0625 MS/s at 78.125 MHz). A spectrum of both
+takes ``2C`` cycles, 320 ns at 16 channels and 160 ns at 8 (409.6 ns and 204.8 ns at 78.125 MHz). A valid bit travels
+with the data through the filter bank, the FFT and the detector. Each stage advances its delay lines and counters on
+the valid at its own input, through a clock gate rather than an enable multiplexer. One enable for all stages would
+push the empty slot held between two stages into a delay line and swap X and Y in all later spectra.
 
 The filter bank's tap store and the delay line of each FFT stage are addressed stores of flip-flop words, so that a
 sample clocks only the words that it writes. A store that delays by ``D`` samples has an output register and ``D - 1``
@@ -136,7 +139,7 @@ count that has already passed is rejected as well.
 While the block is armed and waits for its PPS, load counts count from the coming spectrum 0 and none is checked
 against the counter. An arm commit with load count 0 thus puts its phase model in force at spectrum 0. The scale set
 of an arm commit loads when the arm reaches the sclk domain, and the PPS that starts the count is taken only from two
-blocks after that (0.82 us at 16 channels and 0.41 us at 8).
+blocks after that (0.64 us at 16 channels and 0.32 us at 8, or 0.82 us and 0.41 us at 78.125 MHz).
 
 Widths
 ------
@@ -201,8 +204,8 @@ Accumulators
 
 An accumulator word is 32 bits signed, with saturation. A delivered value is at most 2^23 in magnitude, so 2^31 / 2^23
 = 256 full-scale updates fill a word. A word is updated at most once per spectrum, and a sub-integration holds up to
-2^24 - 1 spectra (6.87 s at 16 channels and 3.44 s at 8). The host must therefore choose ``DET_SHIFT`` for the
-expected signal level.
+2^24 - 1 spectra (5.37 s at 16 channels and 2.68 s at 8, or 6.87 s and 3.44 s at 78.125 MHz). The host must therefore
+choose ``DET_SHIFT`` for the expected signal level.
 
 A sum that does not fit 32 bits is clamped to the nearer bound, and the profile header reports it for each parameter.
 A fold flag without a detector flag shows that single values were in range but the sub-integration put too many of
@@ -217,30 +220,37 @@ at 8. If ``N`` is the largest number of spectra that one word takes in a sub-int
 smallest ``DET_SHIFT`` for which ``N`` times the mean, shifted right by ``DET_SHIFT``, is at most 2^29. This leaves a
 factor of four for the pulse and for interference. ``N`` is about ``SUBINT_LEN / BINS`` when a sub-integration spans
 many pulse periods and reaches ``SUBINT_LEN`` when the phase hardly moves. ``DET_SHIFT`` must then be 6 higher at 16
-channels and 7 higher at 8.
+channels and 7 higher at 8. A second holds more spectra with sclk at 100 MHz, so a one-second sub-integration takes a
+setting one higher than at 78.125 MHz.
 
 .. list-table:: ``DET_SHIFT`` at 16 channels, ``FFT_SHIFT = 0``
    :header-rows: 1
 
    * - input rms (counts)
      - longest sub-integration, ``N = 2^18``
-     - one second, ``N = 38,147``
+     - one second at 100 MHz, ``N = 48,828``
+     - one second at 78.125 MHz, ``N = 38,147``
    * - 4
      - 5
+     - 3
      - 2
    * - 8
      - 7
+     - 5
      - 4
    * - 16
      - 9
+     - 7
      - 6
    * - 32
      - 11
+     - 9
      - 8
 
 Each doubling of the input level adds 2. At 8 channels the longest sub-integration needs 2 less and a one-second
-sub-integration 1 less. At these settings the mean delivered value is about 1,650 (longest sub-integration) and 13,000
-(one second), far above its least significant bit.
+sub-integration 1 less, in either product. At these settings the mean delivered value is about 1,650 for the longest
+sub-integration, and for one second about 6,600 at 100 MHz and 13,000 at 78.125 MHz, far above its least significant
+bit.
 
 Predictor
 ---------
@@ -255,40 +265,67 @@ For a spin frequency ``f`` and a spectrum period ``T``, the first difference is 
 
    * - value
      - weight (turn)
-     - range, 16 channels
-     - step, 16 channels
-     - range, 8 channels
-     - step, 8 channels
+     - range
+     - step
    * - ``PHASE``
      - 2^-64
      - one turn
      - 5.4e-20 turn
-     - one turn
-     - 5.4e-20 turn
    * - ``DIFF1``
      - 2^-72
-     - 4,768 Hz
-     - 5.2e-16 Hz
-     - 9,537 Hz
-     - 1.0e-15 Hz
+     - 2^-9 / ``T`` Hz
+     - 2^-72 / ``T`` Hz
    * - ``DIFF2``
      - 2^-96
-     - 694 Hz/s
-     - 7.5e-17 Hz/s
-     - 2,776 Hz/s
-     - 3.0e-16 Hz/s
+     - 2^-33 / ``T^2`` Hz/s
+     - 2^-96 / ``T^2`` Hz/s
    * - ``DIFF3``
      - 2^-128
-     - 0.394 Hz/s^2
-     - 4.3e-20 Hz/s^2
-     - 3.16 Hz/s^2
-     - 3.4e-19 Hz/s^2
+     - 2^-65 / ``T^3`` Hz/s^2
+     - 2^-128 / ``T^3`` Hz/s^2
    * - ``OFFSET[p]``
      - 2^-32
      - one turn
      - 2.3e-10 turn
-     - one turn
-     - 2.3e-10 turn
+
+.. list-table:: Ranges and steps of the differences
+   :header-rows: 1
+
+   * - ``T``
+     - ``DIFF1`` range
+     - ``DIFF1`` step
+     - ``DIFF2`` range
+     - ``DIFF2`` step
+     - ``DIFF3`` range
+     - ``DIFF3`` step
+   * - 320 ns (16 channels, 100 MHz)
+     - 6,104 Hz
+     - 6.6e-16 Hz
+     - 1,137 Hz/s
+     - 1.2e-16 Hz/s
+     - 0.827 Hz/s^2
+     - 9.0e-20 Hz/s^2
+   * - 160 ns (8 channels, 100 MHz)
+     - 12,207 Hz
+     - 1.3e-15 Hz
+     - 4,547 Hz/s
+     - 4.9e-16 Hz/s
+     - 6.62 Hz/s^2
+     - 7.2e-19 Hz/s^2
+   * - 409.6 ns (16 channels, 78.125 MHz)
+     - 4,768 Hz
+     - 5.2e-16 Hz
+     - 694 Hz/s
+     - 7.5e-17 Hz/s
+     - 0.394 Hz/s^2
+     - 4.3e-20 Hz/s^2
+   * - 204.8 ns (8 channels, 78.125 MHz)
+     - 9,537 Hz
+     - 1.0e-15 Hz
+     - 2,776 Hz/s
+     - 3.0e-16 Hz/s
+     - 3.16 Hz/s^2
+     - 3.4e-19 Hz/s^2
 
 The ranges of the differences are signed (plus or minus the figure shown). They cover the spin frequencies of all
 known pulsars, and the accelerations of binary pulsars, with wide margins.
@@ -313,16 +350,22 @@ therefore lies at or below the exact polynomial of the loaded registers, by less
      - 3.97e-8 turn, 2.5e-6 bin
      - 16,777,215
      - 3.97e-8 turn, 5.1e-6 bin
-   * - one second
+   * - one second at 100 MHz
+     - 3,125,000
+     - 1.1e-9 turn, 7.0e-8 bin
+     - 6,250,000
+     - 4.6e-9 turn, 6.0e-7 bin
+   * - one second at 78.125 MHz
      - 2,441,406
      - 6.6e-10 turn, 4.2e-8 bin
      - 4,882,812
      - 2.8e-9 turn, 3.5e-7 bin
 
-The middle term dominates. Over one second the bound is 2.8 steps of 2^-32 turn at 16 channels and 11.9 at 8. A bin
-can differ from exact evaluation only for a phase that close to a bin edge. The host's rounding of its polynomial to
-the register steps adds less than 1e-14 turn over either span. The model's one-second predictor test measures the
-error at both channel counts against exact evaluation and holds it to this bound.
+The middle term dominates. Over one second with sclk at 100 MHz the bound is 4.7 steps of 2^-32 turn at 16 channels
+and 20.0 at 8, and at 78.125 MHz it is 2.8 and 11.9. A bin can differ from exact evaluation only for a phase that
+close to a bin edge. The host's rounding of its polynomial to the register steps adds less than 1e-14 turn over any of
+these spans. The model's one-second predictor test runs at both channel counts and both sclk frequencies. It measures
+the error against exact evaluation and holds it to this bound with the host's rounding added.
 
 Fold
 ----
@@ -361,12 +404,12 @@ register is enough and the wait does not grow. No forwarding is needed, because 
 later, at least ``2C`` = 16 cycles on and long after its write-back at E4. An RTL assertion checks that no read meets
 an address whose write-back is pending.
 
-The macro's read data leaves half a cycle for wire and setup, 6.4 - 0.53 x 1.1 - 0.4 - 0.6 = 4.8 ns (clock to output
-from the typical view with a 10% derate, then setup uncertainty and skew), and ``dout0`` may drive at most 27.6 fF.
-The read register is therefore placed within 150 um of its pin. These figures rest on the macro's typical-only view
-and are estimates. The same view limits the transition on the address and mask pins to 0.04 ns, which no cell of the
-kit meets. The flow reads a copy of the view without that limit, made at run time, and the constraints hold those pins
-to 0.5 ns with that reason.
+The macro's read data leaves half a cycle for wire and setup. After the clock to output from the typical view with a
+10% derate, the setup uncertainty and the skew, 5.0 - 0.53 x 1.1 - 0.4 - 0.6 = 3.4 ns remain with sclk at 10.0 ns
+(4.8 ns at 12.8 ns), and ``dout0`` may drive at most 27.6 fF. The read register is therefore placed within 150 um of
+its pin. These figures rest on the macro's typical-only view and are estimates. The same view limits the transition on
+the address and mask pins to 0.04 ns, which no cell of the kit meets. The flow reads a copy of the view without that
+limit, made at run time, and the constraints hold those pins to 0.5 ns with that reason.
 
 After a reset the fold writes zero to all 512 words of each macro, in 512 cycles, before the first sub-integration
 starts, because the macro contents are undefined at power-up and after a reset that cut a dump.
@@ -428,11 +471,13 @@ The dump reads each word on port 0 and writes zero to it a cycle later. It follo
 hclk domain, where the transmitter sends one word per hclk cycle. A profile packet has 4,104 words (7 header words,
 4,096 accumulator words and the trailer). With ``host_out_ready`` held high the dump takes 4,104 x 20 ns = 82.1 us.
 The limit is 100 us per sub-integration. The drain and the blocks that pass before the next sub-integration starts add
-about 2 us at 16 channels, which leaves about 16 us in each profile for ``host_out_ready`` to be low.
+about 1.6 us at 16 channels with sclk at 100 MHz (about 2 us at 78.125 MHz), which leaves about 16 us in each profile
+for ``host_out_ready`` to be low.
 
-The Gray-pointer round trip is about 130 ns (a two-flop synchronizer each way and a register on each side), or seven
-words at the hclk rate. The FIFO holds 16 words, more than twice that, and the transmitter does not wait for a
-pointer. With four words the round trip would pace the dump at about 45 ns a word.
+The Gray-pointer round trip (a two-flop synchronizer each way and a register on each side) is about 120 ns with sclk
+at 100 MHz, or six words at the hclk rate, and about 130 ns or seven words at 78.125 MHz. The FIFO holds 16 words,
+more than twice that, and the transmitter does not wait for a pointer. With four words the round trip and the dump's
+read pipeline would pace the dump at about 40 ns a word (45 ns at 78.125 MHz).
 
 Clocks and resets
 -----------------
@@ -447,7 +492,7 @@ Clocks and resets
      - skew
      - insertion delay
    * - ``sclk``
-     - 12.8 ns (78.125 MHz)
+     - 10.0 ns (100 MHz)
      - 0.4 ns
      - 50 ps
      - 0.6 ns
@@ -464,6 +509,9 @@ Clocks and resets
      -
      -
      -
+
+The same die also serves the 78.125 MHz product, with sclk at 12.8 ns. Every setup check at 10.0 ns covers that period
+too, and hold does not depend on the period.
 
 sclk and hclk are asynchronous. The sample bus has an input delay of 5.1 ns of sclk, and the host link an input delay
 of 9 ns and an output delay of 10 ns of hclk. Setup is checked at ss_100C_1v60, hold at ff_n40C_1v95 and at ss, and
@@ -498,17 +546,23 @@ its clamp bits included, and the fold's clamp flags are clocked by the ungated s
 Each crossing between the domains is one of three kinds: the configuration copy (request and acknowledge through
 ``pfs_sync``, data taken under the synchronized request), the profile FIFO (Gray pointers through ``pfs_sync``, words
 taken under the pointers) and the reset synchronizers. Each crossing path is bounded by a maximum delay of one sclk
-period, 12.8 ns, that ignores clock latency, and its hold check is removed. The reason is that such a path ends at a
+period, 10.0 ns, that ignores clock latency, and its hold check is removed. The reason is that such a path ends at a
 synchronizer's first flop or at a register that a synchronized request or pointer qualifies, where only its delay
-matters. There are no clock groups and no blanket false paths.
+matters. The profile FIFO's write-pointer Gray bits into hclk are bounded more tightly, to 5.0 ns or half an sclk
+period. The pointer can step on consecutive sclk cycles, and the tighter bound keeps two bits that change on
+consecutive steps from reaching the first synchronizer stage out of order. There are no clock groups and no blanket
+false paths.
 
 ``srst_n`` belongs to sclk and ``hrst_n`` to hclk. Both are active low. Each reset is asserted asynchronously and
 released through ``pfs_reset_sync`` in its own domain only. The other domain receives it through ``pfs_sync`` as a
 synchronous clear, held until the reset has ended. An asynchronous clear of logic that the other clock still runs
 could end close to one of its edges, and some bits of a pointer or state register would then leave the clear a cycle
-before the others. A reset must last at least two cycles of its own clock. Two sclk cycles (25.6 ns) are longer than
-one hclk period, which lets the hclk domain sample the shortest ``srst_n`` pulse at least once. ``test_mode`` passes
-both resets straight through the synchronizers to the flip-flops, for the tester to control.
+before the others. A reset must last at least two cycles of its own clock. The hclk domain takes the sclk reset from
+the output of the sclk domain's reset synchronizer (``srst_local_n``), not from ``srst_n``. That output is asserted
+with ``srst_n`` and released at the second sclk edge after ``srst_n`` rises, so it lasts at least 30 ns with sclk at
+10.0 ns (38.4 ns at 12.8 ns). This is longer than one hclk period plus its uncertainty, and the hclk domain samples
+even the shortest ``srst_n`` pulse at least once. ``test_mode`` passes both resets straight through the synchronizers
+to the flip-flops, for the tester to control.
 
 Either reset holds both sides of the profile FIFO and of the configuration request. No port accepts a transfer while
 the logic behind it is in reset. The outcome of each reset alone is defined in Vanilla-PFS interface, section Resets.

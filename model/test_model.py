@@ -11,6 +11,7 @@ from fractions import Fraction
 import pfs_model as model
 
 SCLK_HZ = 78125000
+FAST_SCLK_HZ = 100000000
 LIGHT_SPEED = 299792458
 
 
@@ -297,9 +298,9 @@ class PredictorTest(unittest.TestCase):
         self.assertEqual(model.bins(0xFFFFFFFF00000000, [0xFFFFFFFF], 8), [0])
         self.assertEqual(model.bins(0x8000000000000000, [0], 8), [64])
 
-    def one_second(self, channels):
+    def one_second(self, channels, sclk_hz=SCLK_HZ):
         coefficients = pulsar_coefficients()
-        period = Fraction(2 * channels, SCLK_HZ)
+        period = Fraction(2 * channels, sclk_hz)
 
         def phase(n):
             t = n * period
@@ -310,17 +311,26 @@ class PredictorTest(unittest.TestCase):
             self.assertLess(abs(value), 1 << 63)
         self.assertNotEqual(registers[3] >> 32, 0)
 
-        # register rounding and the floors of the three adds, which only ever lose
-        def bound(n):
+        # floors of the three adds, which only ever lose
+        def floor_bound(n):
             pairs = Fraction(n * (n - 1), 2)
             triples = Fraction(n * (n - 1) * (n - 2), 6)
-            return (Fraction(1, 2 ** 65) + n * (Fraction(1, 2 ** 64) + Fraction(1, 2 ** 73))
-                    + pairs * (Fraction(1, 2 ** 72) + Fraction(1, 2 ** 97))
-                    + triples * (Fraction(1, 2 ** 96) + Fraction(1, 2 ** 129)))
+            return n * Fraction(1, 2 ** 64) + pairs * Fraction(1, 2 ** 72) + triples * Fraction(1, 2 ** 96)
+
+        # rounding of the exact polynomial to the register steps
+        def rounding_bound(n):
+            pairs = Fraction(n * (n - 1), 2)
+            triples = Fraction(n * (n - 1) * (n - 2), 6)
+            return (Fraction(1, 2 ** 65) + n * Fraction(1, 2 ** 73) + pairs * Fraction(1, 2 ** 97)
+                    + triples * Fraction(1, 2 ** 129))
+
+        def bound(n):
+            return floor_bound(n) + rounding_bound(n)
 
         bins_count = model.ACCUMULATOR_WORDS // channels
         offsets = [0, 0x9E3779B9]
-        spectra = SCLK_HZ // (2 * channels)
+        spectra = sclk_hz // (2 * channels)
+        self.assertTrue(spectra * period <= 1 < (spectra + 1) * period)
         state = model.predictor_state(*registers)
         worst = Fraction(0)
         edge_hits = 0
@@ -340,14 +350,21 @@ class PredictorTest(unittest.TestCase):
 
         limit = bound(spectra)
         self.assertLess(limit * bins_count, Fraction(1, 10 ** 6))
-        print(f'\npredictor C={channels}: {spectra} spectra, worst error {float(worst * bins_count):.3e} bin '
-              f'({float(worst):.3e} turn), bound {float(limit * bins_count):.3e} bin, bins at an edge {edge_hits}')
+        print(f'\npredictor C={channels} sclk={sclk_hz / 1e6:g} MHz: {spectra} spectra, '
+              f'worst error {float(worst * bins_count):.3e} bin ({float(worst):.3e} turn), '
+              f'bound {float(limit * bins_count):.3e} bin, bins at an edge {edge_hits}')
 
     def test_one_second_16(self):
         self.one_second(16)
 
     def test_one_second_8(self):
         self.one_second(8)
+
+    def test_one_second_16_at_100_mhz(self):
+        self.one_second(16, FAST_SCLK_HZ)
+
+    def test_one_second_8_at_100_mhz(self):
+        self.one_second(8, FAST_SCLK_HZ)
 
 
 class FoldTest(unittest.TestCase):
