@@ -15,11 +15,11 @@ against the ungated lane. Rows C1 to C10 come from the review of the clamp flags
 add them as a functional ECO on the release 1.1 layout (run record Clamp flags as a functional ECO). It worked a clamp
 on the last spectrum before the drain, a clamp in the first spectrum after a dump, clamps of each sign on Q, U and V,
 a detector clamp during the dump, both resets in a clamped sub-integration, scan through the new flip-flops, the flag
-logic on the fold's one-cycle add at ss and the padding of new cells in the fold channel. Rows V1 to V9 come from the
+logic on the fold's one-cycle add at ss and the padding of new cells in the fold channel. Rows V1 to V10 come from the
 review of the plan for release 1.3, the same block with sclk at 10.0 ns in release 1.2's footprint (run record 100 MHz
 speed grade). It worked the reset pulses, the crossings and the Gray pointers at the new ratio of the clocks, the
 memory's half cycle, the sample bus, skew, hold, the dump pause, the power figure and every period-dependent figure of
-the specification through the plan.
+the specification through the plan. Row V10 is the power of the first layouts at 10.0 ns against the goal.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -391,3 +391,12 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - Each figure that depends on the period gives both products.
      - specification, interface
+   * - V10
+     - The first routed layout at 10.0 ns drew 138.2 mW by the sign-off's power check, against the goal of 140.0 mW,
+       with global routing 23 edges over capacity. Spreading the placement until routing fits raised the own report
+       from 139.1 to 142.8 mW, and it lengthened the clock tree.
+     - serious
+     - ``clk0`` of each macro is gated by the port's select, as ``clk1`` is by the clear, so the macros' clock pins
+       draw power only in selected cycles. The gate's enable comes from the registers that drive the select, and a
+       read still completes on the gated clock's falling edge.
+     - sign-off power check, bench, equivalence checks, clock report

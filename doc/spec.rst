@@ -374,11 +374,12 @@ Each Stokes parameter has one macro pair. The accumulator address ``a = bin x C 
 in the macro of row 1 and words 512 to 1023 in the macro of row 2, and the top address bit selects the macro. The fold
 uses only port 0, for read and write. Port 1 is tied off (``csb1`` high, ``addr1`` low).
 
-The macro's view puts all of its internal power on its two clock pins, whether the macro is selected or not, so the
-unused port's clock has a gate beside its pin. The gate of ``clk1`` opens only while the fold clears the memory after
-reset, which keeps port 1's select register at the tied value and its clock pin timed. ``clk0`` is not gated, because
-its pin lies at the channel's end of the macro, where a gate would draw the clock tree's trunk, with its double
-spacing, into the mouth of gap 2-3 and the channel beside it, which global routing already fills.
+The macro's view puts all of its internal power on its two clock pins, whether the macro is selected or not, so each
+clock pin has a gate of its own. The gate of ``clk0`` opens in the cycles in which port 0 is selected, for a read, a
+write-back, a dump or a clear, and its enable comes from the same registers as the select. A read completes on the
+falling edge of its own cycle, and the read data then holds until the next access. The gate of ``clk1`` opens only
+while the fold clears the memory after reset, which keeps port 1's select register at the tied value and its clock pin
+timed. In the workload a macro is selected in about a fifth of the cycles.
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +532,8 @@ the L within the insertion delay. hclk enters on the right edge next to the host
      - a valid sample at that stage's input
    * - each word address of the tap store and of the FFT delay lines
      - a valid sample at the store's input while its write counter is at that address
+   * - ``clk0`` of each memory macro
+     - a select of port 0
    * - ``clk1`` of each memory macro
      - the clear of the memory after reset
    * - predictor registers

@@ -9,12 +9,23 @@ module pfs_sram (
     output logic [31:0] read_data
 );
 
+    logic port0_clk;
     logic port1_clk;
 
-    // port 1 clock
-    // the macro draws power on every edge of each clock, selected or not. Port 1 is unused, and
-    // its clock runs only while the caller enables it, which keeps its select register at the
-    // tied value and its pin timed; the gate lies by the pin, at the corner opposite port 0.
+    // port clocks
+    // the macro draws power on every edge of each clock, selected or not. Port 0 is clocked only
+    // in the cycles in which it is selected, and the select and the gate's enable come from the
+    // same registers; a read still completes on that cycle's falling edge, and the read data
+    // holds until the next access. Port 1 is unused, and its clock runs only while the caller
+    // enables it, which keeps its select register at the tied value and its pin timed; that
+    // gate lies by the pin, at the corner opposite port 0.
+    pfs_clock_gate u_port0_gate (
+        .clk      (clk),
+        .enable   (~select_n),
+        .test_mode(test_mode),
+        .gated_clk(port0_clk)
+    );
+
     pfs_clock_gate u_port1_gate (
         .clk      (clk),
         .enable   (port1_enable),
@@ -23,7 +34,7 @@ module pfs_sram (
     );
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0  (clk),
+        .clk0  (port0_clk),
         .csb0  (select_n),
         .web0  (write_n),
         .wmask0(4'hf),
