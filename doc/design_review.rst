@@ -15,11 +15,11 @@ against the ungated lane. Rows C1 to C10 come from the review of the clamp flags
 add them as a functional ECO on the release 1.1 layout (run record Clamp flags as a functional ECO). It worked a clamp
 on the last spectrum before the drain, a clamp in the first spectrum after a dump, clamps of each sign on Q, U and V,
 a detector clamp during the dump, both resets in a clamped sub-integration, scan through the new flip-flops, the flag
-logic on the fold's one-cycle add at ss and the padding of new cells in the fold channel. Rows V1 to V10 come from the
+logic on the fold's one-cycle add at ss and the padding of new cells in the fold channel. Rows V1 to V11 come from the
 review of the plan for release 1.3, the same block with sclk at 10.0 ns in release 1.2's footprint (run record 100 MHz
 speed grade). It worked the reset pulses, the crossings and the Gray pointers at the new ratio of the clocks, the
 memory's half cycle, the sample bus, skew, hold, the dump pause, the power figure and every period-dependent figure of
-the specification through the plan. Row V10 is the power of the first layouts at 10.0 ns against the goal.
+the specification through the plan. Rows V10 and V11 are findings of the first layouts at 10.0 ns, on power and on the clock tree.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -400,3 +400,13 @@ The covering tests are listed as planned, and runs/ records which of them have r
        draw power only in selected cycles. The gate's enable comes from the registers that drive the select, and a
        read still completes on the gated clock's falling edge.
      - sign-off power check, bench, equivalence checks, clock report
+   * - V11
+     - On layouts spread for routing, the clock report gave an sclk insertion delay of 3.69 and 3.82 ns, over the
+       3.5 ns limit. The tree reached the predictor's two model gates 1.8 to 2.5 ns before their last registers,
+       because each gate drove a whole model (784 and 544 flip-flops) across the predictor's area, and every other
+       branch was padded to match.
+     - moderate
+     - The waiting and the active model each have a gate for the count and phase, one for the differences and one
+       for each quarter of the offsets, all with the model's enable, so that no gate drives more than about 160
+       flip-flops. The registers and their loads are unchanged.
+     - clock report, bench, equivalence checks

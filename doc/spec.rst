@@ -538,6 +538,8 @@ the L within the insertion delay. hclk enters on the right edge next to the host
      - the clear of the memory after reset
    * - predictor registers
      - the step, once per spectrum
+   * - the predictor's waiting and active phase models, one gate for each group of at most about 160 flip-flops
+     - the copy of a commit, and the load of the waiting model
    * - configuration registers, in both domains
      - a register write or a copy
    * - profile FIFO storage

@@ -50,7 +50,11 @@ module pfs_predict #(
     logic                    step_low;
     logic                    step_high;
 
+    localparam int OFFSET_PARTS = 4;
+    localparam int PART_BITS = CHANNELS * 32 / OFFSET_PARTS;
+
     logic                    pending_clk;
+    logic                    pending_diff_clk;
     logic [47:0]             pending_count;
     logic [63:0]             pending_phase;
     logic [63:0]             pending_diff1;
@@ -177,6 +181,8 @@ module pfs_predict #(
     // waiting phase model
     // the copy is taken a cycle after the accept, while the register file is still held, so that
     // no path from the host domain reaches the gate's enable
+    // the model's words have gates of their own, of at most about 160 flip-flops, so that no
+    // gate needs a deep tree of its own below it
     pfs_clock_gate u_pending_gate (
         .clk      (clk),
         .enable   (pending_new),
@@ -184,13 +190,37 @@ module pfs_predict #(
         .gated_clk(pending_clk)
     );
 
+    pfs_clock_gate u_pending_diff_gate (
+        .clk      (clk),
+        .enable   (pending_new),
+        .test_mode(test_mode),
+        .gated_clk(pending_diff_clk)
+    );
+
     always_ff @(posedge pending_clk) begin
         pending_count <= cap_count;
         pending_phase <= cap_phase;
+    end
+
+    always_ff @(posedge pending_diff_clk) begin
         pending_diff1 <= cap_diff1;
         pending_diff2 <= cap_diff2;
         pending_diff3 <= cap_diff3[63:32];
-        pending_offset <= cap_offset;
+    end
+
+    for (genvar part = 0; part < OFFSET_PARTS; part++) begin : g_pending_offset
+        logic part_clk;
+
+        pfs_clock_gate u_gate (
+            .clk      (clk),
+            .enable   (pending_new),
+            .test_mode(test_mode),
+            .gated_clk(part_clk)
+        );
+
+        always_ff @(posedge part_clk) begin
+            pending_offset[part*PART_BITS +: PART_BITS] <= cap_offset[part*PART_BITS +: PART_BITS];
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -253,7 +283,21 @@ module pfs_predict #(
 
     always_ff @(posedge model_clk) begin
         diff3 <= pending_diff3;
-        offset <= pending_offset;
+    end
+
+    for (genvar part = 0; part < OFFSET_PARTS; part++) begin : g_offset
+        logic part_clk;
+
+        pfs_clock_gate u_gate (
+            .clk      (clk),
+            .enable   (load),
+            .test_mode(test_mode),
+            .gated_clk(part_clk)
+        );
+
+        always_ff @(posedge part_clk) begin
+            offset[part*PART_BITS +: PART_BITS] <= pending_offset[part*PART_BITS +: PART_BITS];
+        end
     end
 
     // forward differences, low halves then high halves; the high halves still hold the old values in the low step
