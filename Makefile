@@ -34,7 +34,7 @@ export PFS_RESULTS := $(abspath $(BUILD))
 export PFS_HANDOFF := $(abspath $(BUILD))/handoff
 
 .PHONY: all signoff synth floorplan place picture check equivalence scan-shift xcheck zero-count bench-8 bad-inputs versions clean
-.PHONY: cts grt route eco final gds handoff rules clock-report picture-routed
+.PHONY: cts grt route hold eco final gds handoff rules clock-report picture-routed
 all: place
 
 synth: $(BUILD)/synth.v
@@ -43,6 +43,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
+hold: $(BUILD)/held.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final/pfs.odb
 gds: $(BUILD)/final/pfs.gds
@@ -85,9 +86,12 @@ $(BUILD)/grt.stamp: FORCE $(BUILD)/cts.odb
 $(BUILD)/route.stamp: FORCE $(BUILD)/grt.odb
 	$(call stamp,$(BUILD)/grt.odb $(STAGE_COMMON) flow/route.tcl $(PFS_TRUNK_LAYERS))
 
+$(BUILD)/hold.stamp: FORCE $(BUILD)/routed.odb
+	$(call stamp,$(BUILD)/routed.odb $(STAGE_COMMON) flow/hold.tcl $(PFS_TRUNK_LAYERS))
+
 ifndef ECO_START
-$(BUILD)/eco.stamp: FORCE $(BUILD)/routed.odb
-	$(call stamp,$(BUILD)/routed.odb $(STAGE_COMMON) flow/eco.tcl flow/clock_trunks.tcl $(PFS_TRUNK_LAYERS))
+$(BUILD)/eco.stamp: FORCE $(BUILD)/held.odb
+	$(call stamp,$(BUILD)/held.odb $(STAGE_COMMON) flow/eco.tcl flow/clock_trunks.tcl $(PFS_TRUNK_LAYERS))
 endif
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
@@ -130,6 +134,9 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
 	$(layout) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
+
+$(BUILD)/held.odb: $(BUILD)/hold.stamp
+	$(layout) flow/hold.tcl > $(BUILD)/hold.log 2>&1 || (tail -20 $(BUILD)/hold.log; exit 1)
 
 ifndef ECO_START
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp

@@ -5,9 +5,12 @@ set start [clock seconds]
 
 # clock trees
 # sclk and hclk are built with the macros' clk0 and clk1 among the sinks; the skew limit is
-# half the specification's 0.6 ns, which leaves the rest to routing and extraction
+# half the specification's 0.6 ns, which leaves the rest to routing and extraction. With the
+# smaller buffers the tree was 12 to 15 levels deep and its insertion delay passed 3.5 ns, so
+# it is built from the two largest
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.3 -apply_ndr none
+clock_tree_synthesis -max_skew 0.3 -apply_ndr none -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16
 puts "cts: trees built [expr {[clock seconds] - $start}] s"
 
 # port budgets against the tree

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(PFS_RESULTS)/routed.odb
+set stage_input $::env(PFS_RESULTS)/held.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_trunks.tcl
 set start [clock seconds]

@@ -94,3 +94,14 @@ puts "bands: $bands"
 set gap_left [expr {[lindex $column_x 1] + $sram_width + $halo}]
 set gap_right [expr {[lindex $column_x 2] - $halo}]
 create_blockage -region [list $gap_left $row2_y $gap_right $row2_top] -soft
+
+# mouth of gap 2-3 beside column 2
+# column 2's row-2 macro has its port-0 pins and clk0 gate at the corner that faces the mouth,
+# where vertical routes out of the gap turn into the channel; global routing ran over capacity
+# there, so a strip beside that corner and a box of the channel above it are kept free of cells
+set column2_right [expr {[lindex $column_x 2] + $sram_width}]
+set mouth_regions [list \
+    [list [expr {$column2_right + $halo}] [expr {$row2_top - $corner_height}] [expr {$column2_right + $halo + $corner_strip}] $row2_top] \
+    [list [expr {$column2_right - 30}] [expr {$row2_top + $halo}] [expr {$column2_right + $halo + 30}] [expr {$row2_top + $halo + 50}]]]
+foreach region $mouth_regions { create_blockage -region $region -soft }
+puts "macros: cells kept out of $mouth_regions in global placement"
