@@ -1,20 +1,20 @@
 name,figure,value
-pfs,bench_cycles,35989
-pfs,bench_dump_us,83.558
+pfs,bench_cycles,44957
+pfs,bench_dump_us,83.2
 pfs,bench_samples_per_cycle,1
-pfs,cell_area_um2,458712
+pfs,cell_area_um2,476852
 pfs,core_area_um2,8.22389e+06
 pfs,die_area_um2,8.35551e+06
-pfs,excepted_endpoints,5588
-pfs,exceptions,15
-pfs,hold_slack_ns,0.078486
-pfs,max_delays_ns,12.8
-pfs,period_ns,12.8
-pfs,power_mw,120.566
-pfs,setup_slack_ns,0.572568
-pfs,synth_cells,28261
-pfs,timed_endpoints,45568
-pfs,wire_length_um,1.72459e+06
+pfs,excepted_endpoints,5628
+pfs,exceptions,19
+pfs,hold_slack_ns,0.146436
+pfs,max_delays_ns,15
+pfs,period_ns,10
+pfs,power_mw,118.661
+pfs,setup_slack_ns,1.06909
+pfs,synth_cells,31194
+pfs,timed_endpoints,45664
+pfs,wire_length_um,1.80933e+06
 pfs-eco,bench_cycles,35989
 pfs-eco,bench_dump_us,83.558
 pfs-eco,bench_samples_per_cycle,1

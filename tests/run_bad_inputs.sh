@@ -158,7 +158,7 @@ own_check_case xcheck_last_without_reset xcheck tests/cases/rtl_last_without_res
 own_check_case xcheck_checks_before_reset xcheck tests/cases/rtl_checks_before_reset.sed 'rtl/pfs_fold_lane.sv:[0-9]+'
 own_check_case bench_8_twiddle bench-8 tests/cases/rtl_twiddle_c8_conjugated.sed '^bench-8: FAIL, missed: workload.*'
 own_check_case bench_8_first_start bench-8 tests/cases/rtl_first_start_late.sed '^bench-8: FAIL, missed: golden early_arm$'
-own_check_case bench_8_store_wraps bench-8 tests/cases/rtl_store_wraps_early.sed '^bench-8: FAIL, missed: workload golden gaps alternation commit arm_count srst hrst backpressure status phase_edge early_arm$'
+own_check_case bench_8_store_wraps bench-8 tests/cases/rtl_store_wraps_early.sed '^bench-8: FAIL, missed: workload golden gaps alternation commit arm_count srst hrst backpressure status_then_clamp phase_edge early_arm$'
 own_check_case zero_count_wraps zero-count tests/cases/rtl_zero_count_wraps.sed 'zero_saturation: the bench gives BENCH FAIL.*'
 patch_case eco_patch_good tests/cases/eco_new.v made
 patch_case eco_output_changed tests/cases/eco_new_output.v 'output y changes its function'
