@@ -6,11 +6,44 @@ block. Samples and ``sclk`` enter at the inner corner of the notch, and the host
 block is one flat level on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function and
 floorplan are given in Vanilla-PFS specification, and its ports and packets in Vanilla-PFS interface.
 
-The block is signed off only where a release run of the sign-off command says so. Release 1.2, commit
-``77233c8``, gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as
-open. Release 1.2 is a functional ECO on the routed layout of release 1.1, so the outline, frozen at that of release
-1.0, every pin with its layer and shape, and the abstract LEF are those of release 1.1. Clock, supply and power
-figures below are those of the release 1.2 layout unless a release is named.
+The block is signed off only where a release run of the sign-off command says so. Release 1.3, commit ``c647ace``,
+gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. Release 1.3 is
+release 1.2's block with sclk at 10.0 ns (100 MHz), in release 1.2's footprint. The same die serves the 78.125 MHz
+product. Clock, supply and power figures below are those of the release 1.3 layout unless a release is named.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+For the chip, release 1.3 changes the timing models, the clock arrivals and the power, and keeps the footprint and
+every latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 against release 1.2
+   * - ``sclk``
+     - 100 MHz (10.0 ns), or 78.125 MHz in the slower product; ``hclk`` and the shift mode as before
+   * - ports, packets, register map, latencies
+     - unchanged; every latency is counted in cycles and is the same in both products (Vanilla-PFS interface,
+       section Ports)
+   * - pins, outline, abstract LEF
+     - unchanged in shape, layer and place (the sign-off's frozen check against release 1.2's footprint); the LEF
+       differs only in the antenna areas of the pins, which follow the new layout inside
+   * - Liberty models
+     - written with sclk at 10.0 ns for the func and shift modes; the arcs change with the new layout
+   * - GDS, netlist, SPEF
+     - a new layout inside the footprint, with 31,194 synthesized cells (28,300 before)
+   * - SDC
+     - sclk at 10.0 ns, the crossing and reset bounds at 10.0 ns, the profile FIFO's write-pointer Gray bits at 5.0
+       ns, and no setup check on the ports of the sclk scan chains in the func mode
+   * - scan chains
+     - the same ports, 8,504 flip-flops in eight chains, stitched anew
+   * - clock
+     - the latest ``sclk`` pin at 3.409 ns and the skew 0.546 ns at ss (release 1.2: 3.126 and 0.345 ns)
+   * - power at the workload
+     - 118.66 mW at 100 MHz by the sign-off, 108.26 mW at 78.125 MHz by the own report (release 1.2: 120.68 mW at
+       78.125 MHz); each macro's ``clk0`` now takes clock edges only when the port is selected
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -108,7 +141,8 @@ wire from the pin to the block's first cell. That wire was checked with the bloc
 Clocks and resets
 -----------------
 
-``sclk`` is the front end's sample clock, 78.125 MHz, and ``hclk`` the host link's clock, 50 MHz. They are
+``sclk`` is the front end's sample clock, 100 MHz (78.125 MHz in the slower product), and ``hclk`` the host link's
+clock, 50 MHz. They are
 asynchronous to each other. In scan shift both run at 20 MHz with ``scan_en`` high, and ``scan_en`` and ``test_mode``
 are held low in functional operation. The block's ``sclk`` tree has an insertion delay of at most 3.5 ns, which the
 chip's tree must balance.
@@ -121,19 +155,19 @@ chip's tree must balance.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``sclk``
-     - 2.95 ns
-     - 1.64 ns
-     - 1.10 ns
+     - 3.18 ns
+     - 1.78 ns
+     - 1.19 ns
    * - ``hclk``
-     - 1.84 ns
-     - 1.03 ns
-     - 0.70 ns
+     - 2.59 ns
+     - 1.44 ns
+     - 0.96 ns
 
 The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The latest
-``sclk`` pin, macros' clock pins included, is reached after 3.13 ns at ss, and the skew over them is 0.35 ns (the
-project's clock report in the release run). Release 1.1 had 3.11 ns and 0.33 ns, and release 1.0 2.75 ns and
-0.28 ns. The later arrival comes from the
-gates of the delay stores' words and of the macros' ``clk1``, which the tree balances.
+``sclk`` pin, macros' clock pins included, is reached after 3.41 ns at ss, and the skew over them is 0.55 ns (the
+project's clock report in the release run). Release 1.2 had 3.13 ns and 0.35 ns. The tree is built from the kit's
+two largest clock buffers, and the later arrival comes from the gates of the macros' ``clk0``, which the tree
+balances.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -173,12 +207,13 @@ The delays are referred to the clock as it arrives at the block's registers, at 
 arrival.
 
 ``srst_n`` and ``hrst_n`` are active low, asserted asynchronously and released inside the block through
-synchronizers. Each must be held low for at least two cycles of its own clock (25.6 ns for ``srst_n`` and 40 ns for
-``hrst_n``), and either may be pulsed alone at any time. ``test_mode`` passes both resets straight through to the
+synchronizers. Each must be held low for at least two cycles of its own clock (20 ns for ``srst_n`` at 100 MHz,
+25.6 ns at 78.125 MHz, and 40 ns for ``hrst_n``), and either may be pulsed alone at any time. ``test_mode`` passes both resets straight through to the
 flip-flops. No port accepts a transfer while the logic behind it is in reset.
 
 Every crossing between ``sclk`` and ``hclk`` lies inside the block. Each is bounded by the block's constraints to one
-sclk period (12.8 ns) without regard to clock latency and has no hold check, so the chip's trees do not change it.
+sclk period (10.0 ns; the profile FIFO's write-pointer Gray bits 5.0 ns) without regard to clock latency and has no
+hold check, so the chip's trees do not change it.
 Every port is timed against one clock, the scan ports against the clock of their own chain. The chip must treat
 ``sclk`` and ``hclk`` as asynchronous.
 
@@ -188,9 +223,9 @@ Power
 The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run across the block to within 11.5 um of its
 edges and through which the chip's grid feeds the block. The straps cross the macros and the bands. The eight macros
 are budgeted at 8 mW each (4.4 mA at 1.80 V), and the standard cells' power comes from the activity of the workload
-testbench run. The block draws 120.7 mW at tt_025C_1v80 on that workload, the budget included (release 1.2 run), of
-which the macros' own view adds 17.7 mW. The macros' ``clk1`` pins take clock edges only during the clear after a
-reset.
+testbench run. The block draws 118.7 mW at tt_025C_1v80 on that workload at 100 MHz, the budget included (release
+1.3 run), and 108.3 mW at 78.125 MHz (own report on the same layout). The macros' ``clk0`` pins take clock edges only
+in cycles in which port 0 is selected, and their ``clk1`` pins only during the clear after a reset.
 
 The block is held to a static drop of 3% of the supply per rail (54 mV at 1.80 V), measured from its met5 pins. It is
 one flat level and takes that whole limit. In the chip the drop of the chip's grid up to those pins adds to the
@@ -240,8 +275,8 @@ density on the merged layout.
 Hand-off views
 --------------
 
-``make eco-build`` builds the views of release 1.2 from the ECO's final database into ``build/eco/handoff``, with the
-same scripts with which ``make handoff`` builds those of release 1.1 into ``build/pfs/handoff``. Each timing model is written in
+``make handoff`` builds the views of release 1.3 into ``build/pfs/handoff``, with the timing models at sclk 10.0 ns
+for both modes. Each timing model is written in
 a session of its own, with one corner loaded, from the committed constraints of its mode without their
 ``set_driving_cell`` lines, and reads the parasitics of its own corner. The sign-off pairs the slow corner with the
 kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF files follow it.

@@ -253,3 +253,15 @@ the clamp logic either. Its four survivors lie in release 1.1 logic and have no 
 
 Why the bench misses them was not analysed in this release, and no proof was tried beyond the check's own. They are
 listed as open.
+
+Release 1.3
+-----------
+
+The record run of release 1.3 at ``6992226`` (``make signoff SIGNOFF_FLAGS=--record``) drew the same mutants as
+release 1.2 and caught 28 of 30 over all modules and 19 of 20 in control logic. The survivors are release 1.2's three:
+the detector's tag (``rtl/pfs_detect.sv:85``, ``take_x`` inverted as the condition of the X capture), the drain
+timer (``rtl/pfs_fold.sv:160``, ``timer == 9'd3`` stuck at 1) and the FFT's position bit
+(``u_fft.g_stage[0].position[1]`` inverted), for the reasons given above. The draw took no mutant in the new clock
+gates of the macros' ``clk0`` or of the predictor's phase models. By reasoning, an enable of a ``clk0`` gate stuck at
+1 would survive any bench, because the macro then sees more clock edges but the same selects, and only its power
+changes. No test was added for it.

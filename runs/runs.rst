@@ -206,3 +206,39 @@ SIGNOFF_FLAGS=--record``.
      - 8 edges, one track each (release 1.1's global route)
      - 0 (21 false router markers)
      - 459,551
+   * - ``speed-1.rst``, trial
+     - ``557d7c9``
+     - placement, release 1.2 RTL at 10.0 ns
+     - -1.627 (scan ports), -0.607 internal
+     -
+     -
+     -
+     -
+     -
+   * - ``speed-1.rst``, synthesis margin
+     - ``5b9ef8e`` (working tree)
+     - final stage, flow's estimate
+     - +1.241
+     - 0
+     - +0.082 (ff)
+     - 23 edges
+     - 21 false router markers
+     -
+   * - ``speed-1.rst``, gated ``clk0``, split predictor gates, strips beside column 2
+     - ``cee930f``
+     - final stage, flow's estimate
+     - +1.037
+     - 0
+     - +0.151 (ff)
+     - 3 edges, one track each
+     - 21 false router markers
+     -
+   * - ``release-4.rst``
+     - ``6992226``, release ``c647ace``
+     - whole sign-off, PASS
+     - +1.069
+     - 0
+     - +0.146 (ff)
+     - 3 edges, one track each
+     - 0 (21 false router markers)
+     - 476,852
