@@ -92,6 +92,13 @@ On the same layout, with the parasitics of the release run:
 - ``make power POWER_PERIOD_NS=12.8``: 44.26 mW of instance power, 108.26 mW with the 8 mW budget per macro (the
   own report; the sign-off's power check ran at 100 MHz only).
 
+Supply drop fed at the strap ends
+---------------------------------
+
+``make edge-ir`` on the release build (the straps fed only at their two ends, ``signoff/pfs-edge.toml`` written again
+and unchanged): 0.301% (5.42 mV) on ``VDD`` and 0.288% (5.19 mV) on ``VSS``, worst at ``clkbuf_leaf_89_sclk`` in the
+channel, against 3%.
+
 Release 1.2 against release 1.3
 -------------------------------
 
