@@ -24,7 +24,9 @@ are left out. The read multiplexers of the addressed stores add about 2,200 cell
 of 72,000 cells is a ceiling on the synthesized count, set at twice the estimate because synthesis settings alone
 move the count by half. Release 1.2 adds the clamp flags of the profile header to the release 1.1 layout as a functional
 ECO: 12 flip-flops, 29 gates and 34 buffers, 75 cells in all. Synthesis of the release 1.2 RTL gives 28,300 cells,
-and the layout holds 40,417 placed cells (run record Release 1.2 sign-off).
+and the layout holds 40,417 placed cells (run record Release 1.2 sign-off). Release 1.3 synthesizes the same function,
+with the gates of the macros' ``clk0`` and of the predictor's model groups added, for sclk at 10.0 ns with 1.0 ns of
+setup margin kept for the layout, which gives 31,194 cells (run record Release 1.3 sign-off).
 
 Pipeline
 --------
@@ -723,7 +725,11 @@ reach neighbouring pins off the track grid.
 
 Beside the two corners of the row-2 macro of column 3 that face gap 2-3, a strip 15 um wide and 60 um high outside
 the halo is kept free of cells in global placement. The detector output turns out of the gap there, and the vertical
-routes beside the corners ran over capacity in global routing when cells and their pins filled the strip.
+routes beside the corners ran over capacity in global routing when cells and their pins filled the strip. On the
+other side of the mouth, a strip of the same size beside the top corner of column 2's row-2 macro, and a box of the
+channel above that corner (60 um either side of the macro's edge, 50 um high), are kept free of cells too. That
+macro's port-0 pins and its ``clk0`` gate sit at the corner, and every layout at 10.0 ns overflowed there without
+them (run record 100 MHz speed grade).
 
 The two reserved bands are vertical, 25 um wide, on met4, centred in gap 0-1 (x = 906.2 to 931.2 um) and gap 1-2 (x =
 1,813.3 to 1,838.3 um), and run from the top edge down to the notch's top edge (y = 1,156). No met4 shape of the block
