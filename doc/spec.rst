@@ -727,7 +727,7 @@ Beside the two corners of the row-2 macro of column 3 that face gap 2-3, a strip
 the halo is kept free of cells in global placement. The detector output turns out of the gap there, and the vertical
 routes beside the corners ran over capacity in global routing when cells and their pins filled the strip. On the
 other side of the mouth, a strip of the same size beside the top corner of column 2's row-2 macro, and a box of the
-channel above that corner (60 um either side of the macro's edge, 50 um high), are kept free of cells too. That
+channel above that corner (from 30 um left of the macro's edge to 35 um right of it, 50 um high), are kept free of cells too. That
 macro's port-0 pins and its ``clk0`` gate sit at the corner, and every layout at 10.0 ns overflowed there without
 them (run record 100 MHz speed grade).
 
