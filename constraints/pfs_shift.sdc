@@ -9,9 +9,10 @@ set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # scan test
-# the tester holds test_mode high through shift and capture, so every clock gate is open and
-# both resets come straight from the pins; scan_en rises for each shift and falls for each
-# capture, so it is timed as data with the scan ports' budget below
+# the tester holds test_mode high through shift and capture, so both resets come straight from
+# the pins; scan_en rises for each shift and falls for each capture, and opens every clock gate
+# while it is high, so it is timed as data with the scan ports' budget below, at the scan flops
+# and at the gates' test pins
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

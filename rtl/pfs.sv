@@ -84,7 +84,7 @@ module pfs #(
     ) u_host_rx (
         .hclk          (hclk),
         .hrst_n        (hrst_local_n),
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .host_in_valid (host_in_valid),
         .host_in_ready (host_in_ready),
         .host_in_data  (host_in_data),
@@ -116,7 +116,7 @@ module pfs #(
         .hclk          (hclk),
         .hrst_n        (hrst_local_n),
         .sclear_h      (sclear_h),
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .commit_request(commit_request),
         .commit_flags  (commit_flags),
         .commit_count  (commit_count),
@@ -177,7 +177,7 @@ module pfs #(
     ) u_pfb (
         .clk      (sclk),
         .rst_n    (srst_local_n),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .s_valid  (s_valid),
         .s_pol    (s_pol),
         .s_re     (s_re),
@@ -209,7 +209,7 @@ module pfs #(
     ) u_subint (
         .clk            (sclk),
         .rst_n          (srst_local_n),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .hclear_s       (hclear_s),
         .f_valid        (f_valid),
         .f_first        (f_first),
@@ -247,7 +247,7 @@ module pfs #(
     ) u_fft (
         .clk      (sclk),
         .rst_n    (srst_local_n),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .fft_shift(fft_shift),
         .f_valid  (f_valid),
         .f_pol    (f_pol),
@@ -314,7 +314,7 @@ module pfs #(
     ) u_predict (
         .clk          (sclk),
         .rst_n        (srst_local_n),
-        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .cap_prepare  (cap_prepare),
         .cap_valid    (cap_valid),
         .cap_flags    (cap_flags),
@@ -352,7 +352,7 @@ module pfs #(
     ) u_fold (
         .clk            (sclk),
         .rst_n          (srst_local_n),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .hclear_s       (hclear_s),
         .d_valid        (d_valid),
         .d_slot         (d_slot),
@@ -398,7 +398,7 @@ module pfs #(
         .DEPTH(16),
         .WIDTH(33)
     ) u_profile_fifo (
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .wr_clk   (sclk),
         .wr_rst_n (srst_local_n),
         .wr_clear (hclear_s),

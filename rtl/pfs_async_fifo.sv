@@ -2,7 +2,7 @@ module pfs_async_fifo #(
     parameter int DEPTH = 16,
     parameter int WIDTH = 33
 ) (
-    input  logic                       test_mode,
+    input  logic                       scan_en,
 
     input  logic                       wr_clk,
     input  logic                       wr_rst_n,
@@ -108,7 +108,7 @@ module pfs_async_fifo #(
         pfs_clock_gate u_gate (
             .clk      (wr_clk),
             .enable   (write && write_pointer[ADDRESS_BITS-1:0] == i),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .gated_clk(entry_clock)
         );
 

@@ -1,14 +1,14 @@
 module pfs_clock_gate (
     input  logic clk,
     input  logic enable,
-    input  logic test_mode,
+    input  logic scan_en,
     output logic gated_clk
 );
 
     sky130_fd_sc_hd__sdlclkp_2 u_cell (
         .CLK (clk),
         .GATE(enable),
-        .SCE (test_mode),
+        .SCE (scan_en),
         .GCLK(gated_clk)
     );
 

@@ -2,7 +2,7 @@ module pfs_config_cdc (
     input  logic        hclk,
     input  logic        hrst_n,
     input  logic        sclear_h,
-    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        commit_request,
     input  logic [2:0]  commit_flags,
     input  logic [47:0] commit_count,
@@ -84,7 +84,7 @@ module pfs_config_cdc (
     pfs_clock_gate u_flags_gate (
         .clk      (hclk),
         .enable   (commit_request || copy_issue),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(flags_clock)
     );
 

@@ -5,7 +5,7 @@ module pfs_delay_store #(
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
-    input  logic                        test_mode,
+    input  logic                        scan_en,
     input  logic                        valid,
     input  logic                        valid_clk,
     input  logic [WIDTH-1:0]            in_data,
@@ -52,7 +52,7 @@ module pfs_delay_store #(
             pfs_clock_gate u_word_gate (
                 .clk      (clk),
                 .enable   (valid && address == ADDRESS_BITS'(w)),
-                .test_mode(test_mode),
+                .scan_en  (scan_en),
                 .gated_clk(word_clk[w])
             );
 

@@ -3,7 +3,7 @@ module pfs_fft #(
 ) (
     input  logic                            clk,
     input  logic                            rst_n,
-    input  logic                            test_mode,
+    input  logic                            scan_en,
     input  logic [$clog2(CHANNELS)-1:0]     fft_shift,
 
     input  logic                            f_valid,
@@ -100,7 +100,7 @@ module pfs_fft #(
         pfs_clock_gate u_line_gate (
             .clk      (clk),
             .enable   (in_valid[i]),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .gated_clk(line_clk)
         );
 
@@ -157,7 +157,7 @@ module pfs_fft #(
         ) u_line (
             .clk      (clk),
             .rst_n    (rst_n),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .valid    (in_valid[i]),
             .valid_clk(line_clk),
             .in_data  (line_in),

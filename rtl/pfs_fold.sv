@@ -5,7 +5,7 @@ module pfs_fold #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
-    input  logic                    test_mode,
+    input  logic                    scan_en,
     input  logic                    hclear_s,
 
     input  logic                    d_valid,
@@ -217,7 +217,7 @@ module pfs_fold #(
     pfs_clock_gate u_e0_gate (
         .clk      (clk),
         .enable   (e0_load),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(e0_clk)
     );
 
@@ -248,7 +248,7 @@ module pfs_fold #(
         pfs_fold_lane u_lane (
             .clk          (clk),
             .rst_n        (rst_n),
-            .test_mode    (test_mode),
+            .scan_en      (scan_en),
             .read_enable  (e0_fold | (e0_dump && e0_lane == lane)),
             .read_fold    (e0_fold),
             .address      (e0_address),

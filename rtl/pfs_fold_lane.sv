@@ -1,7 +1,7 @@
 module pfs_fold_lane (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        read_enable,
     input  logic        read_fold,
     input  logic [9:0]  address,
@@ -78,7 +78,7 @@ module pfs_fold_lane (
 
     pfs_sram u_sram_low (
         .clk         (clk),
-        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .select_n    (~(read_low | write_low)),
         .write_n     (~write_low),
         .port1_enable(clear3),
@@ -89,7 +89,7 @@ module pfs_fold_lane (
 
     pfs_sram u_sram_high (
         .clk         (clk),
-        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .select_n    (~(read_high | write_high)),
         .write_n     (~write_high),
         .port1_enable(clear3),

@@ -3,7 +3,7 @@ module pfs_host_rx #(
 ) (
     input  logic                     hclk,
     input  logic                     hrst_n,
-    input  logic                     test_mode,
+    input  logic                     scan_en,
 
     input  logic                     host_in_valid,
     output logic                     host_in_ready,
@@ -153,7 +153,7 @@ module pfs_host_rx #(
         pfs_clock_gate u_gate (
             .clk      (hclk),
             .enable   (take && packet_state == PACKET_COMMIT && count_index == i),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .gated_clk(count_clock)
         );
 
@@ -176,7 +176,7 @@ module pfs_host_rx #(
         pfs_clock_gate u_gate (
             .clk      (hclk),
             .enable   (register_write && address == i),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .gated_clk(model_clock)
         );
 
@@ -200,7 +200,7 @@ module pfs_host_rx #(
         pfs_clock_gate u_gate (
             .clk      (hclk),
             .enable   (register_write && address == ADDRESS_OFFSET + i),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .gated_clk(offset_clock)
         );
 
@@ -224,28 +224,28 @@ module pfs_host_rx #(
     pfs_clock_gate u_fft_shift_gate (
         .clk      (hclk),
         .enable   (register_write && address == ADDRESS_FFT_SHIFT),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(fft_shift_clock)
     );
 
     pfs_clock_gate u_det_shift_gate (
         .clk      (hclk),
         .enable   (register_write && address == ADDRESS_DET_SHIFT),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(det_shift_clock)
     );
 
     pfs_clock_gate u_length_low_gate (
         .clk      (hclk),
         .enable   (register_write && address == ADDRESS_LENGTH),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(length_low_clock)
     );
 
     pfs_clock_gate u_length_high_gate (
         .clk      (hclk),
         .enable   (register_write && address == ADDRESS_LENGTH + 12'd1),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(length_high_clock)
     );
 

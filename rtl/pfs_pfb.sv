@@ -3,7 +3,7 @@ module pfs_pfb #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
 
     input  logic        s_valid,
     input  logic        s_pol,
@@ -47,7 +47,7 @@ module pfs_pfb #(
     pfs_clock_gate u_tap_gate (
         .clk      (clk),
         .enable   (s_valid),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(tap_clk)
     );
 
@@ -70,7 +70,7 @@ module pfs_pfb #(
     ) u_store (
         .clk      (clk),
         .rst_n    (rst_n),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .valid    (s_valid),
         .valid_clk(tap_clk),
         .in_data  ({s_re, s_im}),

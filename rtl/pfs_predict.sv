@@ -5,7 +5,7 @@ module pfs_predict #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
-    input  logic                     test_mode,
+    input  logic                     scan_en,
 
     input  logic                     cap_prepare,
     input  logic                     cap_valid,
@@ -164,7 +164,7 @@ module pfs_predict #(
     pfs_clock_gate u_count_gate (
         .clk      (clk),
         .enable   (count_event),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(count_clk)
     );
 
@@ -186,14 +186,14 @@ module pfs_predict #(
     pfs_clock_gate u_pending_gate (
         .clk      (clk),
         .enable   (pending_new),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(pending_clk)
     );
 
     pfs_clock_gate u_pending_diff_gate (
         .clk      (clk),
         .enable   (pending_new),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(pending_diff_clk)
     );
 
@@ -214,7 +214,7 @@ module pfs_predict #(
         pfs_clock_gate u_gate (
             .clk      (clk),
             .enable   (pending_new),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .gated_clk(part_clk)
         );
 
@@ -277,7 +277,7 @@ module pfs_predict #(
     pfs_clock_gate u_model_gate (
         .clk      (clk),
         .enable   (load),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(model_clk)
     );
 
@@ -291,7 +291,7 @@ module pfs_predict #(
         pfs_clock_gate u_gate (
             .clk      (clk),
             .enable   (load),
-            .test_mode(test_mode),
+            .scan_en  (scan_en),
             .gated_clk(part_clk)
         );
 
@@ -311,14 +311,14 @@ module pfs_predict #(
     pfs_clock_gate u_low_gate (
         .clk      (clk),
         .enable   (load | step_low),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(low_clk)
     );
 
     pfs_clock_gate u_high_gate (
         .clk      (clk),
         .enable   (load | step_high),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(high_clk)
     );
 
@@ -341,7 +341,7 @@ module pfs_predict #(
     pfs_clock_gate u_now_gate (
         .clk      (clk),
         .enable   (load | advance),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(now_clk)
     );
 

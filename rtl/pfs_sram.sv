@@ -1,6 +1,6 @@
 module pfs_sram (
     input  logic        clk,
-    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        select_n,
     input  logic        port1_enable,
     input  logic        write_n,
@@ -22,14 +22,14 @@ module pfs_sram (
     pfs_clock_gate u_port0_gate (
         .clk      (clk),
         .enable   (~select_n),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(port0_clk)
     );
 
     pfs_clock_gate u_port1_gate (
         .clk      (clk),
         .enable   (port1_enable),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(port1_clk)
     );
 
@@ -46,5 +46,29 @@ module pfs_sram (
         .addr1 (9'd0),
         .dout1 ()
     );
+
+`ifndef SYNTHESIS
+    // clock checks
+    // each port's clock edges are counted against the enable that its gate latched, at the
+    // falling edge of clk, when neither the registers nor the gated clocks move
+    logic port0_ticks = 1'b0;
+    logic port1_ticks = 1'b0;
+    logic [1:0] ticks_seen = '0;
+    logic [1:0] allowed;
+    logic started = 1'b0;
+
+    always @(posedge port0_clk) port0_ticks <= ~port0_ticks;
+    always @(posedge port1_clk) port1_ticks <= ~port1_ticks;
+
+    always @(negedge clk) begin
+        if (started && !$isunknown({allowed, port1_ticks, port0_ticks, ticks_seen})) begin
+            port0_when_selected: assert ((port0_ticks != ticks_seen[0]) == allowed[0]);
+            port1_when_enabled: assert ((port1_ticks != ticks_seen[1]) == allowed[1]);
+        end
+        ticks_seen <= {port1_ticks, port0_ticks};
+        allowed <= {scan_en | port1_enable, scan_en | ~select_n};
+        started <= 1'b1;
+    end
+`endif
 
 endmodule

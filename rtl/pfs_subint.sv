@@ -4,7 +4,7 @@ module pfs_subint #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
-    input  logic                    test_mode,
+    input  logic                    scan_en,
     input  logic                    hclear_s,
 
     input  logic                    f_valid,
@@ -162,7 +162,7 @@ module pfs_subint #(
     pfs_clock_gate u_block_gate (
         .clk      (clk),
         .enable   (block),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(block_clk)
     );
 
@@ -198,7 +198,7 @@ module pfs_subint #(
     pfs_clock_gate u_start_gate (
         .clk      (clk),
         .enable   (block & start_tag),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(start_clk)
     );
 
