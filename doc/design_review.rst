@@ -20,6 +20,11 @@ review of the plan for release 1.3, the same block with sclk at 10.0 ns in relea
 speed grade). It worked the reset pulses, the crossings and the Gray pointers at the new ratio of the clocks, the
 memory's half cycle, the sample bus, skew, hold, the dump pause, the power figure and every period-dependent figure of
 the specification through the plan. Rows V10 and V11 are findings of the first layouts at 10.0 ns, on power and on the clock tree.
+Rows T1 to T8 come from the review of release 1.4's change of every clock gate's test pin from ``test_mode`` to
+``scan_en``. It worked random shifted values in the registers that drive each macro's select, write enable and clear,
+the capture cycle of a gate with its enable low and with it high, the reset synchronizers in test mode, ``scan_en``
+as data at the gates' test pins in the shift mode at both corners, and the func mode and the equivalence checks with
+both test inputs held low.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -410,3 +415,62 @@ The covering tests are listed as planned, and runs/ records which of them have r
        for each quarter of the offsets, all with the model's enable, so that no gate drives more than about 160
        flip-flops. The registers and their loads are unchanged.
      - clock report, bench, equivalence checks
+   * - T1
+     - A capture cycle loads the macros' read data into the fold's read registers, but while the chains shift the
+       macros are clocked with arbitrary selects and addresses, so that data is not known from the loaded state. A
+       capture test that compares every flip-flop with its expected next state fails on those bits.
+     - moderate
+     - The capture test evaluates the next state in three values, counts every flip-flop whose next state depends on
+       a macro's read data as unknown, masks it and reports the count. It evaluates with ``test_mode`` high, so the
+       reset synchronizers pass the reset pins.
+     - capture test
+   * - T2
+     - The gates of the macros' ``clk0`` and ``clk1`` drive no scan flip-flop. An enable stuck at 0 or 1 passes every
+       scan pattern, and in operation a stuck-0 ``clk0`` enable leaves a lane's words stale.
+     - moderate
+     - No change to the design. The specification says that scan does not observe these gates. The capture test
+       counts the edges at each macro's clock pins in the capture cycle, and the simulation checks of ``pfs_sram``
+       compare every edge with the select or the clear in every bench run.
+     - capture test, bench
+   * - T3
+     - A gate whose test pin stays on ``test_mode``, or is tied low, passes both equivalence checks (which hold both
+       test inputs low) and the scan flush (where both are high). Only a capture with that gate's enable low shows it.
+     - moderate
+     - The floorplan check traces every clock gate's test pin to ``scan_en`` through buffers only, and allows no
+       other pin than the reset synchronizers' selects on ``test_mode``. The capture test has, for each kind of gate,
+       one case with the enable low and one with it high.
+     - floorplan check, capture test, bad inputs
+   * - T4
+     - Leaving test mode without a reset starts the functional logic from the last unloaded state (the profile
+       FIFO's pointers, the configuration request, the fold) with the memories' contents undefined. A change of
+       ``test_mode`` while both inputs of a synchronizer's select are high can glitch the domain's reset.
+     - moderate
+     - The specification and the integration notes give the order to leave test mode: ``scan_en`` low, both resets
+       asserted, ``test_mode`` lowered while they are asserted, then released with the clocks running.
+     - specification only
+   * - T5
+     - With both clocks pulsed on the capture edge, an hclk flip-flop near the host edge can change a crossing path's
+       data before the far sclk register, clocked up to 3.5 ns later, takes it. Crossing paths have no hold check.
+     - moderate
+     - Each capture cycle clocks one domain only, and the specification states that order for the tester. Crossing
+       paths then start at registers whose clock is stopped.
+     - capture test (one clock a case)
+   * - T6
+     - The plan named hold at ff only for ``scan_en`` at the gates' test pins, and the specification gave the shift
+       mode no uncertainty.
+     - minor
+     - The sign-off times hold in the shift mode at ff and at ss with 50 ps of hold uncertainty, and the
+       specification's clock table gives the shift mode's uncertainties.
+     - sign-off slack, shift mode
+   * - T7
+     - A check that each macro clock runs only when its port is selected fires on every shift edge, where ``scan_en``
+       opens the gates.
+     - minor
+     - The checks in ``pfs_sram`` count a high ``scan_en`` as allowing the edge.
+     - bench, capture test
+   * - T8
+     - The specification still said that ``test_mode`` forces every gate open and that scan does not test the gates'
+       enables.
+     - minor
+     - Both statements are rewritten, with the macros' gates as the exception.
+     - none

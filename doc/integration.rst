@@ -211,6 +211,14 @@ synchronizers. Each must be held low for at least two cycles of its own clock (2
 25.6 ns at 78.125 MHz, and 40 ns for ``hrst_n``), and either may be pulsed alone at any time. ``test_mode`` passes both resets straight through to the
 flip-flops. No port accepts a transfer while the logic behind it is in reset.
 
+The chip's test controller must follow the order that Vanilla-PFS specification, section Clocks and resets, gives
+for scan. ``test_mode`` is high before ``scan_en`` first rises and until after it last falls, and ``srst_n`` and
+``hrst_n`` stay high through shift and capture. Both clocks run together while the chains shift, and each capture
+cycle clocks one domain only, because the paths between the domains have no hold check. ``scan_en`` changes within 0
+to 10 ns after a test clock's edge. To leave test mode the controller lowers ``scan_en``, asserts both resets, lowers
+``test_mode`` while they are asserted and then releases them with the clocks running. The memories' contents after a
+scan test are undefined.
+
 Every crossing between ``sclk`` and ``hclk`` lies inside the block. Each is bounded by the block's constraints to one
 sclk period (10.0 ns; the profile FIFO's write-pointer Gray bits 5.0 ns) without regard to clock latency and has no
 hold check, so the chip's trees do not change it.
@@ -353,6 +361,7 @@ clock-to-output arcs do not. The chip derates the outputs as it derates its own 
 they stand. The arcs include the block's clock tree, and the chip's tree must balance it.
 
 The functional models have no arcs on ``scan_en`` and ``test_mode``, which the functional constraints hold low, so
-the chip must hold both low in functional operation. In the shift model ``scan_en`` has setup and hold against both
-clocks, and each reset is checked against both clocks, because ``test_mode`` takes the resets straight to the
-flip-flops of both domains.
+the chip must hold both low in functional operation. A high ``scan_en`` opens every clock gate of the block as well
+as selecting the scan inputs. In the shift model ``scan_en`` has setup and hold against both clocks, at every scan
+flip-flop and at every clock gate's test pin, and each reset is checked against both clocks, because ``test_mode``
+takes the resets straight to the flip-flops of both domains.

@@ -81,7 +81,7 @@ Ports
      - in
      - 1, 1
      -
-     - scan shift enable; test mode forces every clock gate open and passes both resets straight through
+     - scan shift enable, which also opens every clock gate; test mode, which passes both resets straight through
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8

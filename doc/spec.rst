@@ -508,8 +508,8 @@ Clocks and resets
      -
    * - both, shift mode
      - 50 ns (20 MHz)
-     -
-     -
+     - 0.4 ns (sclk), 0.6 ns (hclk)
+     - 50 ps
      -
      -
 
@@ -547,7 +547,7 @@ the L within the insertion delay. hclk enters on the right edge next to the host
    * - profile FIFO storage
      - a write into the FIFO
 
-All gates are instances of ``pfs_clock_gate``, and ``test_mode`` forces them open. The detector's output register,
+All gates are instances of ``pfs_clock_gate``, and ``scan_en`` opens them while the scan chains shift. The detector's output register,
 its clamp bits included, and the fold's clamp flags are clocked by the ungated sclk.
 
 Each crossing between the domains is one of three kinds: the configuration copy (request and acknowledge through
@@ -583,8 +583,27 @@ Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are split between the 
 flip-flops, and no chain mixes clocks. They are stitched by location after placement, and ``scan_out`` is driven only
 in the laid-out netlist.
 
-In test mode every clock gate is open, so scan does not test the gates' enables. A word enable stuck at zero passes
-scan shift and capture, and in operation it leaves one word of each line stale.
+Each clock gate's test pin is ``scan_en``, so every gate is open while the chains shift and follows its functional
+enable in the capture cycle. The flip-flops behind a gate whose enable is low keep the state that was shifted in, and
+those behind a gate whose enable is high load their next state. ``test_mode`` only makes each reset synchronizer pass
+its reset pin straight to the flip-flops, so that the tester controls both resets.
+
+The tester works in this order:
+
+#. It raises ``test_mode`` and holds ``srst_n`` and ``hrst_n`` high, before ``scan_en`` first rises.
+#. It shifts with ``scan_en`` high and both clocks pulsed together.
+#. It lowers ``scan_en`` and gives one capture edge to one domain, sclk or hclk, while the other clock stays low.
+#. It raises ``scan_en`` and shifts the result out as the next pattern goes in.
+#. To leave test mode it lowers ``scan_en``, asserts both resets, lowers ``test_mode`` while they are asserted, and
+   releases them with both clocks running. Functional traffic starts only after that, and the memories' clear after
+   the reset then runs as after any reset.
+
+Paths between the domains have no hold check (section Clocks and resets), so the two domains are never captured on
+the same edge. While the chains shift, the macros' ``clk0`` and ``clk1`` run on every shift edge with select, write
+enable and address taken from chain flip-flops, so the macros read and write arbitrary words. Their contents after a
+scan test are undefined, and a flip-flop that loads a macro's read data captures an unknown value. The macros' gates
+drive no scan flip-flop, so no scan pattern observes their enables. The project's capture simulation checks the edges
+at the macros' clock pins, and the simulation checks of ``pfs_sram`` check them in every bench run.
 
 Floorplan
 ---------
