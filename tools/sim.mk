@@ -49,6 +49,29 @@ define scan_shift
 	$(sim_run) $(scan_dir) scan_shift scan_shift_tb -f chains.f -nospecify
 endef
 
+# one capture edge through the netlist
+# each case of tests/cases/scan_capture_*.txt is loaded through the chains of SCAN_NETLIST, takes
+# one edge of its own clock with scan_en low and is unloaded, and every flop and gated clock is
+# compared with the synthesized netlist's evaluation; a file of tests/cases given as CASE spoils
+# only the copy that is simulated
+capture_dir = $(SIM_DIR)/scan_capture
+capture_cases = $(sort $(wildcard tests/cases/scan_capture_*.txt))
+capture_liberty = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_VIEW)
+define scan_capture
+	$(call need_files,$(sim_cells) $(sim_sram) $(SCAN_NETLIST) $(BUILD)/synth.v $(capture_liberty) $(CASE))
+	$(if $(capture_cases),,$(error no case tests/cases/scan_capture_*.txt))
+	rm -rf $(capture_dir)
+	mkdir -p $(capture_dir)
+	python3 tests/scan_capture.py prepare $(SCAN_NETLIST) $(BUILD)/synth.v $(capture_dir) $(capture_cases) \
+		$(addprefix --liberty=,$(capture_liberty)) > $(capture_dir)/prepare.log 2>&1 || (cat $(capture_dir)/prepare.log; exit 1)
+	grep 'case' $(capture_dir)/prepare.log
+	$(if $(CASE),sed -f $(CASE) $(SCAN_NETLIST) > $(capture_dir)/netlist.v)
+	$(if $(CASE),! cmp -s $(SCAN_NETLIST) $(capture_dir)/netlist.v || (echo "$(CASE) changes nothing"; exit 1))
+	$(call sim_files,$(capture_dir),$(if $(CASE),$(capture_dir)/netlist.v,$(SCAN_NETLIST)) $(capture_dir)/scan_capture_probe.sv tests/scan_capture_tb.sv)
+	status=0; $(sim_run) $(capture_dir) scan_capture scan_capture_tb -nospecify || status=1; \
+	python3 tests/scan_capture.py verdict $(capture_dir) $(capture_dir)/scan_capture.log $$status
+endef
+
 # unknown outputs of the RTL
 # each reset order runs once in four states and then from random two-state start states,
 # which must give the outputs of the four-state run; a sed script of tests/cases given as
