@@ -33,7 +33,7 @@ export PFS_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 export PFS_RESULTS := $(abspath $(BUILD))
 export PFS_HANDOFF := $(abspath $(BUILD))/handoff
 
-.PHONY: all signoff synth floorplan place picture check equivalence scan-shift xcheck zero-count bench-8 bad-inputs versions clean
+.PHONY: all signoff synth floorplan place picture check equivalence scan-shift scan-capture xcheck zero-count bench-8 bad-inputs versions clean
 .PHONY: cts grt route hold eco final gds handoff rules clock-report picture-routed
 all: place
 
@@ -267,6 +267,7 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory rules || failed="$$failed rules"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory zero-count || failed="$$failed zero-count"; \
 	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
@@ -375,6 +376,12 @@ equivalence: $(BUILD)/placed.odb
 # spoiling a copy of the netlist first
 scan-shift: $(SCAN_NETLIST)
 	$(scan_shift)
+
+# one capture edge of a single clock on each case of tests/cases/scan_capture_*.txt, loaded and
+# unloaded through the chains of the netlist and compared with the synthesized netlist, with a
+# file of tests/cases as CASE spoiling a copy of the netlist first
+scan-capture: $(SCAN_NETLIST)
+	$(scan_capture)
 
 $(SIM_DIR)/placed.v: $(BUILD)/placed.odb tools/placed_netlist.tcl
 	@mkdir -p $(dir $@)

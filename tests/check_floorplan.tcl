@@ -212,6 +212,65 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {![llength $plain] && ![llength $loose]}] "[llength $plain] plain flops, [llength $loose] scan flops not on scan_en"
 
+# clock gates and test_mode
+# every clock gate's test pin must follow scan_en, and test_mode must reach nothing but the select
+# of the two reset synchronizers' multiplexers
+proc buffered_source {net} {
+    set inversions 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {![regexp {__(clk)?(buf|inv)_} [[[$driver getInst] getMaster] getName] -> clock kind]} break
+        if {$kind eq "inv"} { incr inversions }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    list $net [expr {$inversions % 2}]
+}
+set gates 0
+set loose_gates {}
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    incr gates
+    if {[buffered_source [[$inst findITerm SCE] getNet]] ne [list $scan_enable 0]} { lappend loose_gates [$inst getName] }
+}
+set pending [list [[$block findBTerm test_mode] getNet]]
+set stray {}
+set selected {}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)_} $master]} {
+            foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] } }
+            continue
+        }
+        set sources {}
+        if {[regexp {__mux2i?_} $master] && [[$iterm getMTerm] getName] eq "S"} {
+            foreach pin {A0 A1} {
+                lassign [buffered_source [[$inst findITerm $pin] getNet]] source inversions
+                set driver [expr {$source eq "NULL" ? "NULL" : [$source getFirstOutput]}]
+                if {$driver ne "NULL"} {
+                    lappend sources [[$driver getInst] getName]/[[$driver getMTerm] getName]
+                } elseif {$source ne "NULL" && [llength [$source getBTerms]]} {
+                    lappend sources [[lindex [$source getBTerms] 0] getName]
+                }
+            }
+        }
+        set domain [expr {[llength $sources] == 2 && [regexp {^([sh])rst_n u_\1rst_sync\.stage2[^/]*/Q$} [join [lsort $sources]] -> letter] ? $letter : ""}]
+        if {$domain eq "" || $domain in $selected} {
+            lappend stray "[$inst getName]/[[$iterm getMTerm] getName]"
+        } else {
+            lappend selected $domain
+        }
+    }
+}
+verdict test_pins [expr {$gates && ![llength $loose_gates] && ![llength $stray] && [lsort $selected] eq {h s}}] \
+    "$gates clock gates, [llength $loose_gates] with the test pin off scan_en [lrange $loose_gates 0 1],\
+ [llength $stray] other pins on test_mode [lrange $stray 0 1], resets selected by test_mode: [lsort $selected]"
+
 # chains
 # each chain is followed from its scan_in through buffers, inverters and flops to its scan_out
 proc chain_step {net} {
