@@ -7,6 +7,7 @@ CHANNELS ?= 16
 UTILIZATION ?= 0.44
 SYNTH_MARGIN ?= 1.0
 SYNTH_EFFORT ?= medium
+PLACE_SEED ?=
 PYTHON_EXE ?= python3
 SIGNOFF_FLAGS ?=
 SIM_DIR ?= build/sim
@@ -25,6 +26,7 @@ export PFS_CHANNELS := $(CHANNELS)
 export PFS_UTILIZATION := $(UTILIZATION)
 export PFS_SYNTH_MARGIN := $(SYNTH_MARGIN)
 export PFS_SYNTH_EFFORT := $(SYNTH_EFFORT)
+export PFS_PLACE_SEED := $(PLACE_SEED)
 export PFS_SRAM_LIB := $(abspath $(BUILD))/sram.lib
 export PFS_SRAM_LEF := $(abspath $(BUILD))/sram.lef
 export PFS_NETLIST := $(abspath $(BUILD))/synth.v
@@ -72,7 +74,7 @@ $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(BUILD)/sram.lef
 	$(call stamp,$(BUILD)/synth.v $(BUILD)/sram.lef flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
-	$(call stamp,$(BUILD)/floorplan.odb $(FUNC_SDC) flow/place.tcl flow/padding.tcl flow/chains.tcl)
+	$(call stamp,$(BUILD)/floorplan.odb $(FUNC_SDC) flow/place.tcl flow/padding.tcl flow/chains.tcl,SEED=$(PLACE_SEED))
 
 # every stage after placement reads both modes at both corners
 STAGE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/padding.tcl flow/slack.tcl

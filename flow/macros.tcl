@@ -37,8 +37,10 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # orientations
-# columns 0 and 2 are mirrored so that their port-0 side pins face those of columns 1 and 3
-set orientations {{MY R180} {R0 MX} {MY R180} {R0 MX}}
+# columns 0 and 2 are mirrored so that their port-0 side pins face those of columns 1 and 3,
+# except column 2's row-2 macro, whose port-0 pins and clk0 gate face gap 1-2 and the inner
+# corner; facing the mouth of gap 2-3 they gave the clock tree 3.44 ns of insertion delay
+set orientations {{MY R180} {R0 MX} {MY MX} {R0 MX}}
 foreach name $macros index {0 1 2 3 4 5 6 7} {
     set column [expr {$index / 2}]
     set row [expr {$index % 2}]

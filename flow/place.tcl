@@ -11,7 +11,9 @@ source [file dirname [info script]]/padding.tcl
 # the chains are stitched by location before the constraints are read, so that each scan
 # port is budgeted against the clock of its own chain
 set start [clock seconds]
-global_placement -density 0.60
+# another start of the placer, for a study of how the tree follows the placement
+set seed [expr {[info exists ::env(PFS_PLACE_SEED)] && $::env(PFS_PLACE_SEED) ne "" ? [list -random_seed $::env(PFS_PLACE_SEED)] : {}}]
+global_placement -density 0.60 {*}$seed
 source [file dirname [info script]]/chains.tcl
 
 # constraints that match nothing
