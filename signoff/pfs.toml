@@ -28,3 +28,73 @@ max = 10.0
 [[goal]]
 figure = "power_mw"
 max = 140.0
+
+# faults of the design review's hazards
+# a crossing fault is judged on the floorplan's DEF of the resynthesised RTL, which holds the whole
+# netlist before placement
+[[fault]]
+patch = "tests/faults/valid_not_with_data.patch"
+fails = "bench:run/test=golden,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/passed_count_taken.patch"
+fails = "bench:run/test=commit,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/write_back_late.patch"
+fails = "bench:run/test=workload,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/fifo_read_side_kept.patch"
+fails = "bench:run/test=srst,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/x_after_x_kept.patch"
+fails = "bench:run/test=alternation,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/hrst_async_on_sclk.patch"
+build = "make synth floorplan THREADS=4 && mkdir -p build/pfs/final && cp build/pfs/floorplan.def build/pfs/final/pfs.def"
+fails = "crossings:reset/u_hrst_sync.stage2"
+
+[[fault]]
+patch = "tests/faults/hrst_no_abort.patch"
+fails = "bench:run/test=hrst,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/no_zero_fill.patch"
+fails = "bench:run/test=gaps,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/checks_before_reset.patch"
+command = "make xcheck THREADS=4"
+says = "xcheck: FAIL"
+
+[[fault]]
+patch = "tests/faults/first_start_late.patch"
+fails = "bench:run/test=early_arm,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/clamp_flag_lost.patch"
+fails = "bench:run/test=status,then=clamp,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/gray_binary_bit.patch"
+build = "make synth floorplan THREADS=4 && mkdir -p build/pfs/final && cp build/pfs/floorplan.def build/pfs/final/pfs.def"
+fails = "crossings:unlisted/func"
+
+[[fault]]
+patch = "tests/faults/sync_one_stage.patch"
+build = "make synth floorplan THREADS=4 && mkdir -p build/pfs/final && cp build/pfs/floorplan.def build/pfs/final/pfs.def"
+fails = "crossings:synchroniser/u_config_cdc.request_toggle"
+
+[[fault]]
+patch = "tests/faults/clk0_gate_open.patch"
+fails = "bench:run/test=workload,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/gate_on_test_mode.patch"
+build = "make place THREADS=4"
+command = "make scan-capture THREADS=4"
+says = "scan-capture: FAIL"
+release = true
