@@ -242,3 +242,75 @@ SIGNOFF_FLAGS=--record``.
      - 3 edges, one track each
      - 0 (21 false router markers)
      - 476,852
+   * - ``clock-1.rst``, release 1.3's floorplan, default start
+     - ``2097ed3``
+     - final stage, flow's estimate
+     - +0.890
+     - 0
+     - +0.140 (ff)
+     - 5 edges, one track each
+     - 21 false router markers
+     -
+   * - ``clock-1.rst``, release 1.3's floorplan, start 2
+     - ``2097ed3`` (working tree)
+     - final stage, flow's estimate
+     - +0.835
+     - 0
+     - +0.150 (ff)
+     - 39 edges
+     - 21 false router markers
+     -
+   * - ``clock-1.rst``, release 1.3's floorplan, start 3
+     - ``2097ed3`` (working tree)
+     - final stage, flow's estimate
+     - +0.423
+     - 0
+     - +0.101 (ff)
+     - 3 edges
+     - 21 false router markers
+     -
+   * - ``clock-1.rst``, four area trunks, release 1.3's floorplan
+     - ``2097ed3`` (working tree)
+     - tree stage, not kept
+     -
+     -
+     -
+     - not routed
+     -
+     -
+   * - ``clock-1.rst``, column 2's row-2 macro MX, default start
+     - ``d53f91c``
+     - final stage, flow's estimate
+     - +1.252
+     - 0
+     - +0.153 (ff)
+     - 22 edges, one track each
+     - 21 false router markers
+     -
+   * - ``clock-1.rst``, MX, start 2
+     - ``d53f91c``
+     - final stage, flow's estimate
+     - +1.014
+     - 0
+     - +0.148 (ff)
+     - 25 edges
+     - 21 false router markers
+     -
+   * - ``clock-1.rst``, MX, start 3
+     - ``d53f91c``
+     - final stage, flow's estimate
+     - +1.117
+     - 0
+     - +0.110 (ff)
+     - 7 edges
+     - 21 false router markers
+     -
+   * - ``clock-1.rst``, record run
+     - ``d53f91c``
+     - whole sign-off, PASS
+     - +1.320
+     - 0
+     - +0.150 (ff)
+     - 22 edges, one track each
+     - 0 (21 false router markers)
+     - 473,901
