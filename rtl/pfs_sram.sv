@@ -49,24 +49,30 @@ module pfs_sram (
 
 `ifndef SYNTHESIS
     // clock checks
-    // each port's clock edges are counted against the enable that its gate latched, at the
-    // falling edge of clk, when neither the registers nor the gated clocks move
+    // each port's clock edges are counted against the enable that its gate holds at the rising
+    // edge of clk, modelled as the gate's latch, since an asynchronous reset can close the gate
+    // while clk is low; the count is compared at the falling edge, when nothing else moves
     logic port0_ticks = 1'b0;
     logic port1_ticks = 1'b0;
     logic [1:0] ticks_seen = '0;
-    logic [1:0] allowed;
+    logic [1:0] latched;
+    logic [1:0] opened;
     logic started = 1'b0;
 
+    always_latch begin
+        if (!clk) latched = {scan_en | port1_enable, scan_en | ~select_n};
+    end
+
+    always @(posedge clk) opened <= latched;
     always @(posedge port0_clk) port0_ticks <= ~port0_ticks;
     always @(posedge port1_clk) port1_ticks <= ~port1_ticks;
 
     always @(negedge clk) begin
-        if (started && !$isunknown({allowed, port1_ticks, port0_ticks, ticks_seen})) begin
-            port0_when_selected: assert ((port0_ticks != ticks_seen[0]) == allowed[0]);
-            port1_when_enabled: assert ((port1_ticks != ticks_seen[1]) == allowed[1]);
+        if (started && !$isunknown({opened, port1_ticks, port0_ticks, ticks_seen})) begin
+            port0_when_selected: assert ((port0_ticks != ticks_seen[0]) == opened[0]);
+            port1_when_enabled: assert ((port1_ticks != ticks_seen[1]) == opened[1]);
         end
         ticks_seen <= {port1_ticks, port0_ticks};
-        allowed <= {scan_en | port1_enable, scan_en | ~select_n};
         started <= 1'b1;
     end
 `endif
