@@ -11,6 +11,8 @@ scan_dir = $(SIM_DIR)/scan_shift
 unknowns_dir = $(SIM_DIR)/xcheck
 zero_count_dir = $(SIM_DIR)/zero_count
 zero_count_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/zero_count_tb.sv
+fold_bounds_dir = $(SIM_DIR)/fold_bounds
+fold_bounds_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/fold_bounds_tb.sv
 bench_dir = $(SIM_DIR)/bench_c$(1)$(if $(2),_p$(2))
 bench_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/bench_verdict_tb.sv
 # the bench's runs are those that DESIGN_JSON gives the sign-off, each as its plusargs joined by
@@ -115,6 +117,25 @@ define check_zero_count
 		echo "zero_saturation: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
 	fi; \
 	echo "zero-count: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
+endef
+
+# clamp flags of the fold at a sum of exactly 2^31 - 1 or -2^31 and one beyond
+# the bench's run fold_bounds inside a wrapper that presets accumulator words in the macro models
+# during a dump, which the bench may not do itself; a sed script of tests/cases given as CASE
+# spoils a copy of the RTL first, and the bench's own verdict must be BENCH PASS
+define check_fold_bounds
+	$(call need_files,$(sim_cells) $(sim_sram) $(RTL) $(fold_bounds_files) $(CASE))
+	rm -rf $(fold_bounds_dir)
+	mkdir -p $(fold_bounds_dir)/rtl
+	$(call spoil_rtl,$(fold_bounds_dir))
+	$(call sim_files,$(fold_bounds_dir),$(call rtl_files,$(fold_bounds_dir)) $(fold_bounds_files))
+	status=0; log=$(fold_bounds_dir)/fold_bounds.log; \
+	$(sim_run) $(fold_bounds_dir) fold_bounds fold_bounds_tb --timescale 1ns/1ps +test=fold_bounds +period_ns=10.0 || status=1; \
+	grep -E '\] profile [0-9]+: |preset to|^ERROR' $$log | head -40 || true; \
+	if ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+		echo "fold_bounds: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
+	fi; \
+	echo "fold-bounds: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
 endef
 
 # the bench at another channel count or sclk period
