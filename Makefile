@@ -35,7 +35,7 @@ export PFS_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 export PFS_RESULTS := $(abspath $(BUILD))
 export PFS_HANDOFF := $(abspath $(BUILD))/handoff
 
-.PHONY: all signoff synth floorplan place picture check equivalence scan-shift scan-capture xcheck zero-count bench-8 bad-inputs versions clean
+.PHONY: all signoff synth floorplan place picture check equivalence scan-shift scan-capture xcheck zero-count fold-bounds bench-8 bad-inputs versions clean
 .PHONY: cts grt route hold eco final gds handoff rules clock-report picture-routed
 all: place
 
@@ -272,6 +272,7 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory zero-count || failed="$$failed zero-count"; \
+	$(MAKE) --no-print-directory fold-bounds || failed="$$failed fold-bounds"; \
 	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
 	$(MAKE) --no-print-directory bench-slow || failed="$$failed bench-slow"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
@@ -399,6 +400,11 @@ xcheck:
 zero-count:
 	$(check_zero_count)
 
+# clamp flags of the fold at its bounds exactly, at the ports, with a sed script of tests/cases as
+# CASE spoiling a copy of the RTL first
+fold-bounds:
+	$(check_fold_bounds)
+
 # the bench's runs at 8 channels on a copy of the RTL, which a sed script of tests/cases given as
 # CASE spoils first; BENCH_8_PERIOD_NS sets the sclk period of every run in place of its own
 BENCH_8_PERIOD_NS ?=
@@ -420,4 +426,4 @@ versions:
 clean:
 	rm -f $(BUILD)/*.stamp $(BUILD)/*.done $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.sdc $(BUILD)/sram.lib $(BUILD)/sram.lef
 	rm -rf $(BUILD)/stages $(BUILD)/equivalence $(BUILD)/bad_inputs $(BUILD)/final $(BUILD)/handoff $(BUILD)/power
-	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count $(SIM_DIR)/bench_c8
+	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count $(SIM_DIR)/fold_bounds $(SIM_DIR)/bench_c8

@@ -850,6 +850,28 @@ module pfs_tb;
         note($sformatf("zero pair count preset to %08h after cycle %0d", value, cycle));
     endfunction
 
+    // accumulator words written from outside the bench (run fold_bounds), each for the profile that it names
+    typedef struct packed {
+        int     parameter_index;
+        int     address;
+        longint value;
+        int     profile;
+    } fold_preset_t;
+
+    fold_preset_t fold_presets[$];
+    bit           fold_preset_wanted = 1'b0;
+    int           fold_presets_taken = 0;
+
+    // an outer module calls this once it has written every word of fold_presets, between two sclk edges
+    function automatic void take_fold_presets();
+        fold_preset_wanted = 1'b0;
+        for (int k = fold_presets_taken; k < fold_presets.size(); k++) begin
+            note($sformatf("%s word %0d preset to %08h for profile %0d", stokes_name(fold_presets[k].parameter_index),
+                           fold_presets[k].address, 32'(fold_presets[k].value), fold_presets[k].profile));
+        end
+        fold_presets_taken = fold_presets.size();
+    endfunction
+
     function automatic void check_packet(bit cut);
         int size;
         size = packet_words.size();
@@ -1294,6 +1316,11 @@ module pfs_tb;
         logic [15:0][31:0] offsets;
         predictor_t state;
         for (int s = 0; s < 4; s++) for (int a = 0; a < 1024; a++) expected_words[s][a] = 0;
+        foreach (fold_presets[k]) begin
+            if (fold_presets[k].profile == profiles_done) begin
+                expected_words[fold_presets[k].parameter_index][fold_presets[k].address] = fold_presets[k].value;
+            end
+        end
         fold_clamps_expected = '0;
         detector_clamps_expected = '0;
         fold_clamp_first = -1;
@@ -1605,6 +1632,25 @@ module pfs_tb;
         srst_n = 1'b1;
     endtask
 
+    // srst_n low for exactly two sclk periods, from offset_ns after an hclk edge; the bus is idle until the
+    // third sclk edge after the release. A packet that the pulse cuts is judged as the profile it was, the
+    // first after an arm included.
+    task automatic pulse_srst_shortest(input real offset_ns);
+        @(posedge hclk);
+        #(offset_ns);
+        force_pol_value = 1'b0;
+        force_idle_cycles = 6;
+        force_pol_request = 1'b1;
+        srst_n = 1'b0;
+        armed_expected = 1'b0;
+        running_expected = 1'b0;
+        running_known = 1'b1;
+        last_rejected = -1;
+        reason_expected = -1;
+        #(2.0 * sclk_period_ns);
+        srst_n = 1'b1;
+    endtask
+
     task automatic pulse_hrst(input int hold_cycles, input bit access_after = 1'b1);
         @(posedge hclk);
         #(HCLK_PERIOD_NS * 0.37);
@@ -1824,6 +1870,94 @@ module pfs_tb;
         else if (zero_preset_expected != ZERO_COUNT_MAX) fail("bench set-up: the preset and the gap stay below saturation");
     endtask
 
+    // 256 full-scale updates reach only 2^31 - 256, so an outer module presets word 0 of each parameter during a
+    // dump, which the next sub-integration of one spectrum then updates once. The first pattern gives positive
+    // Q, U and V in every slot and the second negative ones, and I is positive in both. Without that module the
+    // run fails.
+    localparam logic [15:0] BOUND_POSITIVE_X = {8'sd40, 8'sd20};
+    localparam logic [15:0] BOUND_POSITIVE_Y = {8'sd20, -8'sd10};
+    localparam logic [15:0] BOUND_NEGATIVE_X = {8'sd20, -8'sd10};
+    localparam logic [15:0] BOUND_NEGATIVE_Y = {-8'sd40, 8'sd30};
+
+    task automatic run_fold_bounds();
+        phase_model_t model;
+        power_up();
+        constant_data = 1'b1;
+        constant_x = BOUND_POSITIVE_X;
+        constant_y = BOUND_POSITIVE_Y;
+        phase_name = "configure";
+        model = random_model();
+        model.state.phase = '0;
+        model.state.diff1 = '0;
+        model.state.diff2 = '0;
+        model.state.diff3 = '0;
+        for (int p = 0; p < CHANNELS; p++) model.offsets[p] = '0;
+        write_configuration(model, 16'b0000, det_shift_for(9, 4'b0000), 1);
+        arm(0);
+
+        // the exact bound, then one beyond it, for each pattern. The words are preset during the dump of the
+        // profile before, and each profile is judged once it has arrived.
+        for (int step = 0; step <= 4; step++) begin
+            longint stokes[CHANNELS][4];
+            int sides[CHANNELS][4];
+            int waited;
+            bit beyond;
+            bit negative;
+            if (step < 4) begin
+                beyond = step % 2 == 1;
+                negative = step >= 2;
+                phase_name = $sformatf("%s %s", negative ? "lower bound" : "upper bound", beyond ? "passed" : "met");
+                wait_packet_words(HEADER_WORDS);
+                constant_x = negative ? BOUND_NEGATIVE_X : BOUND_POSITIVE_X;
+                constant_y = negative ? BOUND_NEGATIVE_Y : BOUND_POSITIVE_Y;
+
+                // the steady values of slot 0 under the new pattern, which all later spectra repeat
+                wait_packet_words(2000);
+                block_stokes(epoch, epoch.blocks() - 1, 0, scale_current.det_shift, stokes, sides);
+                for (int s = 0; s < 4; s++) begin
+                    fold_preset_t preset;
+                    longint bound;
+                    if ((s == 0 || !negative) ? stokes[0][s] <= 0 : stokes[0][s] >= 0) begin
+                        fail($sformatf("bench set-up: %s of slot 0 is %0d", stokes_name(s), stokes[0][s]));
+                    end
+                    bound = (s > 0 && negative) ? -64'sd2147483648 - beyond : 64'sd2147483647 + beyond;
+                    preset.parameter_index = s;
+                    preset.address = 0;
+                    preset.value = bound - stokes[0][s];
+                    preset.profile = profiles_done + 1;
+                    fold_presets.push_back(preset);
+                end
+                fold_preset_wanted = 1'b1;
+                waited = 0;
+                while (fold_preset_wanted && waited < 100) begin
+                    @(negedge sclk);
+                    waited++;
+                end
+                if (fold_preset_wanted) begin
+                    fail("bench set-up: no outer module preset the accumulator words");
+                    return;
+                end
+            end
+            wait_profiles(1);
+
+            // the profile just judged is the one that the previous step preset
+            if (step > 0) begin
+                beyond = (step - 1) % 2 == 1;
+                negative = step - 1 >= 2;
+                if (fold_clamps_expected != (beyond ? 4'b1111 : 4'b0000) || detector_clamps_expected != 4'b0000) begin
+                    fail($sformatf("bench set-up: profile %0d gives clamp flags %04b %04b", previous_number,
+                                   detector_clamps_expected, fold_clamps_expected));
+                end
+                for (int s = 0; s < 4; s++) begin
+                    if (!beyond && fold_exact[s] != ((s > 0 && negative) ? 2'b10 : 2'b01)) begin
+                        fail($sformatf("bench set-up: %s of profile %0d does not end on its bound", stokes_name(s),
+                                       previous_number));
+                    end
+                end
+            end
+        end
+    endtask
+
     // phase models a few units below a bin edge, so that the spectrum at which the bin changes
     // depends on every bit of the loaded registers
     task automatic run_phase_edge();
@@ -1901,6 +2035,32 @@ module pfs_tb;
 
         // those words must be clear in the next profile
         wait_profiles(1);
+
+        // the phase starts five units above a bin edge with every bit from 3 to 57 clear, so that a bit of
+        // PHASE stuck at 1 holds it above the edge. It falls by one unit and then by two, as the second
+        // difference's word at 0x009 speeds it up, and crosses the edge at spectrum 4 instead of 6.
+        phase_name = "falling to the edge";
+        model = random_model();
+        model.state.phase = {6'd50, 58'd5};
+        model.state.diff1 = -64'sd256;
+        model.state.diff2 = {32'hffff_ffff, 16'hf800, 16'h0000};
+        model.state.diff3 = '0;
+        for (int p = 0; p < CHANNELS; p++) model.offsets[p] = '0;
+        write_configuration(model, 16'b0000, det_shift_for(9, 4'b0000), 12);
+        pulse_srst(4);
+        check_status(0, 0, 0, 0);
+        arm(0);
+        phase_name = "across the falling edge";
+        wait_profiles(1);
+        for (int n = 0; n < 12; n++) begin
+            predictor_t state;
+            logic [15:0][31:0] offsets;
+            state = predictor_at(epoch, n, offsets);
+            if (phase_bin(state.phase, offsets[0], CHANNELS) != 50 * BINS / 64 - (n < 4 ? 0 : 1)) begin
+                fail($sformatf("bench set-up: spectrum %0d folds into bin %0d", n,
+                               phase_bin(state.phase, offsets[0], CHANNELS)));
+            end
+        end
     endtask
 
     task automatic run_commit();
@@ -2094,6 +2254,31 @@ module pfs_tb;
     task automatic run_srst();
         phase_model_t model;
         power_up(1'b0, 2);
+
+        // in test mode each reset passes straight through its synchronizer, so both domains are held for
+        // as long as the pins are low, and the monitors check the handshakes then. test_mode falls while the
+        // reset is still low, as the tester leaves test mode.
+        phase_name = "resets in test mode";
+        repeat (100) @(posedge sclk);
+        test_mode = 1'b1;
+        fork
+            pulse_srst(16);
+            begin
+                wait (srst_n === 1'b0);
+                repeat (12) @(posedge sclk);
+                test_mode = 1'b0;
+            end
+        join
+        repeat (10) @(posedge hclk);
+        test_mode = 1'b1;
+        fork
+            pulse_hrst(6);
+            begin
+                wait (hrst_n === 1'b0);
+                repeat (4) @(posedge hclk);
+                test_mode = 1'b0;
+            end
+        join
         phase_name = "configure";
         model = random_model();
         write_configuration(model, 16'b1111, det_shift_for(5, 4'b1111), 8);
@@ -2131,6 +2316,38 @@ module pfs_tb;
         phase_name = "re-arm";
         arm(0);
         phase_name = "after srst";
+        wait_profiles(1);
+
+        // the shortest pulse, at ten offsets across an hclk period, each in a dump. Each cut packet must end in
+        // its truncated trailer, and the profile after the re-arm must be whole and correct, which a lost,
+        // repeated or stale word of the FIFO would spoil. Every second pulse meets a full FIFO with
+        // host_out_ready held low, and the others cut the running stream with sclk high or low.
+        for (int k = 0; k < 10; k++) begin
+            int truncated_before;
+            real offset;
+            real start;
+            bit low;
+            bit stall;
+            phase_name = $sformatf("shortest srst %0d", k);
+            wait_packet_words(2 + 31 * k);
+            truncated_before = truncated_packets;
+            @(posedge hclk);
+            offset = (2 * k + 1) * HCLK_PERIOD_NS / 20.0;
+            start = $realtime + 31 * HCLK_PERIOD_NS + offset;
+            low = start - sclk_period_ns * $floor(start / sclk_period_ns) < sclk_period_ns / 2.0;
+            stall = k % 2 == 1;
+            out_stall = stall;
+            repeat (30) @(posedge hclk);
+            pulse_srst_shortest(offset);
+            note($sformatf("srst_n low for two sclk periods from %0.1f ns after an hclk edge, with sclk %s and the stream %s",
+                           offset, low ? "low" : "high", stall ? "held" : "running"));
+            repeat (10) @(posedge hclk);
+            out_stall = 1'b0;
+            wait_packet_words_gone();
+            if (truncated_packets != truncated_before + 1) fail("no truncated trailer closed the packet cut by srst_n");
+            arm(0);
+        end
+        phase_name = "after the shortest srst";
         wait_profiles(1);
     endtask
 
@@ -2625,6 +2842,7 @@ module pfs_tb;
             "phase_edge": run_phase_edge();
             "early_arm": run_early_arm();
             "zero_saturation": run_zero_saturation();
+            "fold_bounds": run_fold_bounds();
             "clamp": run_clamp();
             default: fail($sformatf("unknown test %s", name));
         endcase

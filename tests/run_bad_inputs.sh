@@ -162,6 +162,12 @@ own_check_case bench_8_twiddle bench-8 tests/cases/rtl_twiddle_c8_conjugated.sed
 own_check_case bench_8_first_start bench-8 tests/cases/rtl_first_start_late.sed '^bench-8: FAIL, missed: golden early_arm$'
 own_check_case bench_8_store_wraps bench-8 tests/cases/rtl_store_wraps_early.sed '^bench-8: FAIL, missed: workload golden gaps alternation commit arm_count srst hrst backpressure status_then_clamp phase_edge early_arm$'
 own_check_case zero_count_wraps zero-count tests/cases/rtl_zero_count_wraps.sed 'zero_saturation: the bench gives BENCH FAIL.*'
+own_check_case bench_8_phase_bit_stuck bench-8 tests/cases/rtl_phase_bit_stuck.sed '^bench-8: FAIL, missed: phase_edge$'
+own_check_case bench_8_diff2_word_open bench-8 tests/cases/rtl_diff2_word_open.sed '^bench-8: FAIL, missed: phase_edge$'
+own_check_case bench_8_sclear_two_samples bench-8 tests/cases/rtl_sclear_two_samples.sed '^bench-8: FAIL, missed: srst$'
+own_check_case bench_8_srst_sync_test_open bench-8 tests/cases/rtl_srst_sync_test_open.sed '^bench-8: FAIL, missed: srst$'
+own_check_case bench_8_clk0_gate_open bench-8 tests/cases/rtl_clk0_gate_open.sed '^bench-8: FAIL, missed: workload golden gaps alternation commit arm_count srst hrst backpressure status_then_clamp phase_edge early_arm$'
+own_check_case fold_flag_at_top fold-bounds tests/cases/rtl_fold_flag_at_top.sed 'fold_bounds: the bench gives BENCH FAIL.*'
 patch_case eco_patch_good tests/cases/eco_new.v made
 patch_case eco_output_changed tests/cases/eco_new_output.v 'output y changes its function'
 patch_case eco_port_added tests/cases/eco_new_port.v 'port d of the new netlist is missing from the start'
