@@ -447,7 +447,7 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - moderate
      - The specification and the integration notes give the order to leave test mode: ``scan_en`` low, both resets
        asserted, ``test_mode`` lowered while they are asserted, then released with the clocks running.
-     - specification only
+     - capture test (its exit from test mode), bench run srst (resets in test mode)
    * - T5
      - With both clocks pulsed on the capture edge, an hclk flip-flop near the host edge can change a crossing path's
        data before the far sclk register, clocked up to 3.5 ns later, takes it. Crossing paths have no hold check.
@@ -466,7 +466,8 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - A check that each macro clock runs only when its port is selected fires on every shift edge, where ``scan_en``
        opens the gates.
      - minor
-     - The checks in ``pfs_sram`` count a high ``scan_en`` as allowing the edge.
+     - The checks in ``pfs_sram`` count a high ``scan_en`` as allowing the edge, and take the enable as the gate's
+       latch holds it at the rising edge, so that a reset that closes the gate while clk is low is allowed too.
      - bench, capture test
    * - T8
      - The specification still said that ``test_mode`` forces every gate open and that scan does not test the gates'

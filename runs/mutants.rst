@@ -265,3 +265,265 @@ timer (``rtl/pfs_fold.sv:160``, ``timer == 9'd3`` stuck at 1) and the FFT's posi
 gates of the macros' ``clk0`` or of the predictor's phase models. By reasoning, an enable of a ``clk0`` gate stuck at
 1 would survive any bench, because the macro then sees more clock edges but the same selects, and only its power
 changes. No test was added for it.
+
+Release 1.4
+-----------
+
+The RTL of release 1.4 takes every clock gate's test pin from ``scan_en`` and adds simulation checks of the macro
+clocks, so the mutant check drew again. The draws below were run on the working tree over commit ``2097ed3``. The
+draws with the default seed and with ``--seed 2`` were run on the bench of release 1.3, and those with ``--seed 3``
+and ``--seed 4`` on the bench with the parts of the runs ``phase_edge`` and ``srst`` described here, but before the
+part of ``srst`` in test mode. Each command is ``signoff run signoff/pfs.toml --only mutants -j 4`` with the seed
+given, two draws at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - time
+     - survivors
+   * - default seed, release 1.3 bench
+     - 27 of 30 (1 set aside)
+     - 19 of 20 (1 set aside)
+     - 723 s
+     - detector tag, ``status_req_s`` without reset, sample reset synchronizer open in test mode, FFT position bit
+   * - seed 2, release 1.3 bench
+     - 28 of 30 (3 set aside)
+     - 18 of 20
+     - 714 s
+     - commit length constant, ``pending_phase[43]`` stuck at 1, word 9 of the phase model written by every other
+       address, ``seq_count`` without reset
+   * - seed 3, new bench
+     - 27 of 30 (1 proved equivalent)
+     - 16 of 20 (1 proved equivalent)
+     - 949 s
+     - seven, listed below
+   * - seed 4, new bench
+     - 27 of 30
+     - 19 of 20
+     - 923 s
+     - four, listed below
+
+All four draws pass the bars of 26 of 30 and 14 of 20. The default seed and seed 2 were drawn again on the new
+bench, with the part of ``srst`` in test mode in its first form, which lowered ``test_mode`` just after the
+resets ended rather than while they were low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - time
+     - survivors
+   * - default seed, new bench
+     - 28 of 30 (1 set aside)
+     - 19 of 20 (1 set aside)
+     - 918 s
+     - detector tag, ``status_req_s`` without reset, FFT position bit
+   * - seed 2, new bench
+     - 29 of 30 (3 set aside)
+     - 19 of 20
+     - 920 s
+     - commit length constant, ``seq_count`` without reset
+
+The synchronizer open in test mode is now caught by ``srst``, and ``pending_phase[43]`` and the word 9 enable by
+``phase_edge``. The times of the redraws and of seeds 3 and 4 are longer because a bench run of the sign-off ran
+beside them. The drain timer (``rtl/pfs_fold.sv:160``) was not drawn this
+time, because the renamed port moved the draw. Its reason of release 1.1 stands: the dump then starts three sclk
+cycles earlier with the same words, and the specification gives no latency for it.
+
+Survivors caught by sharper runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``phase_edge`` gains a fifth part. The phase starts five units above the edge of bin 50, with every bit from 3 to 57
+clear, ``DIFF1`` is -256 and ``DIFF2`` is ``0xFFFFFFFF_F8000000``. The phase falls by one unit and then by two as
+the second difference speeds it up, and it crosses the edge at spectrum 4 of a 12-spectrum sub-integration. A bit
+of ``PHASE`` stuck at 1 holds the phase above the edge for the whole sub-integration, and a lost write to the word at
+address 0x009 (``DIFF2[31:16]``) moves the crossing to spectrum 3. The earlier parts all started just below an edge,
+where the low bits of the phase are ones, so a bit stuck at 1 could not be seen.
+
+``srst`` gains two parts. It first applies both resets with ``test_mode`` high, where each passes straight through
+its synchronizer, and the bench's monitors require ``host_in_ready`` and ``host_out_valid`` low while the pins are
+low. ``test_mode`` falls while each reset is still low, as the tester leaves test mode. It ends with the shortest ``srst_n`` pulse that the specification allows, two sclk periods, at ten offsets from
+0.05 to 0.95 of an hclk period after an hclk edge, each during a dump. Every cut packet must end with its truncated
+trailer, and the profile after each re-arm is checked word by word. The last profile must arrive whole. Every second
+pulse meets a full profile FIFO with ``host_out_ready`` held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - run that catches it
+     - spoiled copy, ``make bench-8 CASE=...``
+   * - ``pfs_predict.sv:200``, ``pending_phase[43]`` stuck at 1 (seed 2)
+     - ``phase_edge``, falling part
+     - ``rtl_phase_bit_stuck.sed``: ``missed: phase_edge``
+   * - ``pfs_host_rx.sv:178``, ``address == i`` inverted in the enable of ``g_model[9]`` (seed 2)
+     - ``phase_edge``, falling part
+     - ``rtl_diff2_word_open.sed``: ``missed: phase_edge``
+   * - ``pfs_reset_sync.sv:22``, ``rst_n_in`` stuck at 1 in ``u_srst_sync`` (default seed)
+     - ``srst``, resets in test mode
+     - ``rtl_srst_sync_test_open.sed``: ``missed: srst``
+
+Both spoiled copies of the predictor pass the release 1.3 run ``phase_edge`` at 16 channels. With the spoiled
+synchronizer the new part fails with ``host_in_ready high during srst_n``. The shortest pulse was seen to fail on
+``rtl_sclear_two_samples.sed``, in which the host side takes the sample domain's reset only when it is seen at two
+hclk edges in a row. The pulse from 0.05 hclk periods then reaches the host side once, the cut packet has no trailer
+and a stale word follows:
+
+::
+
+   ERROR at 315633.3 ns [shortest srst 0]: profile packet of 24 words ends with 00000000, not a truncated trailer for 23 words
+   ERROR at 315633.3 ns [shortest srst 0]: profile 1 word 20 (bin 0 slot 3 Q): expected 00000000 got 20000000
+
+The release 1.3 run ``srst`` passes on that copy. All four cases are in ``make bad-inputs``.
+
+Survivors proved equivalent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two survivors of seed 2 change no output of their module. Each was proved on a miter of the module and its mutated
+copy, with ``scan_en`` low, the clock gate cell modelled as its latch and AND gate, the clocks free and every
+register starting at zero. The miter asserts that the outputs agree, together with an invariant that relates the
+registers of the two copies, and the proof is k-induction of depth 8. Each miter was also seen to fail on a copy that
+does change an output.
+
+- ``pfs_host_rx.sv:96``, bit 0 of the constant in ``count_index == 2'd2``. With ``2'd3`` a commit of five or more
+  words stays in ``PACKET_COMMIT`` for one more word where the design discards. That word is taken by no count word,
+  and the next word gives the same bad packet or the same discard, so the invariant allows exactly that pair of
+  states with the count index at 3.
+- ``pfs_subint.sv:169``, ``seq_count`` without reset. After a reset the sequencer stays in ``SEQ_IDLE`` or
+  ``SEQ_FIRST`` with ``started`` and ``decision_due`` clear until a block marked as spectrum 0, which sets
+  ``seq_count`` to 0 in both copies. Nothing reads the count before then.
+
+::
+
+   host_rx   engine_0 (smtbmc yices) returned pass for basecase
+             engine_0 (smtbmc yices) returned pass for induction
+             successful proof by k-induction.  DONE (PASS, rc=0)
+   subint    engine_0 (smtbmc yices) returned pass for basecase
+             engine_0 (smtbmc yices) returned pass for induction
+             successful proof by k-induction.  DONE (PASS, rc=0)
+   host_rx with the constant 2'd1    returned FAIL for basecase  DONE (FAIL, rc=2)
+   subint with spectrum 0 counted 1  returned FAIL for basecase  DONE (FAIL, rc=2)
+
+A first attempt on ``pfs_subint`` by property-directed reachability, without the invariant, did not finish in 400 s
+and was stopped. The miters are not part of ``make`` and are not in the repository.
+
+Survivors that no run at the ports can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no run sees it
+   * - ``pfs_detect.sv:85``, ``take_x`` inverted in the logic of ``x_tag`` (default seed)
+     - as in release 1.1, the X and Y of a slot arrive on consecutive cycles with the same block tag. No proof was
+       made, because the module alone is not equivalent, and it needs the FFT's tag timing as an assumption
+   * - ``pfs_fft.sv:141``, ``g_stage[0].position[1]`` inverted (default seed)
+     - as in release 1.1, stage 0 reads only bit 4 of its position, and the carry into bit 2 still comes every
+       fourth sample. No proof was made in this release
+   * - ``pfs_config_cdc.sv:160``, ``status_req_s`` without reset (default seed)
+     - the pulse is high for one sclk cycle after a status request crosses. A reset that falls in that cycle drops
+       the request in the design, and the mutant answers it after the reset. The specification does not say whether
+       a status request met by a sample-domain reset is answered, so neither outcome can be checked
+   * - ``pfs_fft.sv:62``, the lower saturation of stage 3's imaginary sum stuck (seed 4)
+     - the parts stay within 27,447 (specification, section Widths), so the stage saturation never acts
+   * - ``pfs_fold_lane.sv:74``, ``read_enable`` stuck at 1 in lane 1's ``read_low`` (seed 3)
+     - the extra reads fall in cycles whose read data no register takes, and a write-back still wins the port
+
+Open survivors
+~~~~~~~~~~~~~~
+
+These were drawn by seeds 3 and 4 and were neither given a test nor a reason in this release:
+
+- ``pfs_predict.sv:284``, ``diff3[1]`` stuck at 0. No run loads a ``DIFF3`` whose bit 33 matters near a bin edge
+- ``pfs_detect.sv:169``, bit 31 of the shifted V stuck at 0 in its upper clamp compare. It shows only for V within
+  2^23 above 2^31 at ``DET_SHIFT`` 0
+- ``pfs_fft.sv:331``, the detector's tag taken from stage 2 in place of stage 3
+- ``pfs_detect.sv:186``, ``d_first_slot`` without reset
+- ``pfs_detect.sv:158``, ``product_cross`` inverted in the logic of ``stokes_tag``
+- ``pfs_subint.sv:145``, ``start_tag`` inverted in the logic of ``fold_seen_low``
+- ``pfs_sync.sv:12``, ``u_sclear_sync.sync_out`` without reset
+- ``pfs_fold.sv:120``, ``parity`` without reset
+- ``pfs_fft.sv:182``, the condition of stage 1's ``tag_hold`` inverted
+
+Fold bounds
+~~~~~~~~~~~
+
+A sum of exactly 2^31 - 1 takes more updates than a run can afford (256 full-scale updates reach 2^31 - 256), so
+``make fold-bounds`` runs the bench's run ``fold_bounds`` inside ``tests/fold_bounds_tb.sv``. The run folds
+sub-integrations of one spectrum of constant samples, all in bin 0. During each dump it computes the steady Stokes
+values of slot 0 and asks for word 0 of each parameter to be preset so that the next update ends exactly on a bound,
+or one beyond it. The wrapper writes the words into the macro models, and the bench's reference starts those words
+from the presets. The first pattern gives positive Q, U and V and the second negative ones, so the four profiles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - profile
+     - sums
+     - fold flags (V U Q I)
+   * - 1
+     - I, Q, U and V at 2^31 - 1
+     - 0000
+   * - 2
+     - I, Q, U and V at 2^31
+     - 1111
+   * - 3
+     - I at 2^31 - 1, Q, U and V at -2^31
+     - 0000
+   * - 4
+     - I at 2^31, Q, U and V at -2^31 - 1
+     - 1111
+
+The run checks that each profile met the sums it was meant to. Run alone in the bench it fails with ``bench set-up:
+no outer module preset the accumulator words``. ``rtl_fold_flag_at_top.sed`` sets the fold's flag at a sum of
+exactly 2^31 - 1 as well, and the target then fails:
+
+::
+
+   make fold-bounds
+   fold-bounds: pass
+
+   make fold-bounds CASE=tests/cases/rtl_fold_flag_at_top.sed
+   ERROR at 174993.3 ns [upper bound passed]: profile 1 clamp flags: detector 0000 fold 1111, expected 0000 0000 (V U Q I)
+   ERROR at 342033.3 ns [lower bound passed]: profile 3 clamp flags: detector 0000 fold 0001, expected 0000 0000 (V U Q I)
+   fold-bounds: FAIL
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 reasoned that a ``clk0`` gate enable stuck at 1 would survive any bench. The checks
+``port0_when_selected`` and ``port1_when_enabled`` of ``pfs_sram`` now see it. With ``.enable (1'b1)`` on
+``u_port0_gate`` (``rtl_clk0_gate_open.sed``) every run of ``make bench-8`` fails, first at 20 ns:
+
+::
+
+   ERROR: .../rtl/pfs_sram.sv:72: [ProcAssertFail] immediate assertion failed
+          Time: 20000  Scope: bench_verdict_tb.bench.dut.u_fold.g_lane[0].u_lane.u_sram_low.port0_when_selected
+   bench-8: FAIL, missed: workload golden gaps alternation commit arm_count srst hrst backpressure status_then_clamp phase_edge early_arm
+
+The mutant check reads the RTL without its assertions, so such a mutant would still survive there.
+
+Findings
+~~~~~~~~
+
+- The first form of ``port0_when_selected`` failed on a legal reset. When ``srst_n`` falls while sclk is low, in a
+  cycle in which a macro is selected, the reset clears the select before the edge, and the gate, whose latch is still
+  open, rightly gives the macro no clock. The check compared against the select that it took at the falling edge
+  before, and failed (at 315020 ns and 370330 ns at 10.0 ns). The checks now take the enable as the gate's latch holds
+  it at the rising edge (``d585c02``), and the run ``srst`` keeps the stream running through those pulses.
+- The specification does not say what becomes of a status request that meets a sample-domain reset.
+
+Bench
+~~~~~
+
+With these changes and the fixed clock checks every run passes at 16 channels in the sign-off (``signoff run
+signoff/pfs.toml --only design,bench``, 16 of 16 items, ``rtl_simulation_s=12.816`` and ``bench_cycles=44957``), and
+``make bench-8`` and ``make bench-slow`` (12.8 ns) pass. The run ``srst`` now ends at 547 us of simulated time in
+place of 303 us, and ``phase_edge`` gains about 95 us. The release 1.3 bench gave ``rtl_simulation_s=11.005`` in the
+same check at ``2097ed3``.
