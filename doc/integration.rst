@@ -6,10 +6,44 @@ block. Samples and ``sclk`` enter at the inner corner of the notch, and the host
 block is one flat level on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function and
 floorplan are given in Vanilla-PFS specification, and its ports and packets in Vanilla-PFS interface.
 
-The block is signed off only where a release run of the sign-off command says so. Release 1.3, commit ``c647ace``,
-gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. Release 1.3 is
-release 1.2's block with sclk at 10.0 ns (100 MHz), in release 1.2's footprint. The same die serves the 78.125 MHz
-product. Clock, supply and power figures below are those of the release 1.3 layout unless a release is named.
+The block is signed off only where a release run of the sign-off command says so. Release 1.4, commit ``6b749d4``,
+gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. Release 1.4 is
+release 1.3's 100 MHz block with every clock gate's test pin on ``scan_en``, laid out again in release 1.2's
+footprint. The same die serves the 78.125 MHz product. Clock, supply and power figures below are those of the
+release 1.4 layout unless a release is named.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+For the chip, release 1.4 changes what ``scan_en`` does, the order of a scan test, the shift-mode model and the
+clock arrivals, and keeps the footprint, the function and every latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 against release 1.3
+   * - ``scan_en``, ``test_mode``
+     - a high ``scan_en`` opens every clock gate as well as selecting the scan inputs; ``test_mode`` only passes
+       both resets straight through their synchronizers
+   * - scan test
+     - each capture cycle clocks one domain only, and leaving test mode needs both resets (section Clocks and
+       resets); the memories' contents after a scan test are undefined
+   * - ports, packets, register map, latencies
+     - unchanged
+   * - pins, outline, abstract LEF
+     - unchanged in shape, layer and place (the sign-off's frozen check against release 1.2's footprint); the LEF
+       differs only in the antenna areas of the pins, which follow the new layout inside
+   * - Liberty models
+     - the shift-mode models check ``scan_en`` against the clocks at the gates' test pins too; every arc changes
+       with the new layout
+   * - GDS, netlist, SPEF
+     - a new layout inside the footprint, with 30,864 synthesized cells (31,194 before); column 2's row-2 macro is
+       turned to face gap 1-2
+   * - clock
+     - the latest ``sclk`` pin at 3.104 ns and the skew 0.277 ns at ss (release 1.3: 3.409 and 0.546 ns)
+   * - power at the workload
+     - 118.20 mW at 100 MHz by the sign-off (release 1.3: 118.66 mW)
 
 Release 1.3 against release 1.2
 -------------------------------
@@ -155,19 +189,19 @@ chip's tree must balance.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``sclk``
-     - 3.18 ns
-     - 1.78 ns
-     - 1.19 ns
+     - 2.97 ns
+     - 1.66 ns
+     - 1.12 ns
    * - ``hclk``
-     - 2.59 ns
-     - 1.44 ns
-     - 0.96 ns
+     - 2.97 ns
+     - 1.65 ns
+     - 1.11 ns
 
 The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The latest
-``sclk`` pin, macros' clock pins included, is reached after 3.41 ns at ss, and the skew over them is 0.55 ns (the
-project's clock report in the release run). Release 1.2 had 3.13 ns and 0.35 ns. The tree is built from the kit's
-two largest clock buffers, and the later arrival comes from the gates of the macros' ``clk0``, which the tree
-balances.
+``sclk`` pin, macros' clock pins included, is reached after 3.10 ns at ss, and the skew over them is 0.28 ns (the
+project's clock report in the release run). Release 1.3 had 3.41 ns and 0.55 ns. The tree is built from the kit's
+two largest clock buffers. Its latency follows the placement inside the block, so a later release of the same
+footprint can move these arrivals by about a nanosecond.
 
 .. list-table:: Port budgets
    :header-rows: 1

@@ -314,3 +314,12 @@ SIGNOFF_FLAGS=--record``.
      - 22 edges, one track each
      - 0 (21 false router markers)
      - 473,901
+   * - ``release-5.rst``
+     - ``d53f91c``, release ``6b749d4``
+     - whole sign-off, PASS
+     - +1.320
+     - 0
+     - +0.150 (ff)
+     - 22 edges, one track each
+     - 0 (21 false router markers)
+     - 473,901
