@@ -80,7 +80,7 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 STAGE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/padding.tcl flow/slack.tcl
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/placed.odb
-	$(call stamp,$(BUILD)/placed.odb $(STAGE_COMMON) flow/cts.tcl flow/clock_rules.tcl)
+	$(call stamp,$(BUILD)/placed.odb $(STAGE_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/clock_rules.tcl)
 
 $(BUILD)/grt.stamp: FORCE $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb $(STAGE_COMMON) flow/global_route.tcl)

@@ -4,13 +4,15 @@ source [file dirname [info script]]/slack.tcl
 set start [clock seconds]
 
 # clock trees
-# sclk and hclk are built with the macros' clk0 and clk1 among the sinks; the skew limit is
-# half the specification's 0.6 ns, which leaves the rest to routing and extraction. With the
-# smaller buffers the tree was 12 to 15 levels deep and its insertion delay passed 3.5 ns, so
-# it is built from the two largest
+# the tree builder builds the two ports' nets down to the clock units, with a skew aim of half
+# the specification's 0.6 ns, which leaves the rest to routing and extraction. The units restore
+# the edge, so their inputs may take a slower one than the builder's default aim of about
+# 0.16 ns, which had split the tree into two more levels; with the smaller buffers it was 12 to
+# 15 levels deep, so it is built from the two largest
+source [file dirname [info script]]/clock_tree.tcl
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.3 -apply_ndr none -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -root_buf sky130_fd_sc_hd__clkbuf_16
+clock_tree_synthesis -clk_nets {sclk hclk} -max_skew 0.3 -max_slew 0.25 -apply_ndr none \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16
 puts "cts: trees built [expr {[clock seconds] - $start}] s"
 
 # port budgets against the tree
