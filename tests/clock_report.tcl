@@ -20,26 +20,41 @@ proc verdict {name ok detail} {
     if {!$ok} { incr ::failures }
 }
 
-# sclk sinks at ss
+# sinks at ss
 # every flop and both clock pins of each macro count, and the clock gates are part of the tree;
 # skew is taken between arrivals midway between early and late, so it holds the tree alone
 # and not the on-chip variation derates, while insertion delay is the latest late arrival
-set flops 0
-set macro_pins 0
-set arrivals {}
-foreach pin [all_registers -clock sclk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[regexp {__s?dlclkp_} $master]} continue
-    if {[string match sky130_sram_* $master]} { incr macro_pins } else { incr flops }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        puts "clock report: no sclk arrival at [get_full_name $pin]"
-        exit 2
+proc arrivals_of {clock} {
+    set ::flops 0
+    set ::macro_pins 0
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {__s?dlclkp_} $master]} continue
+        if {[string match sky130_sram_* $master]} { incr ::macro_pins } else { incr ::flops }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            puts "clock report: no $clock arrival at [get_full_name $pin]"
+            exit 2
+        }
+        lappend arrivals [list [expr {($early + $late) / 2}] $early $late [get_full_name $pin]]
     }
-    lappend arrivals [list [expr {($early + $late) / 2}] $early $late [get_full_name $pin]]
+    return $arrivals
 }
+
+# hclk has no limit of its own on skew and insertion, and is reported
+set host [arrivals_of hclk]
+if {!$flops} {
+    puts "clock report: no flop on hclk"
+    exit 2
+}
+set host_mid [lsort -real [lmap entry $host { lindex $entry 0 }]]
+puts [format "hclk skew %.3f ns, insertion %.3f ns, over %d flops (no limit)" [expr {[lindex $host_mid end] - [lindex $host_mid 0]}] \
+    [tcl::mathfunc::max {*}[lmap entry $host { lindex $entry 2 }]] $flops]
+
+set arrivals [arrivals_of sclk]
 if {$macro_pins != 16 || !$flops} {
     puts "clock report: $flops flops and $macro_pins macro clock pins on sclk, 16 macro pins expected"
     exit 2

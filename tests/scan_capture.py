@@ -454,6 +454,17 @@ def prepare(arguments):
         if gate not in layout_names or "sdlclkp" not in layout.masters[layout_names[gate]]:
             raise CaptureError(f"clock gate {gate} is not in the laid-out netlist")
         pins.append({"name": gate, "pin": "GCLK", "kind": gate_kind(gate), "gate": gate, "domain": design.domain[gate]})
+
+    # copies of a gate that the clock tree stage made, each compared as the gate itself
+    copy_of = {}
+    for name in layout_names:
+        match = re.fullmatch(r"(.+)_copy\d+", name)
+        if match and match.group(1) in design.gates and "sdlclkp" in layout.masters[layout_names[name]]:
+            copy_of[name] = match.group(1)
+    for name in sorted(copy_of):
+        gate = copy_of[name]
+        pins.append({"name": name, "pin": "GCLK", "kind": gate_kind(gate), "gate": gate, "domain": design.domain[gate]})
+    print(f"scan capture: {len(design.gates)} clock gates and {len(copy_of)} copies of them in the layout")
     for macro in sorted(design.macros):
         if macro not in layout_names:
             raise CaptureError(f"macro {macro} is not in the laid-out netlist")
@@ -642,16 +653,18 @@ def verdict(arguments):
         if wrong_flops or wrong_pins:
             problems.append(f"case {case['name']} has {len(wrong_flops)} wrong flops and {len(wrong_pins)} wrong clock pins")
 
-        # a gate shows its enable when each of its flops is right and one of them would
-        # differ had the gate done the opposite; a macro pin by its edge count alone
-        edges_by_gate = {pin["gate"]: (seen, wanted) for pin, seen, wanted in zip(pins, seen_edges, case["edges"])
-                         if pin["pin"] == "GCLK"}
+        # a gate shows its enable when it and its copies pass the right edges, each of its flops
+        # is right and one of them would differ had the gate done the opposite; a macro pin by
+        # its edge count alone
+        edges_by_gate = {}
+        for pin, seen, wanted in zip(pins, seen_edges, case["edges"]):
+            if pin["pin"] == "GCLK":
+                edges_by_gate.setdefault(pin["gate"], []).append(seen == wanted)
         for gate, entry in case["evidence"].items():
             kind = gate_kind(gate)
             if kind not in counts or entry["enable"] == "x":
                 continue
-            seen, wanted = edges_by_gate[gate]
-            if seen != wanted or not all(observed.get(flop) for flop in entry["flops"]):
+            if not all(edges_by_gate[gate]) or not all(observed.get(flop) for flop in entry["flops"]):
                 continue
             if not entry["flops"] or entry["kept" if entry["enable"] == "0" else "taken"]:
                 counts[kind][entry["enable"]] += 1
