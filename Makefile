@@ -36,7 +36,7 @@ export PFS_RESULTS := $(abspath $(BUILD))
 export PFS_HANDOFF := $(abspath $(BUILD))/handoff
 
 .PHONY: all signoff synth floorplan place picture check equivalence scan-shift scan-capture xcheck zero-count fold-bounds bench-8 bad-inputs versions clean
-.PHONY: cts grt route hold eco final gds handoff rules clock-report picture-routed
+.PHONY: cts grt route hold eco final gds handoff rules clock-report spare-reach picture-routed
 all: place
 
 synth: $(BUILD)/synth.v
@@ -74,7 +74,7 @@ $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(BUILD)/sram.lef
 	$(call stamp,$(BUILD)/synth.v $(BUILD)/sram.lef flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
-	$(call stamp,$(BUILD)/floorplan.odb $(FUNC_SDC) flow/place.tcl flow/padding.tcl flow/chains.tcl,SEED=$(PLACE_SEED))
+	$(call stamp,$(BUILD)/floorplan.odb $(FUNC_SDC) flow/place.tcl flow/padding.tcl flow/chains.tcl flow/spares.tcl flow/spare_mix.tcl,SEED=$(PLACE_SEED))
 
 # every stage after placement reads both modes at both corners
 STAGE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/padding.tcl flow/slack.tcl
@@ -257,6 +257,14 @@ rules: $(BUILD)/final/pfs.odb
 clock-report: $(BUILD)/final/pfs.odb
 	PFS_CLOCK_DB=$(abspath $(BUILD))/final/pfs.odb PFS_CLOCK_CASE=$(CASE) $(layout) tests/clock_report.tcl
 
+# spare groups whole and tied off, and the distance from every logic cell to the nearest group, on
+# the routed database or with SPARE_AT=placed on the placed one, with a file of tests/cases as CASE
+# spoiling it first
+SPARE_AT ?= final
+SPARE_DB := $(if $(filter placed,$(SPARE_AT)),$(BUILD)/placed.odb,$(BUILD)/final/pfs.odb)
+spare-reach: $(SPARE_DB)
+	PFS_SPARE_DB=$(abspath $(SPARE_DB)) PFS_SPARE_CASE=$(CASE) $(layout) tests/spare_reach.tcl
+
 # the whole sign-off of the release from the committed files: every stage to GDS and the hand-off
 # views, the sign-off command on the release's configuration, then the project's own reports on the
 # final database and the sources; every step runs, and any failure fails the target
@@ -276,6 +284,8 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
 	$(MAKE) --no-print-directory bench-slow || failed="$$failed bench-slow"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
+	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
+	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: all steps pass"
 
@@ -419,6 +429,24 @@ bench-slow:
 # spoiled constraints, floorplans, netlists and RTL, each of which must be refused by its check
 bad-inputs: $(BUILD)/placed.odb
 	LAYOUT="$(layout)" tests/run_bad_inputs.sh $(BUILD)
+
+# spoiled inputs that need the final database: the metal-only ECO's edits and checks, and the
+# capture test on the gates' copies
+final-cases: $(BUILD)/final/pfs.odb
+	LAYOUT="$(layout)" tests/run_final_cases.sh $(BUILD)
+
+# metal-only ECO: the spares that METAL_EDIT names are connected on the release's final database in
+# BUILD, whose DEF is first checked against ECO_START_SHA256, and only the touched nets are routed
+# again; a file of tests/cases as CASE spoils the routed result before the checks
+METAL ?= build/metal
+METAL_EDIT ?=
+.PHONY: metal final-cases
+metal: eco-start $(BUILD)/sram.lib
+	$(if $(METAL_EDIT),,$(error no edit file given: set METAL_EDIT))
+	@mkdir -p $(METAL)
+	PFS_METAL_START=$(abspath $(BUILD))/final/pfs.odb PFS_METAL_EDIT=$(abspath $(METAL_EDIT)) PFS_RESULTS=$(abspath $(METAL)) \
+		PFS_METAL_CASE=$(if $(CASE),$(abspath $(CASE))) PFS_FLOW=$(abspath flow) \
+		$(layout) eco/metal.tcl > $(METAL)/metal.log 2>&1 || (tail -20 $(METAL)/metal.log; exit 1)
 
 versions:
 	$(tool_versions)

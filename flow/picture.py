@@ -23,7 +23,7 @@ for path in lef_paths:
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("pfs")
-layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "cell", "tap", "macro", "band", "clock"])}
+layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "cell", "tap", "macro", "band", "clock", "spare"])}
 
 text = open(def_path).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -44,6 +44,10 @@ for name, master, x, y, orient in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|F
     left = int(int(x) * scale)
     bottom = int(int(y) * scale)
     box = db.Box(left, bottom, left + int(width * 1000), bottom + int(height * 1000))
+    # spare cells are drawn 2 um larger on each side, so that a group shows at the picture's scale
+    if name.startswith("spare_"):
+        top.shapes(layers["spare"]).insert(box.enlarged(2000, 2000))
+        continue
     if "sram" in master:
         kind = "macro"
     elif "tapvpwrvgnd" in master:
@@ -84,8 +88,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 styles = {"die": ("#000000", 1), "tap": ("#d8d8d8", 0), "cell": ("#3060c0", 0), "macro": ("#c06040", 0), "band": ("#30a030", 1),
-          "clock": ("#e0a000", 0)}
-for kind in ["die", "tap", "cell", "macro", "band", "clock"]:
+          "clock": ("#e0a000", 0), "spare": ("#d020d0", 0)}
+for kind in ["die", "tap", "cell", "macro", "band", "clock", "spare"]:
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = layers[kind]
     properties.source = f"{layers[kind]}/0@1"

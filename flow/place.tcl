@@ -28,6 +28,7 @@ if {$unmatched} { error "place: $unmatched warnings while reading the constraint
 # global placement
 global_placement -timing_driven -incremental -density 0.60
 puts "place: global placement [expr {[clock seconds] - $start}] s"
+source [file dirname [info script]]/spares.tcl
 
 # electrical repair
 estimate_parasitics -placement
@@ -45,8 +46,13 @@ check_power_grid -net VSS
 set report $::env(PFS_RESULTS)/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $report
 set channel [open $report]
-set gaps [regexp -all -line {^Warning: There (is|are) [0-9]+} [read $channel]]
+set findings [read $channel]
 close $channel
+# the spare flops' clock pins are tied off until an ECO connects one, so a list of unclocked
+# pins that holds nothing else is not counted
+regsub -line {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.\n(  spare_g[0-9]+_sdfrtp_[0-9]+/CLK\n)+(?!  )} \
+    "$findings\n" {} findings
+set gaps [regexp -all -line {^Warning: There (is|are) [0-9]+} $findings]
 if {$gaps} { error "place: $gaps kinds of unconstrained or unclocked pins, see $report" }
 puts "place: placed in [expr {[clock seconds] - $start}] s"
 

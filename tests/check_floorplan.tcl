@@ -190,11 +190,22 @@ set high [$tech findRoutingLayer [$block getMaxRoutingLayer]]
 verdict routing_layers [expr {[$low getName] eq "met1" && [$high getName] eq "met4"}] "signals on [$low getName] to [$high getName]"
 
 # scan flops
+# a spare flop stays off the chains, with its clock pin on the low output of its group's tie cell,
+# and its test pins tied like its other inputs
+proc spare_flop {inst} {
+    if {![regexp {^spare_g[0-9]+_} [$inst getName]]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} { return 0 }
+    expr {[string match *__conb_* [[[$driver getInst] getMaster] getName]] && [[$driver getMTerm] getName] eq "LO"}
+}
 set plain {}
 set loose {}
+set spare_flops 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[regexp {__s?e?df} $name] && [spare_flop $inst]} { incr spare_flops; continue }
     if {[regexp {__e?df} $name]} { lappend plain [$inst getName] }
     if {![regexp {__s(e)?df} $name]} continue
     set net [[$inst findITerm SCE] getNet]
@@ -210,7 +221,8 @@ foreach inst [$block getInsts] {
     if {$inversions % 2} { set net "NULL" }
     if {$net eq "NULL"} { lappend loose [$inst getName] }
 }
-verdict scan_flops [expr {![llength $plain] && ![llength $loose]}] "[llength $plain] plain flops, [llength $loose] scan flops not on scan_en"
+verdict scan_flops [expr {![llength $plain] && ![llength $loose]}] \
+    "[llength $plain] plain flops, [llength $loose] scan flops not on scan_en, $spare_flops spare flops with the clock tied low"
 
 # clock gates and test_mode
 # every clock gate's test pin must follow scan_en, and test_mode must reach nothing but the select
@@ -307,7 +319,7 @@ for {set port 0} {$port < 8} {incr port} {
     if {$last ne "" && [string match *stage1* [$last getName]]} { lappend broken "chain $port ends on [$last getName]" }
 }
 set scan_count 0
-foreach inst [$block getInsts] { if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} { incr scan_count } }
+foreach inst [$block getInsts] { if {[regexp {__s(e)?df} [[$inst getMaster] getName]] && ![spare_flop $inst]} { incr scan_count } }
 verdict chains [expr {![llength $broken] && $chained == $scan_count}] "$chained of $scan_count scan flops on 8 chains [lrange $broken 0 2]"
 
 # padding

@@ -81,7 +81,7 @@ own_check_case() {
     local name=$1 target=$2 case_file=$3 expected=$4
     local dir=$root/$name
     mkdir -p "$dir"
-    if make "$target" CASE="$case_file" > "$dir/make.log" 2>&1; then
+    if make "$target" BUILD="$build" CASE="$case_file" > "$dir/make.log" 2>&1; then
         verdict "$name" 0 "make $target passed"
     elif grep -Eq "$expected" "$dir/make.log"; then
         verdict "$name" 1 "$(grep -Eom1 "$expected" "$dir/make.log")"
@@ -154,6 +154,7 @@ own_check_case check_notch_cell check tests/cases/notch_cell.tcl '^notch +FAIL.*
 own_check_case check_macro_turned check tests/cases/macro_turned.tcl '^macros +FAIL.*'
 own_check_case check_chain_cut check tests/cases/chain_cut.tcl '^chains +FAIL.*'
 own_check_case check_gate_on_test_mode check tests/cases/clock_gate_on_test_mode.tcl '^test_pins +FAIL.*'
+SPARE_AT=placed own_check_case spare_reach_lower_arm spare-reach tests/cases/spare_reach_lower_arm.tcl '^reach +FAIL.*'
 own_check_case scan_link_cut scan-shift tests/cases/netlist_scan_link_cut.sed '[0-9]+ of 8 chains do not reproduce their input'
 own_check_case gates_on_test_mode scan-capture tests/cases/scan_capture_gates_on_test_mode.sed '^scan-capture: FAIL, .*case [a-z0-9_]+ has [0-9]+ wrong flops and [0-9]+ wrong clock pins'
 own_check_case xcheck_last_without_reset xcheck tests/cases/rtl_last_without_reset.sed '^[a-z]+_first(_start[0-9]+)?: outputs differ from the four-state run'
