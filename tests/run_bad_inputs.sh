@@ -6,13 +6,7 @@ build=${1:-build/pfs}
 : "${LAYOUT:?LAYOUT must name the layout command, as make bad-inputs sets it}"
 root=$build/bad_inputs
 rm -rf "$root"
-missed=0
-
-verdict() {
-    local name=$1 caught=$2 detail=$3
-    printf '%-26s %s  %s\n' "$name" "$([[ $caught == 1 ]] && echo caught || echo MISSED)" "$detail"
-    [[ $caught == 1 ]] || missed=$((missed + 1))
-}
+source tests/case_verdicts.sh
 
 # make place on a spoiled constraint file (.sed) or floorplan (.tcl), from the good floorplan
 place_case() {
@@ -175,8 +169,4 @@ patch_case eco_port_added tests/cases/eco_new_port.v 'port d of the new netlist 
 start_case eco_start_other
 power_case power_activity_empty tests/cases/activity_empty.saif 'power: activity file [^ ]+ is empty'
 
-if ((missed)); then
-    echo "bad inputs: $missed not caught"
-    exit 1
-fi
-echo "bad inputs: all caught"
+finish "bad inputs"

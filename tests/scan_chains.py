@@ -142,7 +142,12 @@ def main():
     scan_flops = {name for name, master in netlist.masters.items() if SCAN_FLOP.search(master)}
     if len(set(on_chains)) != len(on_chains):
         sys.exit("scan chains: a flop is on two chains")
-    off_chains = scan_flops - set(on_chains)
+    # a spare flop stays off the chains while its clock is on its group's low tie
+    def tied_clock(name):
+        driver, pin = netlist.drivers.get(netlist.pins[name].get("CLK"), ("", ""))
+        return pin == "LO" and "__conb_" in netlist.masters.get(driver, "")
+    spares = {name for name in scan_flops if name.lstrip("\\").startswith("spare_g") and tied_clock(name)}
+    off_chains = scan_flops - set(on_chains) - spares
     if off_chains:
         sys.exit(f"scan chains: {len(off_chains)} scan flops on no chain, such as {sorted(off_chains)[0]}")
 
