@@ -40,7 +40,20 @@ proc groups_of {items count span} {
     concat [groups_of [lrange $sorted 0 [expr {$half - 1}]] $count $span] [groups_of [lrange $sorted $half end] $count $span]
 }
 
+# the reserved met4 bands
+# a unit's input is on a clock trunk, which may run on met3 and met4 only, and under a band
+# it has met3 alone; units that stood in or beside a band left clock-rule exceptions that
+# the trunk reroute could not clear, so each unit stands at least band_margin clear of them
+source [file join [file dirname [info script]] clock_trunks.tcl]
+set band_margin 10.0
+set band_spans [lmap band [clock_trunks::bands $block] { list [expr {[lindex $band 0] / double($micron) - $band_margin}] \
+    [expr {[lindex $band 2] / double($micron) + $band_margin}] }]
+
 proc place_inst {inst x y} {
+    foreach span $::band_spans {
+        lassign $span x0 x1
+        if {$x > $x0 && $x < $x1} { set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}] }
+    }
     $inst setLocation [expr {round($x * $::micron)}] [expr {round($y * $::micron)}]
     $inst setPlacementStatus PLACED
 }

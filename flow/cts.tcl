@@ -11,7 +11,7 @@ set start [clock seconds]
 # 15 levels deep, so it is built from the two largest
 source [file dirname [info script]]/clock_tree.tcl
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets {sclk hclk} -max_skew 0.3 -max_slew 0.25 -apply_ndr none \
+clock_tree_synthesis -clk_nets {sclk hclk} -max_skew 0.3 -max_slew 0.3 -apply_ndr none \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16
 puts "cts: trees built [expr {[clock seconds] - $start}] s"
 
