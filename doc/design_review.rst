@@ -24,7 +24,12 @@ Rows T1 to T8 come from the review of release 1.4's change of every clock gate's
 ``scan_en``. It worked random shifted values in the registers that drive each macro's select, write enable and clear,
 the capture cycle of a gate with its enable low and with it high, the reset synchronizers in test mode, ``scan_en``
 as data at the gates' test pins in the shift mode at both corners, and the func mode and the equivalence checks with
-both test inputs held low.
+both test inputs held low. Rows U1 to U24 come from the review of release 1.5's spare cells, its clock units and
+the metal-only ECO procedure, made before the release layout from the requirements, the specification and the
+proposal alone. It worked the spare mix against the fixes it must serve, the tie-offs, repair, the tree builder, fill
+and antenna repair acting on the spares, the reach's wire and slew model, the product rules, scan and equivalence with
+spares present and after a mend, the clock structure's skew, slew and hold, a mend that needs a clock, and the ECO's
+checks. Row R8 was worked again for release 1.5 with the bench.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -475,3 +480,123 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - Both statements are rewritten, with the macros' gates as the exception.
      - none
+   * - U1
+     - The metal-only ECO was to be checked by the frozen check, equivalence and the bench alone, with no timing, slew, antenna, DRC or LVS check on the new masks, although an ECO has a sign-off configuration of its own with the same limits.
+     - serious
+     - The specification's section Metal-only ECO has the mend signed off like a release on its own configuration with a ``[frozen]`` table, and the project's own reports run on it.
+     - procedure only; the trial ran the frozen check, equivalence and the bench
+   * - U2
+     - Under the clock units no place was given where a spare flip-flop takes its clock, and a tap on a trunk would break the double spacing and the balance.
+     - serious
+     - A spare flip-flop takes the leaf net of a driver of the same clock and gate within 150 um, which adds one load to the 24 of that driver.
+     - procedure only, not yet tried
+   * - U3
+     - The spare flip-flop was a ``dfrtp_2``, which no chain can take, so a register mend would leave the block short of full scan.
+     - serious
+     - The spare is ``sdfrtp_4`` with its scan input and enable tied low; a mend links it into the nearest chain of its clock.
+     - scan flush and capture on the release; a mend into a chain not yet tried
+   * - U4
+     - The ECO's start was not tied to the database that taped out, and the keep list did not name the supply layers.
+     - serious
+     - The ECO refuses a start whose DEF has another SHA-256 than the release record gives, and the frozen table keeps met5 and via4; the ECO script checks the supply wiring itself.
+     - eco-start refusal (bad inputs), frozen check of the trial
+   * - U5
+     - The clock units had been tried on three layouts without spares, one of which stopped in the clock-trunk reroute, and no hold or shift figures were given.
+     - serious
+     - The three placer starts were taken to the final stage with the spares in, with setup, hold and shift figures, overflow and the clock report for each (run record Clock tree structure of release 1.5).
+     - three layouts with spares
+   * - U6
+     - The proposal's count of about 50 groups contradicted the specification's 131 groups at a 125 um reach.
+     - moderate
+     - The spares are the x4 sizes, whose drive gives a reach of 230 um, and about 50 groups cover the block, 2.4% of the cells.
+     - spare reach on the release
+   * - U7
+     - The spare flip-flop, with its reset tied high and its clock low, kept an undefined state.
+     - moderate
+     - Every input, the reset included, is tied low, so the flip-flop holds 0.
+     - spare reach checks the ties
+   * - U8
+     - The reach assumed one load on a straight route, while a mend takes over a whole net and routes detour.
+     - moderate
+     - The specification states the load case, and the slew of a mended net comes from its sign-off.
+     - mend sign-off
+   * - U9
+     - Beyond their reach the stacked gates need two inverters to keep the polarity, and a group had two.
+     - moderate
+     - Each group has three inverters, and the specification says a group serves one such far mend.
+     - none
+   * - U10
+     - A mend could not add an antenna diode, and none was at hand.
+     - moderate
+     - Each group has an open ``diode_2``.
+     - spare reach checks it open; its use by the ECO script is not yet written
+   * - U11
+     - The leaf buffers of product rule 1 were not defined for the clock units.
+     - moderate
+     - The drivers and the macros' buffers are the leaf buffers, and the nets above them are trunks (section Clocks and resets).
+     - product rules on the release
+   * - U12
+     - The macros' clock pins hang on a long leaf wire that the tree builder does not see.
+     - moderate
+     - The clock report counts the macros' clock pins in skew and insertion, and the sign-off times the read path and hold at the macro pins.
+     - clock report, sign-off slack
+   * - U13
+     - Chain neighbours in different units see the units' skew on their shift paths at ff.
+     - moderate
+     - The shift mode's hold is repaired and signed off at ff and ss like the func mode.
+     - sign-off slack, shift mode
+   * - U14
+     - Equivalence and test with spares present were stated as wishes.
+     - moderate
+     - The spares carry no register of the RTL; the sign-off's equivalence checks pass with them in, and the flip-flops are constants at 0.
+     - sign-off equiv and rtl
+   * - U15
+     - The placement's check passes over unclocked spare flip-flops by name.
+     - moderate
+     - The floorplan check counts a spare flip-flop only while its clock pin is on its group's low tie; the placement's filter stays by name.
+     - floorplan check; the name filter is listed as open
+   * - U16
+     - The specification lacked the clock units and the ECO procedure.
+     - moderate
+     - Both are in the specification (sections Clocks and resets and Metal-only ECO).
+     - none
+   * - U17
+     - Nothing recorded which spares a mend had used.
+     - moderate
+     - The hand-off's list of spares has a state column, free or used.
+     - hand-off
+   * - U18
+     - The lattice was not said to be centred.
+     - minor
+     - The specification says so.
+     - spare reach
+   * - U19
+     - The padding statements did not match the rule.
+     - minor
+     - The specification states which spares are padded and why.
+     - product rules
+   * - U20
+     - The blockage in gap 1-2 where groups may stand is not in the floorplan section.
+     - minor
+     - No change; the spares section names it.
+     - none
+   * - U21
+     - Each group's low tie net carries every input of the group.
+     - minor
+     - The sign-off's fanout check covers the tie nets.
+     - sign-off electrical
+   * - U22
+     - The cost of unused spares was not stated.
+     - minor
+     - The run record gives the area and the count.
+     - none
+   * - U23
+     - Two synthesized counts were given for one RTL.
+     - minor
+     - 30,864 is the count of release 1.4's and 1.5's synthesis; 31,194 was release 1.3's.
+     - none
+   * - U24
+     - Power and supply drop were not given for the new clock.
+     - minor
+     - The release run gives power and IR drop.
+     - sign-off power and IR

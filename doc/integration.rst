@@ -6,11 +6,37 @@ block. Samples and ``sclk`` enter at the inner corner of the notch, and the host
 block is one flat level on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function and
 floorplan are given in Vanilla-PFS specification, and its ports and packets in Vanilla-PFS interface.
 
-The block is signed off only where a release run of the sign-off command says so. Release 1.4, commit ``6b749d4``,
-gave SIGNOFF PASS with nothing pending, and the README gives its figures and the items listed as open. Release 1.4 is
-release 1.3's 100 MHz block with every clock gate's test pin on ``scan_en``, laid out again in release 1.2's
-footprint. The same die serves the 78.125 MHz product. Clock, supply and power figures below are those of the
-release 1.4 layout unless a release is named.
+The block is signed off only where a release run of the sign-off command says so. The README gives the release
+runs' figures and the items listed as open. Release 1.5 is release 1.4's 100 MHz block with spare cells in the base
+layout and a new structure of its clock trees, laid out again in release 1.2's footprint. The same die serves the
+78.125 MHz product. Clock, supply and power figures below are those of the release 1.5 layout unless a release is
+named.
+
+Release 1.5 against release 1.4
+-------------------------------
+
+For the chip, release 1.5 adds spare cells that a later metal-only ECO can use, changes the clock arrivals, and keeps
+the footprint, the function, the scan order and every latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5 against release 1.4
+   * - ports, packets, register map, latencies, scan test
+     - unchanged
+   * - pins, outline, abstract LEF
+     - unchanged in shape, layer and place (the sign-off's frozen check against release 1.2's footprint); the LEF
+       differs only in the antenna areas of the pins
+   * - spare cells
+     - groups of 15 cells placed over the logic with their inputs tied, listed in ``pfs_spares.csv`` with their
+       master, place and state; a fault can be mended in the masks from mcon to met4 alone (Vanilla-PFS
+       specification, section Metal-only ECO), and such a mend changes no base layer, no pin and no supply strap
+   * - clock
+     - each clock port's net ends at clock units of two stages (gate copies or buffers, then drivers); the latest
+       ``sclk`` pin at 3.412 ns and the skew 0.431 ns at ss (release 1.4: 3.104 and 0.277 ns)
+   * - GDS, netlist, SPEF, Liberty models
+     - a new layout inside the footprint, with the same 30,864 synthesized cells and the spares; every arc changes
 
 Release 1.4 against release 1.3
 -------------------------------
@@ -189,19 +215,20 @@ chip's tree must balance.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``sclk``
-     - 2.97 ns
-     - 1.66 ns
-     - 1.12 ns
+     - 3.32 ns
+     - 1.83 ns
+     - 1.22 ns
    * - ``hclk``
-     - 2.97 ns
-     - 1.65 ns
-     - 1.11 ns
+     - 2.50 ns
+     - 1.37 ns
+     - 0.91 ns
 
-The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The latest
-``sclk`` pin, macros' clock pins included, is reached after 3.10 ns at ss, and the skew over them is 0.28 ns (the
-project's clock report in the release run). Release 1.3 had 3.41 ns and 0.55 ns. The tree is built from the kit's
-two largest clock buffers. Its latency follows the placement inside the block, so a later release of the same
-footprint can move these arrivals by about a nanosecond.
+The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The arrivals are
+the late arrivals of the hand-off's extraction at each corner, averaged over every register of the clock. The latest
+``sclk`` pin, macros' clock pins included, is reached after 3.41 ns at ss, and the skew over them is 0.43 ns (the
+project's clock report). Release 1.4 had 3.10 ns and 0.28 ns. The tree is built from the kit's two largest clock
+buffers down to the clock units. Its latency follows the placement inside the block, so a later release of the same
+footprint can move these arrivals by about half a nanosecond.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -321,7 +348,7 @@ density on the merged layout.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.3 into ``build/pfs/handoff``, with the timing models at sclk 10.0 ns
+``make handoff`` builds the views of the release into ``build/pfs/handoff``, with the timing models at sclk 10.0 ns
 for both modes. Each timing model is written in
 a session of its own, with one corner loaded, from the committed constraints of its mode without their
 ``set_driving_cell`` lines, and reads the parasitics of its own corner. The sign-off pairs the slow corner with the
@@ -386,6 +413,12 @@ kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF f
      -
      - the project's product-rules check on the final database
      -
+   * - spare cells
+     - ``pfs_spares.csv``
+     -
+     - ``flow/handoff.tcl``, from the final database
+     - nothing; each spare's instance, master, lower-left corner in um, orientation and state (``free`` or ``used``
+       by a mend)
 
 There is no typical-corner model. The chip's typical analysis, power among it, takes the netlist with
 ``pfs_rcnom.spef``.

@@ -550,6 +550,20 @@ the L within the insertion delay. hclk enters on the right edge next to the host
 All gates are instances of ``pfs_clock_gate``, and ``scan_en`` opens them while the scan chains shift. The detector's output register,
 its clamp bits included, and the fold's clamp flags are clocked by the ungated sclk.
 
+Both trees are built in two parts. Before the tree is built, every sink of a clock port's net becomes a clock unit of
+two stages. A gate's flip-flops are split by place into groups of at most 64 within 250 um (half the perimeter of
+their bounding box), and each group gets a copy of the gate, with the same clock, enable and test pin, at the group's
+mean place. The ungated flip-flops are grouped the same way behind a ``clkbuf_16`` head. Below each copy or head,
+``clkbuf_16`` drivers each drive at most 24 flip-flops within 150 um, which keeps the clock slew at the flip-flops
+inside the 150 ps that sign-off allows at tt_025C_1v80. A macro's gate stays among the logic of its enable, and a
+``clkbuf_16`` beside it drives the long wire to the macro's clock pin. The tree builder then builds only the port
+nets down to the units, with a skew aim of 0.3 ns and a slew aim of 0.3 ns at ss_100C_1v60 at the units' inputs,
+which restore the edge. Every unit adds the same two stages, so a unit's place, not the spread of its flip-flops or
+a gate's fan-out, sets when the tree must reach it. The drivers and the macros' buffers are the leaf buffers of
+product rule 1: the nets above them are clock trunks, and the nets from them to the flip-flops and macro pins are leaf
+nets. A copy of a gate is the same gate to every check. The sign-off's equivalence check proves it as a clock
+enable, and the project's capture test compares each copy's edges with those of the gate it copies.
+
 Each crossing between the domains is one of three kinds: the configuration copy (request and acknowledge through
 ``pfs_sync``, data taken under the synchronized request), the profile FIFO (Gray pointers through ``pfs_sync``, words
 taken under the pointers) and the reset synchronizers. Each crossing path is bounded by a maximum delay of one sclk
@@ -791,6 +805,195 @@ The static drop limit is 3% of the supply per rail (54 mV at 1.80 V), with 8 mW 
 The standard cells' power is taken from the activity of the workload run. In a hierarchy the limit is shared out
 between the levels, because their drops add. This block is one flat level and takes the whole limit, measured from its
 met5 pins.
+
+Spare cells
+-----------
+
+The base layout holds groups of spare cells, so that a fault found after tape-out can be mended by new metal and via
+masks alone (section Metal-only ECO). Each group has its own tie cell and the cells that the mends of this logic would
+need: a control term, an inverted or gated enable, a counter bit, a multiplexer on a data bit and a flip-flop.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - mends
+   * - ``sky130_fd_sc_hd__inv_4``
+     - 3
+     - an inverted enable or select, and the output stage of a stacked gate below, two in a row where the polarity
+       must stay
+   * - ``sky130_fd_sc_hd__nand2_4``
+     - 2
+     - a gated enable, a term added to a decode
+   * - ``sky130_fd_sc_hd__nor2_4``
+     - 2
+     - a gated enable of the other sense, a combined clear
+   * - ``sky130_fd_sc_hd__a21oi_4``
+     - 1
+     - a control term with a condition over it
+   * - ``sky130_fd_sc_hd__o21ai_4``
+     - 1
+     - the dual control term
+   * - ``sky130_fd_sc_hd__and2_4``
+     - 1
+     - a qualified strobe or valid, without inversion
+   * - ``sky130_fd_sc_hd__xor2_4``
+     - 1
+     - a counter bit (with a ``nand2`` as half adder), a sign or a parity
+   * - ``sky130_fd_sc_hd__mux2_4``
+     - 1
+     - a data bit taken from another source
+   * - ``sky130_fd_sc_hd__sdfrtp_4``
+     - 1
+     - a missing register or counter stage, which a mend can also link into a scan chain
+   * - ``sky130_fd_sc_hd__diode_2``
+     - 1
+     - an antenna diode for a mended net, since a metal-only ECO adds no cell
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - the group's tie cell, ``LO`` and ``HI``
+
+The tie cell's ``LO`` drives every input of its group, the flip-flop's clock, reset, scan input and scan enable
+included, and every output is open. The flip-flop is therefore held in reset with ``Q`` at 0, a constant that every
+check can prove. ``HI`` drives nothing and is there for a mend that needs a high input. The diode is open. The cells
+are the x4 sizes, because the reach below follows from their drive and sets the number of groups. A group takes 151
+sites, 189 um^2.
+
+Groups are placed right after the timing-driven global placement, before the first repair, by a script that reads the
+database: the rows, the macros and their halos, every placement blockage (the strips and boxes kept free of cells
+included), the taps and the places of the logic. They stand on a centred square lattice whose pitch is twice the
+reach less 15 um, so that its points lie at most that distance in x plus y from any place, and a point with no logic
+within it gets no group. Each group takes a window of up to 72 sites over three rows near its point, where the least
+logic has to move aside. Where the lattice leaves logic farther away, beside the macros and in the gaps, groups are
+added among it. The rows inside the soft blockages count as logic too, because legalization and repair move cells into
+them after the spares are placed, and groups for them stand inside the blockage. Placed in the strip below gap 1-2,
+they had crowded the inner corner, where the root of the sclk tree stands. The 15 um between the lattice's distance
+and the reach is left for the cells that repair, legalization and the clock tree add or move.
+
+The spares are placed fixed, so that repair, legalization and the clock tree build around them and routing routes
+their tie nets like any other. The combinational spares, the diodes, the tie cells and the tie nets are dont_touch,
+so repair neither resizes, buffers nor removes them. The flip-flops are not dont_touch, because the tree builder stops
+at a dont_touch flop. They are kept all the same, since their clock pins are tied and they lie on no timed path, and
+the placement's check of unclocked registers passes over their clock pins and nothing else. The cells with five or
+more signal pins, the spare flip-flop among them, keep one free site on each side as every such cell does (section
+Product rules), and the tie cell keeps one too. Instance names begin with ``spare_g`` and the group number, and the
+hand-off lists every spare with its master, place and state (``pfs_spares.csv``).
+
+The spare flip-flops join no scan chain in the base layout. A chain flop shifts on its domain's clock, while a spare's
+clock pin stays tied low until a mend connects it to ``sclk`` or ``hclk``. In a chain every spare would need a clock,
+which would add a sink to the tree at each group for no function. A mend that uses a spare flip-flop connects its
+clock to a driver's leaf net of the right clock and enable (section Metal-only ECO) and links it into the nearest
+chain of that clock by its scan input and scan enable, so that the block stays fully scanned.
+
+Reach
+~~~~~
+
+The reach ``D`` is the longest distance in x plus y from a logic cell's centre to the centre of the nearest group. A
+mend at distance ``D`` runs a net out to the spare and back, 2D of wire, which the spare is taken to drive alone with
+one x4 input at its end (4.5 fF). The limit is the block's slew limit of 0.5 ns at ss_100C_1v60, not the library's
+1.5 ns, because a mended path must pass the same checks. The wire is costed at met3's 0.215 fF/um, the larger
+capacitance of met2 and met3 in the platform's RC values, and met2's 0.893 ohm/um, the larger resistance.
+
+.. list-table:: Load at which a spare reaches 0.5 ns, ss_100C_1v60, 0.5 ns at its input
+   :header-rows: 1
+
+   * - cell
+     - load
+   * - ``inv_4``
+     - 114.9 fF
+   * - ``sdfrtp_4`` (``Q``)
+     - 111.4 fF
+   * - ``and2_4``
+     - 107.8 fF
+   * - ``mux2_4``
+     - 107.5 fF
+   * - ``nand2_4``
+     - 104.6 fF
+   * - ``nor2_4``, ``a21oi_4``, ``o21ai_4``, ``xor2_4``
+     - 38.1 to 46.2 fF
+
+With ``nand2_4``'s 104.6 fF, ``D = (104.6 - 4.5) / (2 x 0.215) = 233 um``, and the flow takes 230 um. At that load
+the wire's resistance adds about 20 ps (0.5 x 411 ohm x 100 fF). The stacked gates ``nor2_4``, ``a21oi_4``,
+``o21ai_4`` and ``xor2_4`` reach the limit at 78 to 97 um, and drive a farther sink through the group's inverters,
+two of them where the polarity must stay, so a group serves one such far mend. The driver at the fault takes the out
+leg, and an x1 two-input driver reaches the limit with about 117 um of wire alone, so a mend far from its source
+drives the out leg through a spare inverter pair or checks its slew. A net that the mend takes over whole keeps its
+other loads and wire, and its slew comes from the sign-off of the mend (section Metal-only ECO), not from the reach.
+
+The reach counts the cells that compute. Fill, tap and antenna cells are left out, and so are the tie cells, since a
+tied pin is mended on the tie cell's other output, and the buffers and inverters that the layout adds (repair, hold,
+antenna and clock tree), which carry a net and no logic. The reach sets the count, about 50 groups and 2.4% of the
+30,864 synthesized cells for this floorplan. With the x2 sizes the reach was 125 um and the first layout with spares
+needed 131 groups, 5.5% of the cells. ``make spare-reach`` checks every group and the reach on the routed database, and
+fails on any counted cell beyond 230 um.
+
+Metal-only ECO
+--------------
+
+A fault found after tape-out is mended in the metal layers alone, with the spare cells of the base layout. Such an
+ECO adds, moves, resizes and removes no cell, fill or tap cell, and no antenna diode, so no placement, legalization
+or repair step runs. It only connects spares and routes the nets whose pins change. It starts from the release's
+final database, which ``make`` rebuilds from the release's commit, and refuses a start whose DEF does not have the
+SHA-256 that the release record gives.
+
+The kit's cells have their pins on li1, and every route reaches a pin through an mcon via that lands inside the
+pin. The router works on met1 to met4. met5 carries only the supply straps, which are the block's supply pins, and
+via4 only joins them to the met4 straps. The masks from mcon to met4 are therefore enough to reconnect any pin of
+the block, and every mask below and above them stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in a metal-only ECO
+     - reason
+   * - wells, diffusion, implants, poly, licon
+     - unchanged
+     - they draw the cells, which keep their masters and places
+   * - li1
+     - unchanged
+     - the cells' pins and inner wiring; the router draws no li1 wire, and each new mcon via lands inside a pin of
+       its own net
+   * - mcon, met1, via, met2, via2, met3, via3, met4
+     - may change
+     - the signal routing and its cuts; the met1 rails and met4 straps of the supply stay as they are
+   * - via4, met5
+     - unchanged
+     - the supply straps and pins, which no signal reaches
+
+A spare is used as follows. Each input that the fix needs leaves its group's tie net and joins its new net, and the
+loads that the fix moves leave their net and join the spare's output. Inputs that the fix does not need stay tied,
+low or moved to the group's high tie net. The tie cell, the tie nets and the spare lose dont_touch only while their
+pins move. Only the nets whose pins changed are routed again, and every other net keeps its wiring, apart from
+neighbours over a connected spare that the router has to move. The ECO does not change a clock trunk.
+
+A spare flip-flop takes its clock from the leaf net of a clock driver of the same clock and, for a gated register, the
+same gate, within that driver's 150 um, so that the tree's trunks and their double spacing stay as they are and the
+driver takes one load more than the 24 it was built for. Its reset pin moves to the reset net of the registers beside
+it, or to the high tie net for a register without reset. Its scan input and scan enable move into the nearest chain of
+its clock, between two neighbouring flip-flops of that chain, so that the block stays fully scanned, and the scan test's
+chain lengths change by one. A net whose new wiring breaks an antenna rule takes the group's diode, or a nearer spare.
+
+The result is signed off like a release, on the ECO's own sign-off configuration with the same limits and a
+``[frozen]`` table:
+
+#. The sign-off's frozen check compares the final DEF with the release's final DEF, keeping the base layers (the
+   same cells in the same places, fill and taps included), the pins and the outline, and the wires and vias on
+   met5 and via4. ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` must be 0, and
+   ``nets_rerouted`` is recorded. li1 is not listed, because the check counts each via on every layer that it
+   draws and a new mcon via draws li1 inside a pin. The ECO script checks those landings itself.
+#. The sign-off's equivalence checks prove the edited netlist against the netlist synthesized from the patched RTL
+   and against the patched RTL. A used spare flip-flop is named in the patch by the register it becomes.
+#. The bench, with the fix's own test added, runs on the edited netlist with the kit's cell models and, as in every
+   release, on the patched RTL.
+#. Every other check of the sign-off (timing at both corners in both modes on the extraction, slew, antennas, DRC,
+   LVS, crossings, power and supply drop) and the project's own reports (product rules, clock report, scan flush and
+   capture) run as for a release.
+
+The ECO script also checks that no cell changed, that the supply wiring, met5 and via4 are unchanged and that the
+held nets kept their wiring, and writes nothing if any of these fails. The hand-off views are written again from the
+mended database, and its list of spares marks each used spare.
 
 Product rules
 -------------

@@ -323,3 +323,129 @@ SIGNOFF_FLAGS=--record``.
      - 22 edges, one track each
      - 0 (21 false router markers)
      - 473,901
+   * - ``clock-2.rst``, units driving flip-flops, default start
+     - ``8845557``
+     - final stage, flow's estimate
+     - +0.998
+     - 0
+     - +0.103 (ff)
+     - 10 edges
+     - 21 false router markers
+     -
+   * - ``clock-2.rst``, units driving flip-flops, start 2
+     - ``8845557``
+     - final stage, flow's estimate
+     - +0.899
+     - 0
+     - +0.144 (ff)
+     - 13 edges
+     - 21 false router markers
+     -
+   * - ``clock-2.rst``, units driving flip-flops, start 3
+     - ``8845557``
+     - final stage, flow's estimate
+     - +0.954
+     - 0
+     - +0.106 (ff)
+     - 5 edges
+     - 21 false router markers
+     -
+   * - ``clock-2.rst``, units with drivers, default start
+     - ``90dac3a``
+     - final stage, flow's estimate
+     - +1.022
+     - 0
+     - +0.140 (ff)
+     - 28 edges
+     - 21 false router markers
+     -
+   * - ``clock-2.rst``, units with drivers, start 2
+     - ``90dac3a``
+     - stopped in the clock-trunk reroute
+     -
+     -
+     -
+     - 36 edges
+     -
+     -
+   * - ``clock-2.rst``, units with drivers, start 3
+     - ``90dac3a``
+     - final stage, flow's estimate
+     - +0.851
+     - 0
+     - +0.145 (ff)
+     - 9 edges
+     - 21 false router markers
+     -
+   * - ``spares-1.rst``, x2 spares, default start
+     - ``90dac3a`` and the spares in the working tree
+     - final stage, flow's estimate
+     - +1.459
+     - 0
+     - +0.140 (ff)
+     - 24 edges
+     - 21 false router markers
+     -
+   * - ``spares-1.rst``, x4 spares, slew aim 0.25 ns, default start
+     - ``74e85ce``
+     - final stage, flow's estimate
+     - +0.863
+     - 0
+     - +0.140 (ff)
+     - 17 edges
+     - 21 false router markers
+     -
+   * - ``spares-1.rst``, x4 spares, slew aim 0.25 ns, start 2
+     - ``74e85ce``
+     - stopped in the clock-trunk reroute
+     -
+     -
+     -
+     - 29 edges
+     -
+     -
+   * - ``spares-1.rst``, x4 spares, slew aim 0.25 ns, start 3
+     - ``74e85ce``
+     - final stage, flow's estimate
+     - +0.768
+     - 0
+     - +0.103 (ff)
+     - 3 edges
+     - 21 false router markers
+     -
+   * - ``spares-1.rst``, x4 spares, slew aim 0.3 ns, default start
+     - ``74e85ce`` with the aim of ``b19fdf5``
+     - final stage, flow's estimate
+     - +0.808
+     - 0
+     - +0.140 (ff)
+     - 23 edges
+     - 21 false router markers
+     -
+   * - ``clock-2.rst``, release sources, default start
+     - ``b19fdf5``
+     - hand-off views, flow's estimate
+     - +1.033
+     - 0
+     - +0.139 (ff)
+     - 16 edges
+     - 21 false router markers
+     -
+   * - ``clock-2.rst``, release sources, start 2
+     - ``b19fdf5``
+     - hand-off views, flow's estimate
+     - +0.852
+     - 0
+     - +0.138 (ff)
+     - 23 edges
+     - 21 false router markers
+     -
+   * - ``clock-2.rst``, release sources, start 3
+     - ``b19fdf5``
+     - hand-off views, flow's estimate
+     - +1.105
+     - 0
+     - +0.140 (ff)
+     - 6 edges
+     - 21 false router markers
+     -
