@@ -362,9 +362,10 @@ A reset of the sample domain alone (``srst_n``) clears the sample input, the fil
 counter and the predictor, which is left without a phase model and unarmed. The fold aborts any sub-integration or
 dump and clears every accumulator word before it can fold again. The profile FIFO is emptied on both sides. If a
 packet is leaving on the host link, the host side closes it with a trailer that has the truncated bit set and gives
-the words sent ahead of it, and the next packet starts with its header. ``host_in_ready`` is low during the reset.
-When the reset ends, the register file's scale set is copied again, with ``host_in_ready`` low until
-the copy is acknowledged. The phase model needs a new arm commit.
+the words sent ahead of it, and the next packet starts with its header. The host side sees the reset through its
+synchronizer, so ``host_in_ready`` falls at the second rising edge of ``hclk`` after ``srst_n`` falls, and it stays low
+for the rest of the reset. When the reset ends, the register file's scale set is copied again, with ``host_in_ready``
+low until the copy is acknowledged. The phase model needs a new arm commit.
 
 A reset of the host domain alone (``hrst_n``) clears the packet parser, the control of the register file (its data
 is kept), the transmitter and both sides of the profile FIFO. ``host_in_ready`` and ``host_out_valid`` stay low during
@@ -396,6 +397,31 @@ Ordering
    * - several status requests
      - each is answered by its own status packet, in order; up to 15 can wait, and a request beyond those is not
        answered
+   * - status request against a commit
+     - a status request cannot be taken from a commit's last word until its acknowledge. A status packet gives the
+       state at the time it is sent, so whether the answer to a request taken before a commit shows that commit is
+       free
+   * - status request against ``srst_n``
+     - a request is dropped, and never answered, unless the first word of its status packet has appeared on the
+       outbound stream by the second rising edge of ``hclk`` after ``srst_n`` falls. This includes a request taken at
+       the first or second of those edges, while ``host_in_ready`` is still high. A status packet that is leaving
+       then is closed with a truncated trailer, as section Resets describes, and answers nothing. A request taken
+       after the reset is answered, with the counts that the reset left
+   * - status request against ``hrst_n``
+     - every request not yet answered is dropped, and a status packet that is leaving is cut without a trailer
+   * - commit against ``srst_n``
+     - the reset undoes every commit, acknowledged or not. The block is left unarmed without a phase model, and
+       the scale set is copied again from the register file when the reset ends. A commit that waits for its
+       acknowledge gets none of its own, and ``host_in_ready`` rises once the copy of the scale set is
+       acknowledged
+   * - commit against ``hrst_n``
+     - a commit takes effect if ``hrst_n`` falls more than three ``sclk`` cycles after its last word is taken, and
+       its acknowledge is lost with the reset. For a reset that falls earlier the outcome is free. The status packet
+       after the reset shows it
+   * - register write against the copy of a commit or of a reset
+     - cannot happen: ``host_in_ready`` is low until the acknowledge, and the copy is taken before it
+   * - write packet against ``hrst_n``
+     - the words taken before the reset are written, and the register file keeps them
    * - PPS against arm
      - a PPS in the cycle in which the arm reaches the sample domain, or earlier, is ignored; which PPS starts the
        count is free for an arm within 1 us of a PPS

@@ -527,3 +527,231 @@ signoff/pfs.toml --only design,bench``, 16 of 16 items, ``rtl_simulation_s=12.81
 ``make bench-8`` and ``make bench-slow`` (12.8 ns) pass. The run ``srst`` now ends at 547 us of simulated time in
 place of 303 us, and ``phase_edge`` gains about 95 us. The release 1.3 bench gave ``rtl_simulation_s=11.005`` in the
 same check at ``2097ed3``.
+
+Release 1.5
+-----------
+
+The nine open survivors of release 1.4 (seeds 3 and 4) were taken up again, together with review row R8 and the
+meeting of a status request with a reset of the sample domain. Neither the RTL nor the draw changed. The draws were
+repeated with the RTL of commit ``2f568c7``, on the bench of release 1.4 (seed 3) and on the bench part-way
+through the changes below (seed 4), which gave the same nine, and again on the final bench.
+Each command is ``signoff run signoff/pfs.toml --only mutants -j 4`` with the seed given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - time
+     - survivors
+   * - seed 3, release 1.4 bench
+     - 27 of 30 (1 proved equivalent)
+     - 16 of 20 (1 proved equivalent)
+     - 895 s
+     - ``diff3[1]``, V bit 31, detector tag from stage 2, lane 1 ``read_low``, ``d_first_slot``, ``product_cross``,
+       ``start_tag`` in ``fold_seen_low``
+   * - seed 4, bench part-way through the changes
+     - 27 of 30
+     - 19 of 20
+     - 994 s
+     - ``u_sclear_sync.sync_out``, ``parity``, stage 3 saturation, stage 1 ``tag_hold``
+   * - seed 3, final bench
+     - 28 of 30 (1 proved equivalent)
+     - 17 of 20 (1 proved equivalent)
+     - 989 s
+     - V bit 31, detector tag from stage 2, lane 1 ``read_low``, ``d_first_slot``, ``product_cross``
+   * - seed 4, final bench
+     - 27 of 30
+     - 19 of 20
+     - 1,017 s
+     - the same four
+
+The lane 1 ``read_low`` and stage 3 saturation survivors keep their reasons of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - outcome
+   * - ``pfs_predict.sv:284``, ``diff3[1]`` stuck at 0 (seed 3)
+     - caught by ``phase_edge``, sixth part
+   * - ``pfs_subint.sv:145``, ``start_tag`` inverted in the logic of ``fold_seen_low`` (seed 3)
+     - caught by ``hrst``, host resets across a block
+   * - ``pfs_detect.sv:158``, ``product_cross`` inverted in the logic of ``stokes_tag`` (seed 3)
+     - equivalent, proved on the detector
+   * - ``pfs_detect.sv:186``, ``d_first_slot`` without reset (seed 3)
+     - no port sees it, proved on the detector with ``d_first_slot`` taken under ``d_valid``
+   * - ``pfs_fft.sv:331``, the detector's tag taken from stage 2 (seed 3)
+     - no port sees it, proved on the filter bank and FFT
+   * - ``pfs_fft.sv:182``, stage 1's ``tag_hold`` condition inverted (seed 4)
+     - no port sees it, proved on the filter bank and FFT
+   * - ``pfs_detect.sv:169``, bit 31 of the shifted V stuck at 0 in the upper compare of ``d_v`` (seed 3)
+     - no input reaches it, by the bound of the specification, section Widths
+   * - ``pfs_sync.sv:12``, ``u_sclear_sync.sync_out`` without reset (seed 4)
+     - no port sees it: every reader is held by the same reset
+   * - ``pfs_fold.sv:120``, ``parity`` without reset (seed 4)
+     - no port sees it: the fold does not depend on the parity's phase
+
+Sharper runs
+~~~~~~~~~~~~
+
+``phase_edge`` gains a sixth part. The phase starts one unit below the edge of bin 27 (of 64), ``DIFF1`` is 255 and
+``DIFF2`` is ``2^24 - 2``, so neither carries. ``DIFF3`` holds 2 in its high word and a random low word. The second
+difference then carries into the first at spectrum 2 and the phase crosses the edge at spectrum 3. With bit 33 of
+``DIFF3`` lost the phase never moves, and 128 accumulator words of the profile differ.
+
+The sequencer decides the start after a host reset at the first block that finds the fold ready, once the fold has
+been busy. With ``start_tag`` inverted it forgets the busy fold at every block, so a start is lost when the clear
+after the reset ends in the cycle right after a block enters the FFT, one cycle in 2C. ``hrst`` gains a part of
+2C host resets with sub-integrations of one spectrum. Each reset is released at the hclk edge that puts the end of
+the clear at its own offset from the blocks, found from the pair cycles of the bench's model, and the header of the
+next sub-integration must appear within 40 us. Where the ratio of the clocks leaves half the offsets out (10.0 ns),
+one missing sample time moves the blocks by a cycle. A probe of the fold in a copy of the bench, which is not kept,
+saw the clear end at every one of the 2C offsets at 16 channels with sclk at 10.0 and 12.8 ns, and at 8 channels.
+The mutant then fails with ``no profile packet reached word 7 in 40 us`` at offset 30 (16 channels) and 14
+(8 channels).
+
+Both parts were run on the spoiled copies ``rtl_diff3_bit_lost.sed`` and ``rtl_fold_seen_low_cleared.sed``, which
+the release 1.4 bench passes, and ``make bench-8`` then fails with ``missed: phase_edge`` and ``missed: hrst``.
+
+Proofs
+~~~~~~
+
+The proofs follow the method of release 1.4 (Yosys and SymbiYosys, every register starting at zero, ``scan_en``
+low), with two differences. The miters compare the outputs that the mutated register reaches, and the values of the
+detector are left out, because a mutated tag, valid or reset reaches none of them. For the FFT the gated flip-flops
+of the stage counters and of the filter bank's position take their gate's enable as a clock enable, which is what a
+latch gate gives them, so that one clock remains, and the proof is by property-directed reachability. Each miter was
+also seen to fail on a copy that changes an output.
+
+- ``product_cross`` in ``stokes_tag``. The mutant loads ``stokes_tag`` in the cycles without ``product_cross`` and
+  keeps it while ``product_cross`` is high. Those cycles follow a Y sample, so no X has changed ``x_tag`` since, and
+  the tag that ``d_tag`` takes is the same. The invariant relates the tag pipeline with ``cross_phase``,
+  ``partial_cross`` and ``product_cross``, and the miter compares every output except the values.
+- ``d_first_slot`` without reset. The mutant keeps the old value through a reset, but ``d_valid`` is reset and
+  ``d_first_slot`` is loaded in the same edge that raises ``d_valid`` again. The fold and the predictor read it only
+  with ``d_valid`` high. The miter compares ``d_first_slot`` with ``d_valid`` and fails when it compares it in every
+  cycle, which is why the sign-off's proof could not replace it.
+- Detector's tag from stage 2. The filter bank marks every 2C-th valid sample as a block's first, and a block's
+  first sample leaves stage 3 within 2C valid samples of entering stage 2, so stage 2 still holds its tag. The
+  property proved on the filter bank and FFT is that stage 2's registered tag equals ``t_tag`` whenever ``t_valid``
+  and ``t_first`` are high. The detector takes ``t_tag`` into ``d_tag`` only with the X sample that carries
+  ``t_first``, since ``x_first`` and ``x_tag`` are loaded together.
+- Stage 1's ``tag_hold`` inverted. The mutant's stage 1 follows stage 0's tag except in the cycle of a first sample,
+  so it takes a block's tag a cycle after the block enters stage 0, after the block before it has entered stage 2.
+  The miter copies the mutant's tag path from stage 1 to stage 3 beside the design and proves that it gives
+  ``t_tag`` whenever ``t_valid`` and ``t_first`` are high. With stage 1's condition not inverted the copy equals
+  ``t_tag`` in every cycle, which checks the copy.
+
+::
+
+   product_cross     engine_0 (smtbmc yices) returned pass for basecase
+                     engine_0 (smtbmc yices) returned pass for induction
+                     successful proof by k-induction.
+   d_first_slot      successful proof by k-induction.
+     every cycle     returned FAIL for basecase at step 6
+   tag from stage 2  engine_0 (abc pdr) returned PASS
+   tag_hold stage 1  engine_0 (abc pdr) returned PASS
+     copy checked    engine_0 (abc pdr) returned PASS
+   spoiled copies    stokes_tag from partial_tag: FAIL at step 6; t_tag from the FFT's input: FAIL at step 39
+
+A first attempt with both FFTs of a miter, gold and mutant, each with its detector, and the gated clocks kept, did
+not finish in 20 minutes and was stopped. The miters are not part of ``make`` and are not in the repository.
+
+Survivors that no run at the ports can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- V bit 31. The filter bank's parts lie within 1,213, so a vector enters the FFT no longer than 1,715. Each of the
+  four butterfly stages at most doubles a vector's length, and the twiddle product and its floor add less than
+  0.01%, so ``|X|`` and ``|Y|`` stay below 27,453, and ``|V| = 2 |xi yr - xr yi| <= 2 |X| |Y|`` below 1.51 x 10^9,
+  under 2^31. Bit 31 of a non-negative V is therefore 0 at any ``DET_SHIFT``, and a negative V keeps bit 33 set with
+  bit 31 cleared. No machine proof was made, because the detector alone does not bound its inputs.
+- ``u_sclear_sync.sync_out`` without reset. The mutant differs only from the fall of ``hrst_local_n`` to the next hclk
+  edge, at which the first stage, held in reset, clears it. Every reader of ``sclear_h`` (the hclk side of
+  ``pfs_config_cdc``, the read side of the profile FIFO and ``pfs_profile_tx``) is held in reset by the same
+  ``hrst_local_n`` then, and ``hrst_local_n`` always spans an hclk edge: the reset synchronizer releases it at an
+  edge, and in test mode a reset lasts at least two cycles. No proof was made.
+- ``parity`` without reset. The mutant's parity after a reset depends on the reset's length. The fold loads its E0
+  register on even cycles of whatever phase it has, the drain and the dump do not use it, and the last write-back
+  still falls well ahead of the dump's first read. With the register given a start value of 0 and of 1 in a copy of
+  the RTL, every run of the bench passed at 16 channels. No proof was made, because the miter would need the
+  memories.
+
+Review row R8
+~~~~~~~~~~~~~
+
+The copy of the register file when a reset of the sclk domain ends loads only the waiting scale set. The block is
+unarmed after the reset, nothing leaves ``SEQ_IDLE`` but an arm commit, and an arm loads the scale set from the
+register file and clears the waiting one (``pfs_subint``), so the copied scale set never reaches a profile. What the
+copy does at the ports is to keep ``host_in_ready`` low until the sample domain takes requests again. Status
+requests are not acknowledged, and the sample side ignores the request toggles for 15 cycles after a reset, so two
+status requests in that time cancel and neither is answered. R8's failing case is prevented by the unarmed predictor,
+not by the copy.
+
+``srst`` now offers two status requests on consecutive hclk cycles from the release of ``srst_n`` on, in its dump
+part, and both must be answered. With the copy dropped (``tests/faults/scale_copy_dropped.patch``, and the spoiled
+copy ``rtl_scale_copy_dropped.sed`` in ``make bad-inputs``) ``host_in_ready`` rises as soon as the host side leaves
+the clear, and the run fails with ``status request not answered in 20000 hclk cycles`` at 16 and at 8 channels. Every
+other run passes with it.
+
+Status requests against a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL a status request that meets a reset of the sample domain is dropped: the host side clears its toggle with
+``sclear_h``, and the sample side resets its synchronizer, its count of waiting requests and the packet writer. A
+status packet that is leaving is closed with a truncated trailer like a profile. ``host_in_ready`` falls only at the
+second hclk edge after ``srst_n``, so a request can still be taken at the first two edges, and it is dropped too.
+Vanilla-PFS interface, section Ordering, now gives these outcomes, and those of a status request against a commit and
+against ``hrst_n``, of a commit against either reset, of a register write against a copy, and of a write packet
+against ``hrst_n``. The bench drops a waiting request at ``srst_n``, accepts a status packet closed by a truncated
+trailer, and no longer counts it as an answer.
+
+``status`` gains two parts: a request waiting behind a dump when ``srst_n`` falls, and one taken at the second hclk
+edge after it, must both go unanswered, and the next request must report the reset's counts. Then a status packet
+whose first word waits on the link with ``host_out_ready`` low must end with a truncated trailer for one word.
+``srst`` checks that an arm commit waiting for its acknowledge at ``srst_n`` leaves the block unarmed, and ``hrst``
+drops a status request waiting behind a dump. ``rtl_status_packet_not_closed.sed``, which exempts status packets from
+the trailer, fails ``status`` and passes the release 1.4 bench. Commits against ``hrst_n`` have no run.
+
+The ``status_req_s`` survivor of release 1.4 (``pfs_config_cdc.sv:160``, without reset) is not caught by the new
+parts, and its reason of release 1.4 was wrong. The mutant's pulse differs only from the fall of ``srst_local_n`` to
+the next sclk edge, at which ``enabled``, whose settle count is reset, clears it. The fold's count of waiting requests
+is held in reset by the same ``srst_local_n`` in that time, so the mutant drops the request as the design does. With
+it every run of the bench passes at 16 channels.
+
+Bench
+~~~~~
+
+Every run passes at 16 channels in the sign-off (``signoff run signoff/pfs.toml --only design,bench``, 16 of 16 items,
+``rtl_simulation_s=12.465``, ``bench_cycles=44957``, with other jobs on the machine), and ``make bench-8`` and
+``make bench-slow`` pass. The runs grow in simulated time as follows, at 16 channels and 10.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.4
+     - release 1.5
+   * - ``hrst``
+     - 610 us
+     - 926 us
+   * - ``phase_edge``
+     - 566 us
+     - 661 us
+   * - ``srst``
+     - 548 us
+     - 549 us
+   * - ``status`` then ``clamp``
+     - 1,888 us
+     - 1,896 us
+
+Findings
+~~~~~~~~
+
+- The specification said that ``host_in_ready`` is low during a reset of the sample domain. It falls only at the
+  second hclk edge after ``srst_n``, which the bench had allowed without a word in the documents.
+- Coverage of the block offsets in ``hrst`` rests on the probe: the bench cannot see where a block enters the FFT,
+  and takes the pair cycles of its model in its place.
+- With no reset, ``parity`` starts unknown in a four-state simulation and every run of the bench fails, while
+  ``make xcheck`` passes, because no sample enters in its runs.

@@ -613,6 +613,9 @@ module pfs_tb;
 
     status_request_t status_requests[$];
     int  status_answers = 0;
+    int  status_dropped = 0;
+    int  status_truncated = 0;
+    bit  status_kept_for_cut = 1'b0;
     int  expect_armed = -1;
     int  expect_running = -1;
     int  expect_waiting = -1;
@@ -629,6 +632,27 @@ module pfs_tb;
         logic [15:0] words[$];
         words = '{16'h3000};
         send_packet(words);
+    endtask
+
+    // status requests on consecutive hclk cycles, each word held until it is taken
+    task automatic request_status_burst(input int count);
+        int waited;
+        @(posedge hclk);
+        for (int k = 0; k < count; k++) begin
+            #(DRIVE_DELAY_NS);
+            host_in_valid = 1'b1;
+            host_in_data = 16'h3000;
+            host_in_last = 1'b1;
+            waited = 0;
+            do begin
+                @(posedge hclk);
+                waited++;
+                if (waited == inbound_timeout_cycles) fail($sformatf("status request %0d of a burst not taken", k));
+            end while ((host_in_ready !== 1'b1 || hrst_n !== 1'b1) && waited < inbound_timeout_cycles);
+        end
+        #(DRIVE_DELAY_NS);
+        host_in_valid = 1'b0;
+        host_in_last = 1'b0;
     endtask
 
     task automatic check_status(input int armed, input int running, input int waiting, input int valid);
@@ -728,6 +752,7 @@ module pfs_tb;
             end
             if (monitor_armed) hrst_since_profile = 1'b1;
             status_requests.delete();
+            status_kept_for_cut = 1'b0;
             srst_hit_packet = 1'b0;
         end else if (monitor_armed) begin
             if (previous_hrst_n && previous_valid && !previous_ready) begin
@@ -769,6 +794,14 @@ module pfs_tb;
         srst_assert_time = $realtime;
         srst_cut_words = packet_words.size();
         if (packet_words.size() > 0) srst_hit_packet = 1'b1;
+
+        // every status request whose packet is not leaving is dropped
+        status_kept_for_cut = packet_words.size() > 0 ? packet_words[0][31:28] == 4'h2
+                                                      : host_out_valid === 1'b1 && host_out_data[31:28] == 4'h2;
+        while (status_requests.size() > int'(status_kept_for_cut)) begin
+            void'(status_requests.pop_back());
+            status_dropped++;
+        end
     end
 
     // inbound monitor
@@ -792,7 +825,10 @@ module pfs_tb;
                 inbound_words.push_back(host_in_data);
                 if (host_in_last) begin
                     if (inbound_words[0][15:12] == 4'h2 && inbound_words.size() == 4) commit_ready_check = 1'b1;
-                    if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1) begin
+                    if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1 && srst_n !== 1'b1) begin
+                        status_dropped++;
+                        note("status request taken after srst_n fell, dropped");
+                    end else if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1) begin
                         status_request_t request;
                         request.counter_low = counter_now();
                         request.profile_leaving = packet_words.size() > 0 && packet_words[0][31:28] == 4'h1;
@@ -893,7 +929,28 @@ module pfs_tb;
         int rejected;
         int bad;
         status_request_t request;
+        bit kept;
         if (cut) return;
+        kept = status_kept_for_cut;
+        status_kept_for_cut = 1'b0;
+
+        // a status packet leaving at a sample domain reset, or starting as the host side takes it, is closed by
+        // a truncated trailer and answers nothing
+        if (packet_words[packet_words.size() - 1][31:28] == 4'hF) begin
+            status_truncated++;
+            if (packet_words.size() > STATUS_WORDS || packet_words[packet_words.size() - 1][27] != 1'b1
+                || packet_words[packet_words.size() - 1][15:0] != 16'(packet_words.size() - 1)) begin
+                fail($sformatf("status packet of %0d words ends with %08h, not a truncated trailer for %0d words",
+                               packet_words.size(), packet_words[packet_words.size() - 1], packet_words.size() - 1));
+            end
+            if (kept) begin
+                void'(status_requests.pop_front());
+            end else if (srst_assert_time < packet_start_time - 3.0 * HCLK_PERIOD_NS) begin
+                fail("status packet truncated with no sample domain reset as it started");
+            end
+            note($sformatf("status packet truncated after %0d words", packet_words.size() - 1));
+            return;
+        end
         status_answers++;
         if (packet_words.size() != STATUS_WORDS) begin
             fail($sformatf("status packet of %0d words", packet_words.size()));
@@ -2061,6 +2118,32 @@ module pfs_tb;
                                phase_bin(state.phase, offsets[0], CHANNELS)));
             end
         end
+
+        // the phase starts one unit below a bin edge, and the first and second differences one unit below
+        // their next carries, so that only bit 33 of DIFF3 moves it. The second difference carries into the
+        // first at spectrum 2, and the phase crosses the edge at spectrum 3. The low word of DIFF3 is ignored.
+        phase_name = "third difference";
+        model = random_model();
+        model.state.phase = {6'd27, 58'd0} - 64'd1;
+        model.state.diff1 = 64'd255;
+        model.state.diff2 = (64'd1 << 24) - 64'd2;
+        model.state.diff3 = {32'd2, $urandom()};
+        for (int p = 0; p < CHANNELS; p++) model.offsets[p] = '0;
+        write_configuration(model, 16'b0000, det_shift_for(9, 4'b0000), 8);
+        pulse_srst(4);
+        check_status(0, 0, 0, 0);
+        arm(0);
+        phase_name = "across the edge by the third difference";
+        wait_profiles(1);
+        for (int n = 0; n < 8; n++) begin
+            predictor_t state;
+            logic [15:0][31:0] offsets;
+            state = predictor_at(epoch, n, offsets);
+            if (phase_bin(state.phase, offsets[0], CHANNELS) != 27 * BINS / 64 - (n < 3 ? 1 : 0)) begin
+                fail($sformatf("bench set-up: spectrum %0d folds into bin %0d", n,
+                               phase_bin(state.phase, offsets[0], CHANNELS)));
+            end
+        end
     endtask
 
     task automatic run_commit();
@@ -2253,6 +2336,8 @@ module pfs_tb;
 
     task automatic run_srst();
         phase_model_t model;
+        int answers;
+        logic [15:0] words[$];
         power_up(1'b0, 2);
 
         // in test mode each reset passes straight through its synchronizer, so both domains are held for
@@ -2306,12 +2391,32 @@ module pfs_tb;
         wait_profiles(1);
         check_status(0, 1, 0, 1);
 
-        // during a dump
+        // during a dump, with two status requests offered back to back from the release on. host_in_ready
+        // rises once the copy of the scale set is acknowledged, and both requests must be answered.
         phase_name = "srst dump";
         wait_packet_words(1200);
-        pulse_srst(3);
+        answers = status_answers;
+        fork
+            pulse_srst(3);
+            begin
+                wait (srst_n === 1'b0);
+                wait (srst_n === 1'b1);
+                request_status_burst(2);
+            end
+        join
         wait_packet_words_gone();
         if (truncated_packets == 0) fail("no truncated trailer closed the packet cut by srst_n");
+        expect_armed = 0;
+        expect_running = 0;
+        expect_waiting = 0;
+        expect_valid = 0;
+        wait_for_status(answers + 2);
+
+        // an arm commit that waits for its acknowledge when srst_n falls is undone
+        phase_name = "commit against srst";
+        words = '{16'h2007, 16'd0, 16'd0, 16'd0};
+        send_packet(words);
+        pulse_srst(3);
         check_status(0, 0, 0, 0);
         phase_name = "re-arm";
         arm(0);
@@ -2367,6 +2472,7 @@ module pfs_tb;
     task automatic run_hrst();
         int written;
         logic [15:0] data[$];
+        bit [2*CHANNELS-1:0] reached;
 
         // an idle block stays idle through a host domain reset
         power_up();
@@ -2403,8 +2509,10 @@ module pfs_tb;
         commit(3'b001, watch_load, 0);
         wait_profiles(1);
 
+        // a status request that waits behind the dump is dropped with it
         phase_name = "hrst dump";
         wait_packet_words(1500);
+        request_status();
         pulse_hrst(3);
         if (cut_packets == 0) fail("hrst_n did not cut the leaving packet");
         phase_name = "after hrst";
@@ -2421,6 +2529,68 @@ module pfs_tb;
         pulse_hrst(3);
         phase_name = "after hrst";
         wait_profiles(1);
+
+        // the clear after hrst_n ends at each sclk cycle of a block in turn, and a sub-integration must start
+        // after every one. With one spectrum each, its header leaves soon after the start, and the next reset
+        // cuts its dump.
+        phase_name = "hrst across a block";
+        data = '{16'd1, 16'd0};
+        write_registers(12'h012, data);
+        commit(3'b010, 0);
+        if (epoch.missing != 0 || epoch.zero_cycles.size() != 0 || epoch.alternation_cycles.size() != 0) begin
+            fail("bench set-up: the stream had gaps before the host resets across a block");
+        end
+        reached = '0;
+        for (int shift = 0; shift < 2 && reached != '1; shift++) begin
+            for (int offset = 0; offset < 2 * CHANNELS; offset++) begin
+                if (reached[offset]) continue;
+                phase_name = $sformatf("hrst at block offset %0d", offset);
+                pulse_hrst_at_offset(offset, reached[offset]);
+                if (reached[offset]) wait_packet_words(HEADER_WORDS, 40.0);
+            end
+
+            // where the ratio of the clocks leaves some offsets out, one missing sample time moves every later
+            // pair by a cycle
+            gap_remaining = 1;
+            repeat (4 * CHANNELS) @(posedge sclk);
+        end
+        for (int offset = 0; offset < 2 * CHANNELS; offset++) begin
+            if (!reached[offset]) fail($sformatf("bench set-up: no host reset reached block offset %0d", offset));
+        end
+        phase_name = "after the block offsets";
+        wait_profiles(1);
+    endtask
+
+    function automatic longint sclk_edges_by(real time_ns);
+        return longint'($floor(time_ns / sclk_period_ns + 0.5));
+    endfunction
+
+    // hrst_n is released at an hclk falling edge chosen so that the host domain leaves reset, at the second
+    // rising edge after it, with the sclk count offset cycles past the first pair of a block, modulo 2C.
+    // The stream runs without gaps, so every later block keeps that offset. No reset is made when none of the
+    // next 8C edges gives the offset.
+    task automatic pulse_hrst_at_offset(input int offset, output bit done);
+        real release_time;
+        longint block_start;
+        @(negedge hclk);
+        if (sclk_edges_by($realtime) != cycle) fail("bench set-up: sclk edges not where the period puts them");
+        block_start = epoch.pair_cycle[((epoch.pair_cycle.size() - 1) / CHANNELS) * CHANNELS];
+        done = 1'b0;
+        for (int n = 3; n < 8 * CHANNELS && !done; n++) begin
+            release_time = $realtime + n * HCLK_PERIOD_NS;
+            done = (sclk_edges_by(release_time + 1.5 * HCLK_PERIOD_NS) - block_start) % (2 * CHANNELS) == offset;
+        end
+        if (!done) return;
+        #(HCLK_PERIOD_NS * 0.87);
+        hrst_n = 1'b0;
+        last_rejected = -1;
+        last_bad = -1;
+        reason_expected = -1;
+        repeat (2) @(posedge hclk);
+        hrst_counter_low = counter_now();
+        #(release_time - $realtime);
+        hrst_n = 1'b1;
+        hrst_counter_high = counter_now();
     endtask
 
     task automatic run_backpressure();
@@ -2450,6 +2620,9 @@ module pfs_tb;
     task automatic run_status();
         logic [15:0] words[$];
         int answers;
+        int dropped;
+        int truncated;
+        int waited;
         power_up();
         in_gap_percent = 25;
         phase_name = "idle status";
@@ -2496,6 +2669,51 @@ module pfs_tb;
         wait_for_status(answers + 2);
         wait_profiles(1);
         check_status(0, 1, 0, 1);
+
+        // requests against a sample domain reset. One waiting behind a dump and one taken after srst_n falls
+        // are dropped, and a request after the reset is answered with the counts of the reset.
+        phase_name = "status against srst";
+        in_gap_percent = 0;
+        wait_packet_words(300);
+        dropped = status_dropped;
+        request_status();
+        fork
+            pulse_srst(4);
+            begin
+                wait (srst_n === 1'b0);
+                request_status();
+            end
+        join
+        wait_packet_words_gone();
+        if (status_dropped != dropped + 2) begin
+            fail($sformatf("bench set-up: %0d status requests met srst_n, meant 2", status_dropped - dropped));
+        end
+        last_rejected = 0;
+        rejects_since_status = 0;
+        reason_expected = 0;
+        check_status(0, 0, 0, 0);
+
+        // a status packet whose first word waits on the link is closed by a truncated trailer
+        phase_name = "status packet against srst";
+        truncated = status_truncated;
+        out_stall = 1'b1;
+        request_status();
+        waited = 0;
+        while (host_out_valid !== 1'b1 && waited < 1000) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (host_out_valid !== 1'b1 || host_out_data[31:28] != 4'h2) fail("bench set-up: no status packet waits on the link");
+        pulse_srst(4);
+        repeat (4) @(posedge hclk);
+        out_stall = 1'b0;
+        waited = 0;
+        while (status_truncated == truncated && waited < 1000) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (status_truncated != truncated + 1) fail("status packet leaving at srst_n not closed by a truncated trailer");
+        check_status(0, 0, 0, 0);
     endtask
 
     // clamp flags

@@ -162,6 +162,10 @@ own_check_case bench_8_diff2_word_open bench-8 tests/cases/rtl_diff2_word_open.s
 own_check_case bench_8_sclear_two_samples bench-8 tests/cases/rtl_sclear_two_samples.sed '^bench-8: FAIL, missed: srst$'
 own_check_case bench_8_srst_sync_test_open bench-8 tests/cases/rtl_srst_sync_test_open.sed '^bench-8: FAIL, missed: srst$'
 own_check_case bench_8_clk0_gate_open bench-8 tests/cases/rtl_clk0_gate_open.sed '^bench-8: FAIL, missed: workload golden gaps alternation commit arm_count srst hrst backpressure status_then_clamp phase_edge early_arm$'
+own_check_case bench_8_diff3_bit_lost bench-8 tests/cases/rtl_diff3_bit_lost.sed '^bench-8: FAIL, missed: phase_edge$'
+own_check_case bench_8_fold_seen_low_cleared bench-8 tests/cases/rtl_fold_seen_low_cleared.sed '^bench-8: FAIL, missed: hrst$'
+own_check_case bench_8_scale_copy_dropped bench-8 tests/cases/rtl_scale_copy_dropped.sed '^bench-8: FAIL, missed: srst$'
+own_check_case bench_8_status_packet_not_closed bench-8 tests/cases/rtl_status_packet_not_closed.sed '^bench-8: FAIL, missed: status_then_clamp$'
 own_check_case fold_flag_at_top fold-bounds tests/cases/rtl_fold_flag_at_top.sed 'fold_bounds: the bench gives BENCH FAIL.*'
 patch_case eco_patch_good tests/cases/eco_new.v made
 patch_case eco_output_changed tests/cases/eco_new_output.v 'output y changes its function'
