@@ -93,7 +93,9 @@ The covering tests are listed as planned, and runs/ records which of them have r
        the host's, and every spectrum folds into bin 0.
      - serious
      - The register file is copied again when the reset ends, and the predictor stays unarmed until the next arm.
-     - bench runs srst and status
+       Release 1.5 worked it again: without the copy ``host_in_ready`` rises before the sample domain takes requests
+       again, and the ``srst`` run now checks that edge.
+     - bench runs srst and status, sign-off fault ``scale_copy_dropped``
    * - R9
      - An alternation check alone lets the stream start on Y after reset, or run on after a lost Y, with X and Y
        swapped, so Q and V change sign.

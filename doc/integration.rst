@@ -215,16 +215,16 @@ chip's tree must balance.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``sclk``
-     - 3.32 ns
-     - 1.83 ns
-     - 1.22 ns
+     - 3.22 ns
+     - 1.79 ns
+     - 1.20 ns
    * - ``hclk``
-     - 2.50 ns
-     - 1.37 ns
-     - 0.91 ns
+     - 2.41 ns
+     - 1.33 ns
+     - 0.89 ns
 
 The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The arrivals are
-the late arrivals of the hand-off's extraction at each corner, averaged over every register of the clock. The latest
+the sign-off's ``clock_arrival`` figures of the layout. The latest
 ``sclk`` pin, macros' clock pins included, is reached after 3.41 ns at ss, and the skew over them is 0.43 ns (the
 project's clock report). Release 1.4 had 3.10 ns and 0.28 ns. The tree is built from the kit's two largest clock
 buffers down to the clock units. Its latency follows the placement inside the block, so a later release of the same

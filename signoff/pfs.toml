@@ -93,6 +93,10 @@ patch = "tests/faults/clk0_gate_open.patch"
 fails = "bench:run/test=workload,period_ns=10.0"
 
 [[fault]]
+patch = "tests/faults/scale_copy_dropped.patch"
+fails = "bench:run/test=srst,period_ns=10.0"
+
+[[fault]]
 patch = "tests/faults/gate_on_test_mode.patch"
 build = "make place THREADS=4"
 command = "make scan-capture THREADS=4"
