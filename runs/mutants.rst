@@ -671,7 +671,8 @@ Survivors that no run at the ports can see
   edge, at which the first stage, held in reset, clears it. Every reader of ``sclear_h`` (the hclk side of
   ``pfs_config_cdc``, the read side of the profile FIFO and ``pfs_profile_tx``) is held in reset by the same
   ``hrst_local_n`` then, and ``hrst_local_n`` always spans an hclk edge: the reset synchronizer releases it at an
-  edge, and in test mode a reset lasts at least two cycles. No proof was made.
+  edge, and in test mode a reset lasts at least two cycles. With it every run of the bench passes at 16 channels. No
+  proof was made.
 - ``parity`` without reset. The mutant's parity after a reset depends on the reset's length. The fold loads its E0
   register on even cycles of whatever phase it has, the drain and the dump do not use it, and the last write-back
   still falls well ahead of the dump's first read. With the register given a start value of 0 and of 1 in a copy of
@@ -692,8 +693,9 @@ not by the copy.
 ``srst`` now offers two status requests on consecutive hclk cycles from the release of ``srst_n`` on, in its dump
 part, and both must be answered. With the copy dropped (``tests/faults/scale_copy_dropped.patch``, and the spoiled
 copy ``rtl_scale_copy_dropped.sed`` in ``make bad-inputs``) ``host_in_ready`` rises as soon as the host side leaves
-the clear, and the run fails with ``status request not answered in 20000 hclk cycles`` at 16 and at 8 channels. Every
-other run passes with it.
+the clear, and the run fails with ``status request not answered in 20000 hclk cycles`` at 16 and at 8 channels, in the
+simulator and in a Verilator build of the bench. Every other run passes with it. The fault is not yet listed in the
+sign-off's configuration.
 
 Status requests against a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,7 +727,8 @@ Bench
 
 Every run passes at 16 channels in the sign-off (``signoff run signoff/pfs.toml --only design,bench``, 16 of 16 items,
 ``rtl_simulation_s=12.465``, ``bench_cycles=44957``, with other jobs on the machine), and ``make bench-8`` and
-``make bench-slow`` pass. The runs grow in simulated time as follows, at 16 channels and 10.0 ns:
+``make bench-slow`` pass. The changed runs at 16 channels and 10.0 ns take the simulated time below, and the wall time
+of a Verilator build of the bench in the build folder, the median of three runs with other jobs on the machine:
 
 .. list-table::
    :header-rows: 1
@@ -733,18 +736,26 @@ Every run passes at 16 channels in the sign-off (``signoff run signoff/pfs.toml 
    * - run
      - release 1.4
      - release 1.5
+     - wall time, 1.4 and 1.5
    * - ``hrst``
      - 610 us
      - 926 us
+     - 0.86 s, 1.44 s
    * - ``phase_edge``
      - 566 us
      - 661 us
+     - 0.82 s, 0.96 s
    * - ``srst``
      - 548 us
      - 549 us
+     - 0.99 s, 0.80 s
    * - ``status`` then ``clamp``
      - 1,888 us
      - 1,896 us
+     - 3.10 s, 2.77 s
+
+The twelve runs of that build took 11.7 s before the changes and 11.6 s after, one pass each, so the added 0.7 s lies
+within the noise of the machine.
 
 Findings
 ~~~~~~~~
