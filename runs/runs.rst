@@ -449,3 +449,12 @@ SIGNOFF_FLAGS=--record``.
      - 6 edges
      - 21 false router markers
      -
+   * - ``release-6.rst``
+     - ``f8f28ca`` (record), release ``3045774``
+     - whole sign-off, PASS
+     - +1.098 (shift), +1.152 (func)
+     - 0
+     - +0.134 (ff)
+     - 16 edges
+     - 0 (21 false router markers)
+     - 503,676

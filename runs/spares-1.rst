@@ -17,7 +17,7 @@ take. The released mix is the x4 sizes with three inverters, ``sdfrtp_4`` with e
 ``diode_2``: 15 cells and 151 sites a group. ``nand2_4`` reaches the slew limit at 104.6 fF, which gives a reach of
 233 um, and the flow takes 230 um.
 
-.. list-table:: Spares of the released layout (default start, ``b19fdf5``)
+.. list-table:: Spares of the released layout (default start, record run of ``f8f28ca``)
    :header-rows: 1
 
    * - figure
@@ -27,9 +27,9 @@ take. The released mix is the x4 sizes with three inverters, ``sdfrtp_4`` with e
    * - spare cells
      - 735, 2.4% of the 30,864 synthesized cells, 9,300 um^2 of cell area (0.15% of the core)
    * - worst distance from a logic cell to a group
-     - 214.4 um, over 31,182 counted cells (reach 230 um)
+     - 214.4 um, over 30,953 counted cells (reach 230 um)
    * - layout buffers and inverters beyond the reach, not counted
-     - 92 of 13,900
+     - 95 of 13,357
    * - the other two starts
      - 47 and 52 groups
 
