@@ -156,31 +156,34 @@ $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 # from the unchanged RTL and scripts. Its RTL and bench changes are patches, applied to copies in
 # the ECO's build folder, and its stages run in a make of their own on that folder, with ECO_START
 # naming the start's build; from its routed database on, the stages above serve both. The patches,
-# the start's DEF SHA-256 and the sign-off configuration that freezes the start are given on the
-# command line, such as
-#   make eco-build ECO_PATCHES="eco/new.patch" ECO_START_SHA256=... ECO_CONFIG=signoff/pfs-eco.toml
+# the start's DEF SHA-256 and the sign-off configuration that freezes the start default to release
+# 1.6's, the lost-request flag on release 1.5's final database
 ECO ?= build/eco
-ECO_PATCHES ?=
-ECO_START_SHA256 ?=
-ECO_CONFIG ?=
+ECO_PATCHES ?= eco/lost_flag.patch
+ECO_START_SHA256 ?= 1b6797d0ab61aeb584f2103baee2b57b414b955f32de63a54bdb3cbafc957707
+ECO_CONFIG ?= signoff/pfs-eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/pfs-eco
-ECO_DESIGN_JSON ?= $(ECO)/design.json
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=$(ECO_DESIGN_JSON) \
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=$(ECO)/design.json \
 	SIM_DIR=$(ECO)/sim SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_START=$(BUILD)
 .PHONY: eco-build eco-sources eco-start eco-signoff
 
+MODEL := $(sort $(wildcard model/*.py) model/README.rst)
+
 $(ECO)/sources.stamp: FORCE
 	$(if $(ECO_PATCHES),,$(error no ECO patch given: set ECO_PATCHES))
-	$(call stamp,$(RTL) $(wildcard tb/*) $(DESIGN_JSON) $(ECO_PATCHES))
+	$(call stamp,$(RTL) $(wildcard tb/*) $(MODEL) $(DESIGN_JSON) $(ECO_PATCHES))
 
 # the copies, and a design description that names them
+# the patches may change the design description too, so its paths are rewritten after them
 $(ECO)/sources.done: $(ECO)/sources.stamp
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	mkdir -p $(ECO)/rtl $(ECO)/tb
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model
+	mkdir -p $(ECO)/rtl $(ECO)/tb $(ECO)/model
 	cp $(RTL) $(ECO)/rtl/
 	cp tb/* $(ECO)/tb/
+	cp $(MODEL) $(ECO)/model/
+	cp $(DESIGN_JSON) $(ECO)/design.json
 	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; done
-	sed -e 's|"rtl/|"$(ECO)/rtl/|g; s|"tb/|"$(ECO)/tb/|g' $(DESIGN_JSON) > $(ECO_DESIGN_JSON)
+	sed -i -e 's|"rtl/|"$(ECO)/rtl/|g; s|"tb/|"$(ECO)/tb/|g; s|"model/|"$(ECO)/model/|g' $(ECO)/design.json
 	touch $@
 
 eco-sources: $(ECO)/sources.done

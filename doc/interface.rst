@@ -343,13 +343,25 @@ that is counted in cycles.
      - [15:0] spectrum counter [47:32], [16] armed, [17] running, [18] phase model waiting, [19] phase model valid,
        [23:20] reason of the last rejected commit, [31:24] rejected commits (saturating)
    * - 3
-     - [15:0] bad inbound packets (saturating), the last word
+     - [15:0] bad inbound packets (saturating), [16] a status request was lost, the last word
 
 Bits that the tables do not list are zero. In the status packet, armed is set from an accepted arm commit until
 the PPS that starts the count, and running from that PPS on. The rejected-commit count and reason are cleared by a
 sample-domain reset, and the bad-packet count by a host-domain reset. The spectrum counter is zero after a sample
 domain reset and counts every spectrum. A status request is answered at
 the next packet boundary, so a request that arrives during a dump is answered after that profile's trailer.
+
+Bit 16 of word 3 is new in release 1.6, and it was zero before. The sample domain holds it as a flag. A request
+reaches the sample domain as a pulse of one sclk cycle, and when 15 requests are waiting in that cycle it is lost
+and the flag is set at the next rising edge of ``sclk``. This holds in a cycle in which one of the 15 is taken for
+its packet, too. The flag is sent in word 3 of the next status packet whose word 3 the sample domain writes to the
+profile FIFO after the cycle of the loss, and it is cleared at the edge that ends the write of that word. A loss
+in the cycle in which word 3 is written is not in that word, and it sets the flag for the next status packet. A
+reset of either domain clears the flag, as it clears the waiting requests. ``srst_n`` clears it at once. The sample
+domain sees ``hrst_n`` through a two-flop synchronizer, whose output is high from the second rising edge of ``sclk``
+after ``hrst_n`` falls until the second edge after it rises. In each cycle in which that output is high, the flag
+and the waiting requests are cleared at the end of the cycle, and a request that reaches the sample domain in the
+cycle is dropped and sets nothing.
 
 Resets
 ------
@@ -396,7 +408,16 @@ Ordering
      - the status packet follows the profile packet that is leaving or being dumped
    * - several status requests
      - each is answered by its own status packet, in order; up to 15 can wait, and a request beyond those is not
-       answered
+       answered and sets the lost-request flag (bit 16 of status word 3)
+   * - lost status request against the write of status word 3
+     - a loss in the cycle in which word 3 is written is flagged in the next status packet, not in that one
+   * - lost status request against a dump
+     - requests are not taken during a dump, so 15 can wait; a loss is flagged in the first status packet after
+       the profile's trailer
+   * - lost status request against ``srst_n`` or ``hrst_n``
+     - the reset clears the flag, and a status packet after the reset shows it clear unless a request was lost
+       after the reset. A packet cut by either reset after its word 3 was written still clears the flag, so that
+       loss is reported by no packet
    * - status request against a commit
      - a status request cannot be taken from a commit's last word until its acknowledge. A status packet gives the
        state at the time it is sent, so whether the answer to a request taken before a commit shows that commit is
