@@ -10,6 +10,8 @@ SYNTH_EFFORT ?= medium
 PLACE_SEED ?=
 PYTHON_EXE ?= python3
 SIGNOFF_FLAGS ?=
+ECO_EDIT ?= eco/lost_flag.edit
+METAL_ECO := $(and $(ECO_START),$(ECO_EDIT))
 SIM_DIR ?= build/sim
 SCAN_NETLIST ?= $(SIM_DIR)/placed.v
 
@@ -104,7 +106,7 @@ $(BUILD)/gds.stamp: FORCE $(BUILD)/final/pfs.odb
 
 $(BUILD)/handoff.stamp: FORCE $(BUILD)/final/pfs.gds
 	$(call stamp,$(BUILD)/final/pfs.odb $(BUILD)/final/pfs.gds $(STAGE_COMMON) flow/handoff.tcl flow/abstract.tcl flow/timing_model.tcl \
-		tests/product_rules.tcl flow/clock_trunks.tcl,$(MODEL_VIEWS))
+		tests/product_rules.tcl tests/scan_chains.py flow/clock_trunks.tcl,$(MODEL_VIEWS))
 
 # sram view without the 0.04 ns pin limit
 $(BUILD)/sram.lib: $(BUILD)/sram.stamp
@@ -145,8 +147,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(layout) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 endif
 
+ifndef METAL_ECO
 $(BUILD)/final/pfs.odb: $(BUILD)/final.stamp
 	$(layout) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
+endif
 
 $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/pfs.def $@ $(PLATFORM)/sky130hd.lyt > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
@@ -164,7 +168,7 @@ ECO_START_SHA256 ?= 1b6797d0ab61aeb584f2103baee2b57b414b955f32de63a54bdb3cbafc95
 ECO_CONFIG ?= signoff/pfs-eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/pfs-eco
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=$(ECO)/design.json \
-	SIM_DIR=$(ECO)/sim SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_START=$(BUILD)
+	SIM_DIR=$(ECO)/sim SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_START=$(BUILD) ECO_EDIT=$(ECO_EDIT)
 .PHONY: eco-build eco-sources eco-start eco-signoff
 
 MODEL := $(sort $(wildcard model/*.py) model/README.rst)
@@ -196,7 +200,7 @@ eco-start: $(BUILD)/final/pfs.odb
 	@echo "eco: start DEF $(BUILD)/final/pfs.def has SHA-256 $(ECO_START_SHA256)"
 
 eco-build: eco-start eco-sources
-	$(ECO_MAKE) $(ECO)/sram.lef $(ECO)/final/pfs.gds $(ECO)/handoff.done
+	$(ECO_MAKE) $(ECO)/sram.lef $(ECO)/synth.v $(ECO)/final/pfs.gds $(ECO)/handoff.done
 
 # the sign-off of the ECO on its own configuration
 eco-signoff: eco-build
@@ -207,7 +211,20 @@ eco-signoff: eco-build
 eco-%: eco-sources
 	$(ECO_MAKE) $*
 
+# metal-only ECO
+# with an edit file the ECO's final database is the start's, with the spares that the file names
+# connected by eco/metal.tcl; with none, the functional stages below place new cells
+ifdef METAL_ECO
+$(BUILD)/metal.stamp: FORCE $(BUILD)/sram.lib
+	$(call stamp,$(ECO_START)/final/pfs.def $(ECO_EDIT) $(STAGE_COMMON) eco/metal.tcl flow/clock_trunks.tcl)
+
+$(BUILD)/final/pfs.odb: $(BUILD)/metal.stamp
+	PFS_METAL_START=$(abspath $(ECO_START))/final/pfs.odb PFS_METAL_EDIT=$(abspath $(ECO_EDIT)) PFS_RESULTS=$(abspath $(BUILD)) \
+		PFS_METAL_CASE= PFS_FLOW=$(abspath flow) $(layout) eco/metal.tcl > $(BUILD)/metal.log 2>&1 || (tail -20 $(BUILD)/metal.log; exit 1)
+endif
+
 ifdef ECO_START
+ifndef METAL_ECO
 $(BUILD)/patch.stamp: FORCE $(BUILD)/synth.v
 	$(call stamp,$(ECO_START)/final/pfs.v $(BUILD)/synth.v eco/patch.py eco/netlist.py)
 
@@ -229,6 +246,7 @@ $(BUILD)/eco.stamp: FORCE $(BUILD)/eco_placed.odb
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	PFS_FLOW=$(abspath flow) $(layout) eco/route.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 endif
+endif
 
 # hand-off views
 # each timing model is written in a session of its own, from constraints without the driving
@@ -240,6 +258,8 @@ $(BUILD)/handoff.done: $(BUILD)/handoff.stamp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/final/pfs.gds $(HANDOFF)/pfs.gds
 	$(layout) flow/handoff.tcl > $(BUILD)/handoff.log 2>&1 || (tail -20 $(BUILD)/handoff.log; exit 1)
+	python3 tests/scan_chains.py $(HANDOFF)/pfs.v $(BUILD)/handoff_chains.f $(HANDOFF)/pfs_scan_order.csv > $(BUILD)/handoff_chains.log 2>&1 \
+		|| (cat $(BUILD)/handoff_chains.log; exit 1)
 	sed -e '/^set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/model_func.sdc
 	sed -e '/^set_driving_cell/d' $(SHIFT_SDC) > $(BUILD)/model_shift.sdc
 	for view in $(MODEL_VIEWS); do \
@@ -262,32 +282,36 @@ clock-report: $(BUILD)/final/pfs.odb
 
 # spare groups whole and tied off, and the distance from every logic cell to the nearest group, on
 # the routed database or with SPARE_AT=placed on the placed one, with a file of tests/cases as CASE
-# spoiling it first
+# spoiling it first; on a metal-only ECO the spares that it used, which SPARE_USED lists, may have
+# left their tie nets
 SPARE_AT ?= final
 SPARE_DB := $(if $(filter placed,$(SPARE_AT)),$(BUILD)/placed.odb,$(BUILD)/final/pfs.odb)
+SPARE_USED ?= $(if $(METAL_ECO),$(BUILD)/eco_cells.txt)
 spare-reach: $(SPARE_DB)
-	PFS_SPARE_DB=$(abspath $(SPARE_DB)) PFS_SPARE_CASE=$(CASE) $(layout) tests/spare_reach.tcl
+	PFS_SPARE_DB=$(abspath $(SPARE_DB)) PFS_SPARE_CASE=$(CASE) PFS_SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED))) \
+		$(layout) tests/spare_reach.tcl
 
-# the whole sign-off of the release from the committed files: every stage to GDS and the hand-off
-# views, the sign-off command on the release's configuration, then the project's own reports on the
-# final database and the sources; every step runs, and any failure fails the target
-SIGNOFF_CONFIG ?= signoff/pfs.toml
+# the whole sign-off of release 1.6 from the committed files: release 1.5's base rebuilt to GDS and
+# checked by its DEF SHA-256, the metal-only ECO made on it with the patched sources, the sign-off
+# command on the ECO's configuration, then the project's own reports on the ECO's database and
+# sources; the spoiled inputs that need a placed or final base run on the base. Every step runs,
+# and any failure fails the target
 SLOW_PERIOD_NS ?= 12.8
 .PHONY: bench-slow
-signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
+signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds eco-build
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory rules || failed="$$failed rules"; \
-	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-capture"; \
-	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory zero-count || failed="$$failed zero-count"; \
-	$(MAKE) --no-print-directory fold-bounds || failed="$$failed fold-bounds"; \
-	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
-	$(MAKE) --no-print-directory bench-slow || failed="$$failed bench-slow"; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(ECO_MAKE) rules || failed="$$failed rules"; \
+	$(ECO_MAKE) clock-report || failed="$$failed clock-report"; \
+	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO)/final/pfs.v || failed="$$failed scan-shift"; \
+	$(ECO_MAKE) scan-capture SCAN_NETLIST=$(ECO)/final/pfs.v || failed="$$failed scan-capture"; \
+	$(ECO_MAKE) xcheck || failed="$$failed xcheck"; \
+	$(ECO_MAKE) zero-count || failed="$$failed zero-count"; \
+	$(ECO_MAKE) fold-bounds || failed="$$failed fold-bounds"; \
+	$(ECO_MAKE) bench-8 || failed="$$failed bench-8"; \
+	$(ECO_MAKE) bench-slow || failed="$$failed bench-slow"; \
+	$(ECO_MAKE) spare-reach || failed="$$failed spare-reach"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
-	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
 	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: all steps pass"
@@ -395,7 +419,9 @@ scan-shift: $(SCAN_NETLIST)
 
 # one capture edge of a single clock on each case of tests/cases/scan_capture_*.txt, loaded and
 # unloaded through the chains of the netlist and compared with the synthesized netlist, with a
-# file of tests/cases as CASE spoiling a copy of the netlist first
+# file of tests/cases as CASE spoiling a copy of the netlist first; on a metal-only ECO the spare
+# flops that SCAN_RENAMES pairs with registers of the patched RTL are compared as those
+SCAN_RENAMES ?= $(if $(METAL_ECO),$(BUILD)/eco_registers.txt)
 scan-capture: $(SCAN_NETLIST)
 	$(scan_capture)
 

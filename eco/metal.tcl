@@ -9,6 +9,7 @@ set never {
     remove "removes no cell" delete "removes no cell"
 }
 set masters [dict create]
+set registers [dict create]
 set spare_pins [dict create]
 set spare_loads [dict create]
 set spare ""
@@ -37,6 +38,13 @@ foreach line [split [read $file] \n] {
             if {$kind eq "tie" && $source ni {lo hi}} { error "$where: a tie is lo or hi" }
             if {[lsearch -exact -index 0 [dict get $spare_pins $spare] $pin] >= 0} { error "$where: pin $pin of $spare named twice" }
             dict lappend spare_pins $spare [list $pin $kind $source]
+        }
+        register {
+            if {$spare eq ""} { error "$where: a register before any spare" }
+            if {[llength $words] != 2} { error "$where: a register takes the name of the patched RTL's register" }
+            if {![regexp {__s?df} [dict get $masters $spare]]} { error "$where: $spare is no flip-flop" }
+            if {[dict exists $registers $spare]} { error "$where: register of $spare named twice" }
+            dict set registers $spare [lindex $words 1]
         }
         load {
             if {$spare eq ""} { error "$where: a load before any spare" }
@@ -535,6 +543,9 @@ puts $file [join $eco_nets \n]
 close $file
 set file [open $out/eco_cells.txt w]
 puts $file [join [lmap entry $plan { [lindex $entry 0] getName }] \n]
+close $file
+set file [open $out/eco_registers.txt w]
+dict for {name register} $registers { puts $file "$name $register" }
 close $file
 
 # routed timing

@@ -363,7 +363,7 @@ def bit_of(pair, case):
 
 
 # cases
-def read_case(path, flops):
+def read_case(path, flops, later=()):
     settings = {"clock": None, "seed": None, "inputs": {}, "flops": []}
     with open(path) as case_file:
         for number, line in enumerate(case_file, 1):
@@ -378,7 +378,7 @@ def read_case(path, flops):
                 settings["inputs"][words[1]] = int(words[2], 0)
             elif words[0] == "flop" and len(words) == 3 and words[2] in ("0", "1"):
                 pattern = re.compile(".*".join(re.escape(part) for part in words[1].split("*")))
-                chosen = [name for name in flops if pattern.fullmatch(name)]
+                chosen = [name for name in [*flops, *later] if pattern.fullmatch(name)]
                 if not chosen:
                     raise CaptureError(f"{path}:{number}: no flop matches {words[1]}")
                 settings["flops"].append((chosen, int(words[2])))
@@ -388,9 +388,6 @@ def read_case(path, flops):
         raise CaptureError(f"{path}: no clock or no seed")
     generator = random.Random(settings["seed"])
     state = {name: generator.getrandbits(1) for name in flops}
-    for chosen, value in settings["flops"]:
-        for name in chosen:
-            state[name] = value
     inputs = dict(HELD)
     for port, width in DATA_INPUTS:
         value = settings["inputs"].get(port, generator.getrandbits(width))
@@ -398,6 +395,10 @@ def read_case(path, flops):
             raise CaptureError(f"{path}: {port} takes {width} bits")
         for index in range(width):
             inputs[f"{port}[{index}]" if width > 1 else port] = value >> index & 1
+    state.update({name: generator.getrandbits(1) for name in later})
+    for chosen, value in settings["flops"]:
+        for name in chosen:
+            state[name] = value
     name = os.path.basename(path).rsplit(".", 1)[0]
     return name, settings["clock"], state, inputs
 
@@ -428,8 +429,10 @@ def link_inversions(layout, chain, flops):
 
 def prepare(arguments):
     layout_path, synth_path, folder = arguments[:3]
-    case_paths = [path for path in arguments[3:] if not path.startswith("--liberty=")]
+    options = ("--liberty=", "--renames=")
+    case_paths = [path for path in arguments[3:] if not path.startswith(options)]
     liberty = [path.split("=", 1)[1] for path in arguments[3:] if path.startswith("--liberty=")]
+    rename_paths = [path.split("=", 1)[1] for path in arguments[3:] if path.startswith("--renames=")]
     if not case_paths or not liberty:
         raise CaptureError("no case or no Liberty file given")
 
@@ -440,6 +443,26 @@ def prepare(arguments):
     longest = max(len(flops) for flops in chains)
 
     design = Design(synth_path, Library(liberty))
+
+    # spare flops that a metal-only ECO made registers of the patched RTL, as LAYOUT REGISTER lines;
+    # the register is the synthesized flop of that name, with or without its cell suffix
+    layout_name = {}
+    for path in rename_paths:
+        with open(path) as renames:
+            for number, line in enumerate(renames, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 2:
+                    raise CaptureError(f"{path}:{number}: line not understood: {line.strip()}")
+                matches = [name for name in design.flops if name == words[1] or name.startswith(words[1] + "$")]
+                if len(matches) != 1:
+                    raise CaptureError(f"{path}:{number}: {len(matches)} synthesized flops for register {words[1]}")
+                layout_name[matches[0]] = words[0]
+    synth_name = {layout: synth for synth, layout in layout_name.items()}
+    chains = [[synth_name.get(name, name) for name in flops] for flops in chains]
+    if rename_paths:
+        print(f"scan capture: {len(layout_name)} spare flops taken as registers of the patched RTL")
     on_chains = {name for flops in chains for name in flops}
     if on_chains != set(design.flops):
         extra = sorted(on_chains - set(design.flops))
@@ -472,7 +495,10 @@ def prepare(arguments):
             domain, gate = design.clock_root(design.bit(design.macros[macro], pin, macro))
             pins.append({"name": macro, "pin": pin, "kind": f"macro {pin}", "gate": gate, "domain": domain})
 
-    cases = [read_case(path, flop_names) for path in case_paths]
+    # an ECO's registers draw their random start after the release's flops and the inputs, so that a
+    # case starts the release's flops as before
+    release_flops = [name for name in flop_names if name not in layout_name]
+    cases = [read_case(path, release_flops, [name for name in flop_names if name in layout_name]) for path in case_paths]
     clocked = {clock: sum(1 << number for number, case in enumerate(cases) if case[1] == clock) for clock in CLOCKS}
     captured, loaded, enables, passes = design.evaluate([case[2] for case in cases], [case[3] for case in cases], clocked)
 
@@ -593,7 +619,7 @@ def prepare(arguments):
         probe.write(f"    int edges [{len(pins)}];\n")
         probe.write(f"    logic [{len(reset_names) - 1}:0] reset_state;\n")
         for number, name in enumerate(reset_names):
-            probe.write(f"    assign reset_state[{number}] = scan_capture_tb.dut.\\{name} .Q;\n")
+            probe.write(f"    assign reset_state[{number}] = scan_capture_tb.dut.\\{layout_name.get(name, name)} .Q;\n")
         for number, pin in enumerate(pins):
             probe.write(f"    always @(posedge scan_capture_tb.dut.\\{pin['name']} .{pin['pin']}) "
                         f"if (counting) edges[{number}]++;\n")
@@ -700,7 +726,8 @@ def verdict(arguments):
 
 def main():
     if len(sys.argv) < 2 or sys.argv[1] not in ("prepare", "verdict"):
-        sys.exit("usage: scan_capture.py prepare LAYOUT SYNTH FOLDER CASE... --liberty=LIB... | verdict FOLDER LOG STATUS")
+        sys.exit("usage: scan_capture.py prepare LAYOUT SYNTH FOLDER CASE... --liberty=LIB... [--renames=FILE] | "
+                 "verdict FOLDER LOG STATUS")
     try:
         (prepare if sys.argv[1] == "prepare" else verdict)(sys.argv[2:])
     except (OSError, ValueError, KeyError, cells.NetlistError, CaptureError) as error:

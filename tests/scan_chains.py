@@ -132,8 +132,8 @@ def trace(netlist, chain):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: scan_chains.py NETLIST PLUSARGS")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: scan_chains.py NETLIST PLUSARGS [ORDER]")
     with open(sys.argv[1]) as netlist_file:
         netlist = Netlist(netlist_file.read()).parse()
 
@@ -156,6 +156,14 @@ def main():
             plusargs.write(f"+scan_chain_{chain}={len(flops)}\n")
             print(f"scan chain {chain}: {len(flops)} flops, {flops[0]} to {flops[-1]}")
     print(f"scan chains: {len(on_chains)} flops in {CHAINS} chains of module {netlist.module}")
+
+    # scan order, position 0 next to scan_in
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "w") as order:
+            order.write("chain,position,instance\n")
+            for chain, flops in enumerate(chains):
+                for position, name in enumerate(flops):
+                    order.write(f"{chain},{position},{name.lstrip(chr(92))}\n")
 
 
 if __name__ == "__main__":

@@ -17,6 +17,16 @@ if {[info exists ::env(PFS_SPARE_CASE)] && $::env(PFS_SPARE_CASE) ne ""} {
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} { unreadable "the database holds no block" }
+
+# spares that a metal-only ECO has used, one instance a line
+# a used spare keeps its master and place, but its pins have left the tie nets
+set used {}
+if {[info exists ::env(PFS_SPARE_USED)] && $::env(PFS_SPARE_USED) ne ""} {
+    if {[catch {open $::env(PFS_SPARE_USED)} channel]} { unreadable "no list of used spares at '$::env(PFS_SPARE_USED)'" }
+    set used [regexp -all -inline {\S+} [read $channel]]
+    close $channel
+    if {![llength $used]} { unreadable "the list of used spares '$::env(PFS_SPARE_USED)' is empty" }
+}
 set micron [$block getDbUnitsPerMicron]
 set failures 0
 
@@ -76,6 +86,16 @@ dict for {number members} $groups {
         if {![$inst isFixed]} { lappend faults "$name is [$inst getPlacementStatus], not fixed" }
         set flop [regexp {__s?df} $master]
         if {[$inst isDoNotTouch] == $flop} { lappend faults "$name [expr {$flop ? {is} : {is not}}] dont_touch" }
+        if {$name in $used} {
+            set moved 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net ne "NULL" && $net ne $low && $net ne $high} { incr moved }
+            }
+            if {!$moved} { lappend faults "$name listed as used, but every input is on a tie net" }
+            lappend boxes [$inst getBBox]
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
@@ -106,9 +126,14 @@ dict for {number members} $groups {
     set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
     lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $number]
 }
+foreach name $used {
+    if {![regexp {^spare_g([0-9]+)_} $name -> number] || $name ni [lmap inst [dict get $groups $number] { $inst getName }]} {
+        lappend faults "$name listed as used, but no such spare"
+    }
+}
 set group_size [tcl::mathop::+ {*}[lmap {name master count} $spare_mix { set count }]]
 verdict groups [expr {![llength $faults]}] "[dict size $groups] groups, $spare_cells spare cells ($group_size in a group),\
- [llength $faults] faults[expr {[llength $faults] ? ": " : ""}][join [lrange $faults 0 [expr {$list_limit - 1}]] {, }]"
+ [llength $used] used, [llength $faults] faults[expr {[llength $faults] ? ": " : ""}][join [lrange $faults 0 [expr {$list_limit - 1}]] {, }]"
 
 # reach over the logic
 # every placed cell that computes counts, and not the fill, tap and antenna cells, nor the tie
