@@ -60,12 +60,13 @@ capture_dir = $(SIM_DIR)/scan_capture
 capture_cases = $(sort $(wildcard tests/cases/scan_capture_*.txt))
 capture_liberty = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_VIEW)
 define scan_capture
-	$(call need_files,$(sim_cells) $(sim_sram) $(SCAN_NETLIST) $(BUILD)/synth.v $(capture_liberty) $(CASE))
+	$(call need_files,$(sim_cells) $(sim_sram) $(SCAN_NETLIST) $(BUILD)/synth.v $(capture_liberty) $(SCAN_RENAMES) $(CASE))
 	$(if $(capture_cases),,$(error no case tests/cases/scan_capture_*.txt))
 	rm -rf $(capture_dir)
 	mkdir -p $(capture_dir)
 	python3 tests/scan_capture.py prepare $(SCAN_NETLIST) $(BUILD)/synth.v $(capture_dir) $(capture_cases) \
-		$(addprefix --liberty=,$(capture_liberty)) > $(capture_dir)/prepare.log 2>&1 || (cat $(capture_dir)/prepare.log; exit 1)
+		$(addprefix --liberty=,$(capture_liberty)) $(addprefix --renames=,$(SCAN_RENAMES)) > $(capture_dir)/prepare.log 2>&1 \
+		|| (cat $(capture_dir)/prepare.log; exit 1)
 	grep 'case' $(capture_dir)/prepare.log
 	$(if $(CASE),sed -f $(CASE) $(SCAN_NETLIST) > $(capture_dir)/netlist.v)
 	$(if $(CASE),! cmp -s $(SCAN_NETLIST) $(capture_dir)/netlist.v || (echo "$(CASE) changes nothing"; exit 1))
