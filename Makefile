@@ -339,12 +339,13 @@ paths: $(PATHS_DB)
 	$(call paths_run,scan_en_hold_ff,ff_n40C_1v95,$(SHIFT_SDC),PFS_PATHS_FROM=scan_en)
 	@head -3 $(PATHS)/*.txt
 
-# worst path through each new cell of the ECO, in the func mode's setup at ss and hold at ff, on the
-# sign-off's extracted parasitics
+# worst path through each new cell and each routed net of the ECO, in the func mode's setup at ss
+# and hold at ff, on the sign-off's extracted parasitics, with each net's driver, loads and length
 .PHONY: new-paths
 new_paths_run = PFS_PATHS_CORNER=$(2) PFS_PATHS_SDC=$(abspath $(FUNC_SDC)) PFS_PATHS_REPORT=$(abspath $(PATHS))/$(1).txt \
 	PFS_PATHS_DB=$(abspath $(BUILD))/final/pfs.odb PFS_PATHS_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(2).spef \
-	PFS_ECO_CELLS=$(abspath $(BUILD))/eco_cells.txt $(layout) eco/new_paths.tcl > $(PATHS)/$(1).log 2>&1 \
+	PFS_ECO_CELLS=$(abspath $(BUILD))/eco_cells.txt PFS_ECO_NETS=$(abspath $(BUILD))/eco_nets.txt \
+	PFS_NETS_REPORT=$(abspath $(PATHS))/$(1)_nets.csv $(layout) eco/new_paths.tcl > $(PATHS)/$(1).log 2>&1 \
 	|| { tail -20 $(PATHS)/$(1).log; exit 1; }; grep '^new paths:' $(PATHS)/$(1).log
 new-paths: $(BUILD)/final/pfs.odb
 	@mkdir -p $(PATHS)

@@ -29,7 +29,11 @@ the metal-only ECO procedure, made before the release layout from the requiremen
 proposal alone. It worked the spare mix against the fixes it must serve, the tie-offs, repair, the tree builder, fill
 and antenna repair acting on the spares, the reach's wire and slew model, the product rules, scan and equivalence with
 spares present and after a mend, the clock structure's skew, slew and hold, a mend that needs a clock, and the ECO's
-checks. Row R8 was worked again for release 1.5 with the bench.
+checks. Row R8 was worked again for release 1.5 with the bench. Rows E1 to E7 come from the review of release 1.6,
+the lost-request flag made in metal on release 1.5's spares, made before the edit from the requirements, the
+specification and the proposal alone. It checked the function of every existing net that the edit uses from its
+driving cone, composed the spares against the patched RTL's next state in every input combination, and worked the
+cycle rules, the clock, reset and scan leaves, the drive of each new load and the sign-off configuration.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -602,3 +606,49 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - The release run gives power and IR drop.
      - sign-off power and IR
+   * - E1
+     - The proposal took the status state and the state with no dump in the second read stage from two nets with x1
+       drivers (and2b_1, nor2b_1), each run 150 um or more out to group 43; the slew came to 0.77 and 1.36 ns and the
+       header path to ``out_data[20]`` lost 1.66 ns (from +2.03 to +0.37 ns at ss on the tool's extraction).
+     - serious
+     - The edit takes the state from ``write_state[1]`` (sdfrtp_4), the x2 inverter of ``write_state[2]`` into an
+       and2_4 input and the writer's issue net behind its clkbuf_8, and the decode for the multiplexer from an or3b_4;
+       the long legs to group 35 are driven by nand2_4 and mux2_4. Worst new slew 0.368 ns, and the worst path of the
+       block is unchanged.
+     - run record Lost-request flag in metal, sign-off slack and electrical
+   * - E2
+     - The waiting count's nand4_1 was to drive an inv_4 input and 27 um of wire, which alone exceed its slew limit.
+     - serious
+     - The nand4 drives an and2_4 input (about 2.4 fF) used as a buffer, with its other input tied high.
+     - sign-off electrical
+   * - E3
+     - The proposal had no bench or model change, so neither the flag nor its faults would be seen.
+     - serious
+     - The bench and model patches add runs for a loss, the clear, both resets and the flag staying clear in every
+       other run, and the flag's faults are planted in the sign-off.
+     - sign-off bench and faults
+   * - E4
+     - The spare flip-flop keeps its instance name, so nothing ties it to ``u_fold.status_lost``.
+     - minor
+     - The edit file names the register that the spare becomes, and the capture test compares it as that register.
+       The sign-off's equivalence pairs it by its function (8,521 of 8,521 registers proved).
+     - sign-off equiv, capture test
+   * - E5
+     - The rule that put a loss "after" the write of word 3 into the FIFO did not match the RTL, which clears the flag
+       in the cycle that issues the word, and the ports cannot see that cycle exactly.
+     - minor
+     - Vanilla-PFS interface gives the rule on the issue cycle and leaves free, at the ports, a request within three
+       sclk cycles of the issue of a word 3.
+     - bench runs keep away from that window
+   * - E6
+     - The long legs to the multiplexer's select and to the old data input could break the antenna rule, and only
+       group 35's diode stands near those gates.
+     - minor
+     - The ECO script's antenna check found no violation on the routed nets, so no diode was needed.
+     - ECO script antenna check, sign-off antenna
+   * - E7
+     - The proposal listed neither the mcon landing check nor the start's SHA-256 check, and gave straight-line
+       distances.
+     - minor
+     - Both checks are in the procedure; distances in the record are in x plus y.
+     - ECO script, make eco-start

@@ -8,9 +8,46 @@ floorplan are given in Vanilla-PFS specification, and its ports and packets in V
 
 The block is signed off only where a release run of the sign-off command says so. The README gives the release
 runs' figures and the items listed as open. Release 1.5 is release 1.4's 100 MHz block with spare cells in the base
-layout and a new structure of its clock trees, laid out again in release 1.2's footprint. The same die serves the
-78.125 MHz product. Clock, supply and power figures below are those of the release 1.5 layout unless a release is
-named.
+layout and a new structure of its clock trees, laid out again in release 1.2's footprint. Release 1.6 is release
+1.5's layout with the lost-request flag made in the metal layers. The same die serves the 78.125 MHz product. Clock,
+supply and power figures below are those of the release 1.5 layout unless a release is named.
+
+Release 1.6 against release 1.5
+-------------------------------
+
+Release 1.6 is release 1.5's layout with one change of function, the lost-request flag in bit 16 of status word 3
+(Vanilla-PFS interface, section Outbound packets), made in the metal layers alone with eleven of release 1.5's spare
+cells (Vanilla-PFS specification, section Metal-only ECO). Every cell, fill and tap cell keeps its master and place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.6 against release 1.5
+   * - status packet
+     - bit 16 of word 3 flags a lost status request; it was always zero
+   * - other ports, packets, register map, latencies
+     - unchanged
+   * - pins, outline, abstract LEF
+     - unchanged (the sign-off's frozen check against release 1.5's final DEF keeps the pins, their order and the
+       outline)
+   * - masks
+     - mcon, met1, via, met2, via2, met3, via3 and met4 change, and every other mask is release 1.5's
+   * - scan test
+     - chain 4 is one flip-flop longer (1,081), with the flag between ``status_waiting[2]`` and
+       ``status_waiting[3]``; ``pfs_scan_order.csv`` gives every chain's order
+   * - spare cells
+     - eleven are used, marked ``used`` in ``pfs_spares.csv``; 724 stay free
+   * - netlist, SPEF, Liberty models
+     - written again from the edited database, in which 34 nets are routed again
+   * - clock
+     - one more sink on an ``sclk`` unit driver; the latest ``sclk`` pin and the skew stay at 3.412 and 0.431 ns at ss
+
+The masks come from the sign-off's frozen check run once with every layer from li1 to met5 listed against release
+1.5's final DEF. It found changes on li1 to met4 and none on via4 and met5. The li1 changes are the landings of new
+mcon vias, each inside a pin of its own net, and the merged li1 of the two GDS files is the same (an XOR of layer
+67/20 over the whole block found no polygon). A metal-only tape-out of release 1.6 therefore remakes the eight masks
+from mcon to met4.
 
 Release 1.5 against release 1.4
 -------------------------------
@@ -348,8 +385,8 @@ density on the merged layout.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the release into ``build/pfs/handoff``, with the timing models at sclk 10.0 ns
-for both modes. Each timing model is written in
+``make eco-build`` builds the views of release 1.6 into ``build/eco/handoff`` (``make handoff`` those of release
+1.5 into ``build/pfs/handoff``), with the timing models at sclk 10.0 ns for both modes. Each timing model is written in
 a session of its own, with one corner loaded, from the committed constraints of its mode without their
 ``set_driving_cell`` lines, and reads the parasitics of its own corner. The sign-off pairs the slow corner with the
 kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF files follow it.
@@ -419,6 +456,11 @@ kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF f
      - ``flow/handoff.tcl``, from the final database
      - nothing; each spare's instance, master, lower-left corner in um, orientation and state (``free`` or ``used``
        by a mend)
+   * - scan order
+     - ``pfs_scan_order.csv``
+     -
+     - ``tests/scan_chains.py``, from the hand-off netlist
+     - nothing; each chain's flip-flops by position, 0 next to ``scan_in``
 
 There is no typical-corner model. The chip's typical analysis, power among it, takes the netlist with
 ``pfs_rcnom.spef``.

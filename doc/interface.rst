@@ -354,9 +354,12 @@ the next packet boundary, so a request that arrives during a dump is answered af
 Bit 16 of word 3 is new in release 1.6, and it was zero before. The sample domain holds it as a flag. A request
 reaches the sample domain as a pulse of one sclk cycle, and when 15 requests are waiting in that cycle it is lost
 and the flag is set at the next rising edge of ``sclk``. This holds in a cycle in which one of the 15 is taken for
-its packet, too. The flag is sent in word 3 of the next status packet whose word 3 the sample domain writes to the
-profile FIFO after the cycle of the loss, and it is cleared at the edge that ends the write of that word. A loss
-in the cycle in which word 3 is written is not in that word, and it sets the flag for the next status packet. A
+its packet, too. The packet writer issues each word in one sclk cycle, after which the word passes a register
+into the profile FIFO. The flag is sent in word 3 of the next status packet whose word 3 is issued after the cycle
+of the loss, and it is cleared at the end of the cycle that issues that word. A loss in the cycle that issues word
+3 is not in that word, and it sets the flag for the next status packet. At the ports the request's crossing into
+the sample domain takes two or three sclk edges, so for a request that completes within three sclk cycles of the
+issue of a word 3, which of the two packets reports the loss is free. A
 reset of either domain clears the flag, as it clears the waiting requests. ``srst_n`` clears it at once. The sample
 domain sees ``hrst_n`` through a two-flop synchronizer, whose output is high from the second rising edge of ``sclk``
 after ``hrst_n`` falls until the second edge after it rises. In each cycle in which that output is high, the flag

@@ -984,7 +984,9 @@ The result is signed off like a release, on the ECO's own sign-off configuration
    ``nets_rerouted`` is recorded. li1 is not listed, because the check counts each via on every layer that it
    draws and a new mcon via draws li1 inside a pin. The ECO script checks those landings itself.
 #. The sign-off's equivalence checks prove the edited netlist against the netlist synthesized from the patched RTL
-   and against the patched RTL. A used spare flip-flop is named in the patch by the register it becomes.
+   and against the patched RTL. A used spare flip-flop keeps its instance name. The edit file names the register
+   of the patched RTL that it becomes, the capture test compares it as that register, and the equivalence checks
+   pair it with that register by its function.
 #. The bench, with the fix's own test added, runs on the edited netlist with the kit's cell models and, as in every
    release, on the patched RTL.
 #. Every other check of the sign-off (timing at both corners in both modes on the extraction, slew, antennas, DRC,
@@ -994,6 +996,59 @@ The result is signed off like a release, on the ECO's own sign-off configuration
 The ECO script also checks that no cell changed, that the supply wiring, met5 and via4 are unchanged and that the
 held nets kept their wiring, and writes nothing if any of these fails. The hand-off views are written again from the
 mended database, and its list of spares marks each used spare.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 adds the lost-request flag of the status packet (Vanilla-PFS interface, section Outbound packets) to
+release 1.5's layout in the metal layers alone. The patched RTL adds one register and its next state to the fold,
+``status_lost``, and bit 16 of status word 3. Eleven spares of two groups make it, with no cell added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - ``spare_g43_nor2_0``
+     - issue term with credit, outside the states with ``write_state[1]`` set
+     - ``net12093`` (the writer's issue net behind a clkbuf_8), ``write_state[1]``
+   * - ``spare_g43_and2_0``
+     - word 3, outside the states with ``write_state[2]`` set
+     - ``net3211`` (the x2 inverter of ``write_state[2]``), ``_02711_`` (``word[1:0] == 3``)
+   * - ``spare_g43_nand2_0``
+     - no write of status word 3 in this cycle
+     - the two above
+   * - ``spare_g43_mux2_0``
+     - status word 3 with no dump word in the second read stage
+     - ``_02760_`` (an or3b_4 of the status state, ``word[1]`` and ``dump_valid2``), ``_02711_``
+   * - ``spare_g35_and2_0``
+     - 15 requests waiting, inverted, as a buffer
+     - ``_01133_`` (the nand4 of ``status_waiting``), the high tie
+   * - ``spare_g35_inv_0``, ``spare_g35_nor2_0``
+     - a request that finds 15 waiting
+     - ``u_config_cdc.status_req_s`` and the buffer above
+   * - ``spare_g35_a21oi_0``, ``spare_g35_nor2_1``
+     - next state of the flag, clear while the host-domain clear is high
+     - the flag, the two terms above, ``net14815`` (``hclear_s``)
+   * - ``spare_g35_sdfrtp_0``
+     - the flag, ``u_fold.status_lost``
+     - ``clock_sclk_driver_732_net``, ``net11463`` (reset), ``SCD`` from ``status_waiting[2]``, ``SCE`` on
+       ``net322``
+   * - ``spare_g35_mux2_0``
+     - bit 16 of the output word, onto ``u_fold.out_data[16]``
+     - the old data input ``net9963``, the flag, the select from group 43
+
+Group 35 lies 20 to 50 um from the waiting count, the request pulse, the word's output register and the clock
+driver. Group 43 is the nearest group to the packet writer's decode, about 170 um in x plus y from it. Each source
+that runs out to group 43 has an x2 driver or stronger, because the writer's own status decode has an x1 driver that
+the wire would slow by 0.9 ns and push past the slew limit. The legs from group 43 to group 35, about 340 um, are
+driven by the nand2_4 and the mux2_4, and the waiting count's nand4_1 drives only an and2_4 input.
+
+The flag's clock driver is an ungated unit driver, because the flag can change in any cycle, and takes 21 sinks.
+The flag's reset is the buffered synchronized reset of ``status_waiting``, and the flag sits in chain 4 between
+``status_waiting[2]`` and ``status_waiting[3]``, which lengthens that chain to 1,081 flip-flops. The hand-off's scan
+order (``pfs_scan_order.csv``) gives every chain's order.
 
 Product rules
 -------------

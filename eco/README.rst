@@ -27,6 +27,9 @@ specification, section Metal-only ECO).
    * - ``metal.tcl``
      - metal-only
      - spares connected by an edit file, touched nets routed with every other net held, the result checked
+   * - ``lost_flag.edit``, ``lost_flag.patch``, ``*_bench.patch``
+     - metal-only
+     - release 1.6, the lost status request flag on release 1.5's spares
 
 Metal-only ECO
 --------------
@@ -47,7 +50,8 @@ legalized, and no repair command runs.
      - the edit file
    * - ``PFS_RESULTS``
      - the ECO's build folder, which receives ``final/pfs.odb``, ``final/pfs.def``, ``final/pfs.v``,
-       ``eco_nets.txt`` (the routed nets) and ``eco_cells.txt`` (the spares used)
+       ``eco_nets.txt`` (the routed nets), ``eco_cells.txt`` (the spares used) and ``eco_registers.txt`` (each
+       spare flip-flop with the register that it becomes)
    * - ``PFS_FLOW``
      - the ``flow`` folder, whose loading and clock-trunk scripts are sourced
    * - ``PFS_METAL_CASE``
@@ -77,6 +81,8 @@ spare, and the ``pin`` and ``load`` statements after it belong to that spare.
      - the spare's input moves to its group's low or high tie net
    * - ``load INSTANCE/PIN``
      - the input pin leaves its net and joins the spare's output
+   * - ``register NAME``
+     - the spare, a flip-flop, becomes the register ``NAME`` of the patched RTL
 
 The spare's output net is new and named ``<spare>_<output pin>``. Inputs that no ``pin`` statement names stay on
 their tie nets. An inverter put into an existing net, for example, takes its input from the net and the chosen
@@ -86,8 +92,10 @@ loads from the net's driver::
     pin A net net1422
     load rebuffer1423/A
 
-A spare flop (``dfrtp``) takes ``CLK`` from a leaf net of its clock and ``RESET_B`` from a reset net, and it stays
-out of the scan chains. The statements ``add``, ``insert``, ``create``, ``buffer``, ``move``, ``place``, ``flip``,
+A spare flip-flop (``sdfrtp``) takes ``CLK`` from a leaf net of its clock and ``RESET_B`` from a reset net. It
+joins a scan chain by ``SCD`` on the net of the chain's previous flip-flop, ``SCE`` on the scan enable net of its
+neighbours and a ``load`` of the next flip-flop's ``SCD``. A spare whose input comes from another spare names that
+input as a ``load`` of the other spare, so that the file's order does not matter. The statements ``add``, ``insert``, ``create``, ``buffer``, ``move``, ``place``, ``flip``,
 ``resize``, ``size``, ``swap``, ``remove`` and ``delete`` are refused before the database is read, and so is any
 other word. After the database is read, the script refuses a spare that is missing, of another master or already
 used, a net or pin that does not exist, a load that is not an input, and a touched net that is a supply net or a
@@ -142,15 +150,19 @@ Procedure
 ~~~~~~~~~
 
 #. Rebuild the release and check its final DEF by SHA-256 (``make eco-start``).
-#. Write the fix as a patch of the RTL and the bench, and synthesize the patched RTL in the ECO's folder as the
-   reference of the equivalence check (``make eco-synth ECO_PATCHES=...``).
-#. Choose spares within the group reach of the loads, and write the edit file.
-#. Run ``metal.tcl`` into the ECO's build folder, and stream the GDS from its DEF in that folder.
-#. Run the sign-off on a configuration of the ECO: ``[frozen]`` with the release's final DEF as start,
-   ``keep = ["base_layers", "pins", "outline"]`` and ``layers = ["met5", "via4"]``, the goals ``cells_added``,
-   ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0, ``files.synth`` the netlist of the patched RTL,
-   and the design's RTL and bench the patched copies.
-#. Run the bench on the edited netlist, with the kit's cell models, as the power target runs its workload.
+#. Write the fix as patches of the RTL, the model and the bench (``ECO_PATCHES``), and synthesize the patched RTL
+   in the ECO's folder as the reference of the equivalence check (``make eco-synth``).
+#. Choose spares within the group reach of the loads and the sources, check each source's drive for the wire out
+   to its spare, and write the edit file (``ECO_EDIT``).
+#. ``make eco-build`` runs ``metal.tcl`` into the ECO's build folder (``build/eco``), streams the GDS and writes the
+   hand-off views there.
+#. Run the sign-off on the ECO's configuration (``signoff/pfs-eco.toml``): ``[frozen]`` with the release's final DEF
+   as start, ``keep = ["base_layers", "pins", "pin_order", "outline"]`` and ``layers = ["met5", "via4"]``, the goals
+   ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0, ``files.synth`` the netlist of
+   the patched RTL, and the design's RTL and bench the patched copies. ``make signoff`` does all of this and runs
+   the project's own reports on the ECO's database.
+#. ``make eco-new-paths`` lists the worst path through each used spare and each routed net, with its driver, loads
+   and length.
 
 li1 can't be listed under ``layers``. The frozen check counts each via on every layer that it draws, and the mcon
 via that lands on a cell pin draws li1 inside the pin. ``metal.tcl`` checks that every such landing lies inside a
@@ -159,8 +171,10 @@ pin of its own net, so the li1 mask stays as the cells draw it.
 Known limits
 ~~~~~~~~~~~~
 
-- The spare check of the layout expects every spare tied off, so on an ECO database it lists the spares used.
+- The group's diode is not yet a statement of the edit file. No net of release 1.6 needed one.
 - The held-wiring code repeats that of ``route.tcl``, which stays as release 1.2 used it.
 - The project's equivalence target is made for the placed netlist. On a final netlist it ended without an
   answer, because the clock tree's cloned gates have no partner in the RTL, so the edited netlist is judged by
   the sign-off's equivalence checks.
+- A second metal-only ECO would start from release 1.6's database, whose used spares the edit file and the spare
+  check must then know; the make variables serve one ECO on one release.
