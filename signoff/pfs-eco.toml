@@ -122,9 +122,12 @@ patch = "tests/faults/scale_copy_dropped.patch"
 build = "make eco-sources"
 fails = "bench:run/test=srst,period_ns=10.0"
 
+# a metal-only ECO keeps the base layout's netlist, so the gates' test pins are rewired in its final
+# netlist rather than in the RTL, which would reach only the synthesized reference
 [[fault]]
-patch = "tests/faults/gate_on_test_mode.patch"
-build = "make eco-sources && make eco-synth THREADS=4"
+name = "gate_on_test_mode"
+build = "sed -i -f tests/cases/scan_capture_gates_on_test_mode.sed build/eco/final/pfs.v"
 command = "make eco-scan-capture SCAN_NETLIST=build/eco/final/pfs.v THREADS=4"
 says = "scan-capture: FAIL"
+needs = ["build/eco/final/pfs.v"]
 release = true
