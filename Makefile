@@ -311,6 +311,7 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds eco-build
 	$(ECO_MAKE) bench-8 || failed="$$failed bench-8"; \
 	$(ECO_MAKE) bench-slow || failed="$$failed bench-slow"; \
 	$(ECO_MAKE) spare-reach || failed="$$failed spare-reach"; \
+	$(ECO_MAKE) metal-cases || failed="$$failed metal-cases"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
 	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
@@ -464,6 +465,11 @@ bad-inputs: $(BUILD)/placed.odb
 # capture test on the gates' copies
 final-cases: $(BUILD)/final/pfs.odb
 	LAYOUT="$(layout)" tests/run_final_cases.sh $(BUILD)
+
+# spoiled inputs of the metal-only ECO's own reports, on its database; run on the ECO's build
+.PHONY: metal-cases
+metal-cases: $(BUILD)/final/pfs.odb
+	tests/run_eco_cases.sh $(BUILD)
 
 # metal-only ECO: the spares that METAL_EDIT names are connected on the release's final database in
 # BUILD, whose DEF is first checked against ECO_START_SHA256, and only the touched nets are routed
