@@ -1,0 +1,23 @@
+module sclear_sync_mutant (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic async_in,
+    output logic sync_out
+);
+
+    logic stage1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= 1'b0;
+        end else begin
+            stage1 <= async_in;
+        end
+    end
+
+    // the mutant: the output stage without its reset branch
+    always_ff @(posedge clk) begin
+        sync_out <= stage1;
+    end
+
+endmodule
