@@ -42,7 +42,8 @@ while read -r plusargs; do
         echo "$name: the reference run gives no BENCH PASS and signature"
         status=1
     elif [ "$reference" != "$inverted" ]; then
-        echo "$name: outputs differ (${reference##* }, ${inverted:-no signature})"
+        inverted=${inverted:-none}
+        echo "$name: outputs differ (${reference##* }, ${inverted##* })"
         status=1
     else
         echo "$name: same outputs (${reference##* })"
