@@ -312,6 +312,7 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds eco-build
 	$(ECO_MAKE) bench-slow || failed="$$failed bench-slow"; \
 	$(ECO_MAKE) spare-reach || failed="$$failed spare-reach"; \
 	$(ECO_MAKE) metal-cases || failed="$$failed metal-cases"; \
+	$(MAKE) --no-print-directory proofs || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
 	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
@@ -465,6 +466,29 @@ bad-inputs: $(BUILD)/placed.odb
 # capture test on the gates' copies
 final-cases: $(BUILD)/final/pfs.odb
 	LAYOUT="$(layout)" tests/run_final_cases.sh $(BUILD)
+
+# proofs that survivors of the mutant check change no output; each spoiled copy must fail on the
+# compared outputs, so an undecided or passing spoiled proof fails the target
+PROOFS := $(BUILD)/proofs
+.PHONY: proofs parity-phase
+proofs:
+	rm -rf $(PROOFS) && mkdir -p $(PROOFS)
+	sby -f -d $(PROOFS)/sclear_sync_prove tests/proofs/sclear_sync.sby prove > /dev/null
+	sby -f -d $(PROOFS)/sclear_sync_spoiled tests/proofs/sclear_sync.sby spoiled > /dev/null; test $$? -eq 2
+	grep -q 'failed assertion sclear_sync_miter.outputs_agree' $(PROOFS)/sclear_sync_spoiled/logfile.txt
+	sby -f -d $(PROOFS)/detect_v_lemma tests/proofs/detect_v.sby lemma > /dev/null
+	sby -f -d $(PROOFS)/detect_v_lemma_parts_only tests/proofs/detect_v.sby lemma_parts_only > /dev/null; test $$? -eq 2
+	grep -q 'failed assertion detect_v_lemma.cross_below' $(PROOFS)/detect_v_lemma_parts_only/logfile.txt
+	sby -f -d $(PROOFS)/detect_v_prove tests/proofs/detect_v.sby prove > /dev/null
+	sby -f -d $(PROOFS)/detect_v_spoiled tests/proofs/detect_v.sby spoiled > /dev/null; test $$? -eq 2
+	grep -q 'failed assertion detect_v_miter.v_agrees' $(PROOFS)/detect_v_spoiled/logfile.txt
+	@echo "proofs: pass"
+
+# outputs of every bench run with the fold parity leaving reset at 1, against the RTL, at about 30
+# minutes outside make signoff; a sed script of tests/cases given as CASE spoils the copy further,
+# and CASE=tests/cases/rtl_hold_lost.sed must fail
+parity-phase:
+	tests/run_parity_phase.sh $(BUILD) $(CASE)
 
 # spoiled inputs of the metal-only ECO's own reports, on its database; run on the ECO's build
 .PHONY: metal-cases
