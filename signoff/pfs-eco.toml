@@ -131,3 +131,21 @@ command = "make eco-scan-capture SCAN_NETLIST=build/eco/final/pfs.v THREADS=4"
 says = "scan-capture: FAIL"
 needs = ["build/eco/final/pfs.v"]
 release = true
+
+# faults of the lost-request flag and of a commit against hrst_n. The flag exists only in the patched
+# copy, so these are planted in build/eco itself and need no build step.
+[[fault]]
+patch = "tests/faults/lost_flag_never_cleared.patch"
+fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/lost_flag_kept_through_hrst.patch"
+fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/lost_flag_at_fifteen.patch"
+fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/commit_flags_reset_by_hrst.patch"
+fails = "bench:run/test=hrst,period_ns=10.0"
