@@ -163,7 +163,7 @@ $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 # the start's DEF SHA-256 and the sign-off configuration that freezes the start default to release
 # 1.6's, the lost-request flag on release 1.5's final database
 ECO ?= build/eco
-ECO_PATCHES ?= eco/lost_flag.patch
+ECO_PATCHES ?= eco/lost_flag.patch eco/lost_flag_bench.patch eco/hrst_commit_bench.patch
 ECO_START_SHA256 ?= 1b6797d0ab61aeb584f2103baee2b57b414b955f32de63a54bdb3cbafc957707
 ECO_CONFIG ?= signoff/pfs-eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/pfs-eco
@@ -178,14 +178,16 @@ $(ECO)/sources.stamp: FORCE
 	$(call stamp,$(RTL) $(wildcard tb/*) $(MODEL) $(DESIGN_JSON) $(ECO_PATCHES))
 
 # the copies, and a design description that names them
-# the patches may change the design description too, so its paths are rewritten after them
+# the patches may change the design description too, so its paths are rewritten after them; the
+# model's tests find the committed golden files beside the copy through a link
 $(ECO)/sources.done: $(ECO)/sources.stamp
-	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model $(ECO)/tests
 	mkdir -p $(ECO)/rtl $(ECO)/tb $(ECO)/model
 	cp $(RTL) $(ECO)/rtl/
 	cp tb/* $(ECO)/tb/
 	cp $(MODEL) $(ECO)/model/
 	cp $(DESIGN_JSON) $(ECO)/design.json
+	ln -sfn $(abspath tests) $(ECO)/tests
 	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; done
 	sed -i -e 's|"rtl/|"$(ECO)/rtl/|g; s|"tb/|"$(ECO)/tb/|g; s|"model/|"$(ECO)/model/|g' $(ECO)/design.json
 	touch $@

@@ -33,7 +33,8 @@ checks. Row R8 was worked again for release 1.5 with the bench. Rows E1 to E7 co
 the lost-request flag made in metal on release 1.5's spares, made before the edit from the requirements, the
 specification and the proposal alone. It checked the function of every existing net that the edit uses from its
 driving cone, composed the spares against the patched RTL's next state in every input combination, and worked the
-cycle rules, the clock, reset and scan leaves, the drive of each new load and the sign-off configuration.
+cycle rules, the clock, reset and scan leaves, the drive of each new load and the sign-off configuration. Row E8 is
+a fault that a bench probe found while the flag's runs were written.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -652,3 +653,12 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - Both checks are in the procedure; distances in the record are in x plus y.
      - ECO script, make eco-start
+   * - E8
+     - Two status requests taken back to back within 7 hclk cycles after ``hrst_n`` rises are both dropped, with no
+       packet and no lost-request flag (a probe gave 0 of 2 answered with 0 to 6 idle cycles, 2 of 2 from 7 on). The
+       sample side holds its copy of the request toggle at its reset value for 15 sclk cycles after the clear and
+       then sees only the toggle's parity. This breaks the rule that each request is answered.
+     - serious
+     - Not mended: it needs an RTL change beyond release 1.6's metal-only scope. Vanilla-PFS interface, section
+       Ordering, states the outcome as a known fault, and the README lists it as open.
+     - none; the probe is not in the bench, because it fails

@@ -433,6 +433,11 @@ Ordering
        after the reset is answered, with the counts that the reset left
    * - status request against ``hrst_n``
      - every request not yet answered is dropped, and a status packet that is leaving is cut without a trailer
+   * - status requests just after a reset ends
+     - a known fault of releases 1.5 and 1.6. For 15 sclk cycles after the sample domain sees a reset of either
+       domain end (7 hclk cycles at 10 and 20 ns) the sample domain ignores the request toggle and then compares it
+       with its reset value, so of the status requests taken in that window only their count's parity remains: one
+       is answered, two are dropped with no packet and no lost-request flag. Requests taken later are answered
    * - commit against ``srst_n``
      - the reset undoes every commit, acknowledged or not. The block is left unarmed without a phase model, and
        the scale set is copied again from the register file when the reset ends. A commit that waits for its

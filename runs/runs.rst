@@ -458,3 +458,30 @@ SIGNOFF_FLAGS=--record``.
      - 16 edges
      - 0 (21 false router markers)
      - 503,676
+   * - ``metal-1.rst``, first edit, x1 decode nets out to group 43
+     - ``c14e14b`` with the edit in the working tree
+     - metal-only ECO routed, tool's extraction
+     - +0.372
+     - 0
+     - +0.139 (ff)
+     - unchanged
+     - 0 new router markers; 2 nets over the slew limit
+     -
+   * - ``metal-1.rst``, second edit, one x1 decode net
+     - ``c14e14b`` with the edit in the working tree
+     - metal-only ECO routed, tool's extraction
+     - +1.033
+     - 0
+     - +0.139 (ff)
+     - unchanged
+     - 0 new router markers; 3 nets over the slew limit
+     -
+   * - ``metal-1.rst``, kept edit
+     - ``a9bff96``
+     - metal-only ECO routed, sign-off's frozen, equiv, rtl, slack and electrical checks
+     - +1.152 (func, sign-off)
+     - 0
+     - +0.134 (ff, sign-off)
+     - unchanged
+     - 0 new router markers
+     - 503,676 (no cell added)
