@@ -766,3 +766,81 @@ Findings
   and takes the pair cycles of its model in its place.
 - With no reset, ``parity`` starts unknown in a four-state simulation and every run of the bench fails, while
   ``make xcheck`` passes, because no sample enters in its runs.
+
+Release 1.6
+-----------
+
+The sign-off's mutant check ran on the patched copy of the RTL, with the bench of ``eco/lost_flag_bench.patch`` and
+``eco/hrst_commit_bench.patch``, in a partial run (``signoff run signoff/pfs-eco.toml --only mutants``, 1,018 s on
+the bench before its patches, and again with them). Both gave 28 of 30 over all modules and 19 of 20 in control
+logic. The draw put no mutant in the flag's logic, so the flag has no survivor to answer, and its four faults stand
+in for mutants there (``lost_flag_never_cleared``, ``lost_flag_kept_through_hrst``, ``lost_flag_at_fifteen`` and
+``commit_flags_reset_by_hrst``, each caught by the run named in ``signoff/pfs-eco.toml``). The survivors are release
+1.5's three, with their reasons: ``take_x`` inverted in the detector, ``status_req_s`` without reset and stage 0's
+``position[1]`` inverted.
+
+Survivors of release 1.5 settled by proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two of the three survivors that release 1.5 answered by argument now have proofs, which ``make proofs`` runs in
+``make signoff``. Each proof must pass and each spoiled copy must fail on the compared outputs, so an undecided proof
+fails the target. The third has a comparison at the ports.
+
+``u_sclear_sync.sync_out`` without reset is proved on a miter of the synchronizer and its copy without the reset
+branch (``tests/proofs/sclear_sync.sby``). Each side drives its own copy of the hclk readers of ``sclear_h``
+(``pfs_config_cdc``, the profile FIFO and ``pfs_profile_tx``), and the reset synchronizers are shared. Both clocks,
+both resets and the readers' other inputs are free, with ``test_mode`` and ``scan_en`` low. Registers start at zero
+except the mutated one, which starts free. The invariant holds the readers' registers equal and lets the two
+synchronizer outputs differ only while ``hrst_local_n`` is low. The proof assumes that the mutant loads its first
+stage at every hclk edge, during the reset too, which is what a lost reset branch does.
+
+V bit 31 changes ``d_v`` only for a shifted V from 2^31 to 2^31 + 2^23 at ``DET_SHIFT`` 0. A lemma, proved with the
+detector's own partial products, shows that two vectors shorter than 27,453 give a cross product below 2^30
+(``tests/proofs/detect_v.sby``). With it the miter of the V register and the mutant's passes. The lemma fails when
+only each part is bounded by 27,453, so the bound that matters is the length of a vector, and that bound still rests
+on the reasoning of Vanilla-PFS specification, section Widths.
+
+``parity`` without reset has no proof, because the miter would need the memories and an invariant that relates two
+lane pipelines running one cycle apart. ``make parity-phase`` runs every run of the bench on the RTL and on a copy
+whose parity leaves reset at 1, the phase that the mutant takes after a reset of odd length, and compares a signature
+of ``host_in_ready`` and the outbound stream taken at every falling edge of either clock. All twelve runs gave the
+same signature, and the spoiled copy ``rtl_hold_lost.sed`` differed in eleven. It does not mix the two phases over
+several sample-domain resets in one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - engine
+     - result
+     - time
+   * - sclk-reset synchronizer
+     - smtbmc with yices, k-induction of depth 8, both clocks modelled
+     - pass
+     - 2 s
+   * - spoiled: output held through the reset
+     - bounded check
+     - fails at step 15
+     - 3 s
+   * - cross product lemma
+     - smtbmc with z3
+     - pass
+     - 15 s
+   * - lemma with each part bounded only
+     - smtbmc with z3
+     - fails
+     - under 1 s
+   * - V bit 31
+     - smtbmc with z3, k-induction of depth 8
+     - pass
+     - 36 s
+   * - spoiled: bit 23 stuck
+     - bounded check
+     - fails at step 6
+     - 36 s
+   * - parity phase, 12 runs
+     - Verilator, both copies
+     - same outputs
+     - 30 min 36 s, mostly the two builds
+
+The proofs model the clock gate cell as its latch and AND gate, not by the kit's model.
