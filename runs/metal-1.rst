@@ -113,7 +113,8 @@ to met4.
 Timing through the new cells
 ----------------------------
 
-On the sign-off's extracted parasitics of the same database (``make eco-new-paths``):
+On the sign-off's extracted parasitics of the same database (``make eco-new-paths`` after the record run of
+``30ad2cd``, whose ECO DEF has the same SHA-256, ``b725aa486fa3acb8...``):
 
 .. list-table::
    :header-rows: 1
@@ -146,4 +147,5 @@ clock report gave sclk skew 0.431 ns and insertion 3.412 ns, as release 1.5, wit
 scan flush passed with chain 4 at 1,081 flip-flops, and the capture test passed with the spare compared as
 ``u_fold.status_lost``. The product rules gave 0, 0 and 0. ``make eco-metal-cases`` saw the spare check fail with a
 used spare left off the list, with an unknown spare on it and with the lower arm's groups removed, and the capture
-test fail without the register's name.
+test fail without the register's name. The release run repeated all of these (``runs/release-7.rst``), and its
+gatesim check ran the bench, the flag's runs included, on the edited netlist.

@@ -485,3 +485,12 @@ SIGNOFF_FLAGS=--record``.
      - unchanged
      - 0 new router markers
      - 503,676 (no cell added)
+   * - ``release-7.rst``
+     - ``30ad2cd`` (record), release ``255052f``
+     - whole sign-off of the metal-only ECO, PASS
+     - +1.098 (shift), +1.152 (func)
+     - 0
+     - +0.134 (ff)
+     - 16 edges (release 1.5's)
+     - 0 (21 false router markers)
+     - 503,676
