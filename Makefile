@@ -10,7 +10,7 @@ SYNTH_EFFORT ?= medium
 PLACE_SEED ?=
 PYTHON_EXE ?= python3
 SIGNOFF_FLAGS ?=
-ECO_EDIT ?= eco/lost_flag.edit
+ECO_EDIT ?=
 METAL_ECO := $(and $(ECO_START),$(ECO_EDIT))
 SIM_DIR ?= build/sim
 SCAN_NETLIST ?= $(SIM_DIR)/placed.v
@@ -159,13 +159,15 @@ $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 # a functional ECO is made on the routed database of a release, which the stages above rebuild
 # from the unchanged RTL and scripts. Its RTL and bench changes are patches, applied to copies in
 # the ECO's build folder, and its stages run in a make of their own on that folder, with ECO_START
-# naming the start's build; from its routed database on, the stages above serve both. The patches,
-# the start's DEF SHA-256 and the sign-off configuration that freezes the start default to release
-# 1.6's, the lost-request flag on release 1.5's final database
+# naming the start's build; from its routed database on, the stages above serve both. An ECO names
+# its patches, the start's DEF SHA-256, its edit file (a metal-only ECO) and the sign-off
+# configuration that freezes the start; none is set here, since release 1.7 is laid out anew.
+# Release 1.6's, the lost-request flag on release 1.5's final database, are kept as a record in
+# eco/release-1.6 and build from the commit that the README names
 ECO ?= build/eco
-ECO_PATCHES ?= eco/lost_flag.patch eco/lost_flag_bench.patch eco/hrst_commit_bench.patch
-ECO_START_SHA256 ?= 1b6797d0ab61aeb584f2103baee2b57b414b955f32de63a54bdb3cbafc957707
-ECO_CONFIG ?= signoff/pfs-eco.toml
+ECO_PATCHES ?=
+ECO_START_SHA256 ?=
+ECO_CONFIG ?=
 ECO_SIGNOFF_OUT ?= build/signoff/pfs-eco
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=$(ECO)/design.json \
 	SIM_DIR=$(ECO)/sim SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_START=$(BUILD) ECO_EDIT=$(ECO_EDIT)
@@ -293,27 +295,24 @@ spare-reach: $(SPARE_DB)
 	PFS_SPARE_DB=$(abspath $(SPARE_DB)) PFS_SPARE_CASE=$(CASE) PFS_SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED))) \
 		$(layout) tests/spare_reach.tcl
 
-# the whole sign-off of release 1.6 from the committed files: release 1.5's base rebuilt to GDS and
-# checked by its DEF SHA-256, the metal-only ECO made on it with the patched sources, the sign-off
-# command on the ECO's configuration, then the project's own reports on the ECO's database and
-# sources; the spoiled inputs that need a placed or final base run on the base. Every step runs,
-# and any failure fails the target
+# the whole sign-off from the committed files: the layout rebuilt to GDS and its hand-off views, the
+# sign-off command on the product's configuration, then the project's own reports on the final
+# database, netlist and RTL. Every step runs, and any failure fails the target
 SLOW_PERIOD_NS ?= 12.8
 .PHONY: bench-slow
-signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds eco-build
+signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	@failed=""; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
-	$(ECO_MAKE) rules || failed="$$failed rules"; \
-	$(ECO_MAKE) clock-report || failed="$$failed clock-report"; \
-	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO)/final/pfs.v || failed="$$failed scan-shift"; \
-	$(ECO_MAKE) scan-capture SCAN_NETLIST=$(ECO)/final/pfs.v || failed="$$failed scan-capture"; \
-	$(ECO_MAKE) xcheck || failed="$$failed xcheck"; \
-	$(ECO_MAKE) zero-count || failed="$$failed zero-count"; \
-	$(ECO_MAKE) fold-bounds || failed="$$failed fold-bounds"; \
-	$(ECO_MAKE) bench-8 || failed="$$failed bench-8"; \
-	$(ECO_MAKE) bench-slow || failed="$$failed bench-slow"; \
-	$(ECO_MAKE) spare-reach || failed="$$failed spare-reach"; \
-	$(ECO_MAKE) metal-cases || failed="$$failed metal-cases"; \
+	signoff run signoff/pfs.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory rules || failed="$$failed rules"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(BUILD)/final/pfs.v || failed="$$failed scan-capture"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory zero-count || failed="$$failed zero-count"; \
+	$(MAKE) --no-print-directory fold-bounds || failed="$$failed fold-bounds"; \
+	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
+	$(MAKE) --no-print-directory bench-slow || failed="$$failed bench-slow"; \
+	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
 	$(MAKE) --no-print-directory proofs || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
 	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \

@@ -67,7 +67,7 @@
       "+test=gaps +period_ns=10.0",
       "+test=alternation +period_ns=10.0",
       "+test=commit +period_ns=10.0",
-      "+test=arm_count +period_ns=10.0",
+      "+test=arm_count +then=lost_request +period_ns=10.0",
       "+test=srst +period_ns=10.0",
       "+test=hrst +period_ns=10.0",
       "+test=backpressure +period_ns=10.0",

@@ -27,9 +27,11 @@ specification, section Metal-only ECO).
    * - ``metal.tcl``
      - metal-only
      - spares connected by an edit file, touched nets routed with every other net held, the result checked
-   * - ``lost_flag.edit``, ``lost_flag.patch``, ``*_bench.patch``
+   * - ``release-1.6/``
      - metal-only
-     - release 1.6, the lost status request flag on release 1.5's spares
+     - record of release 1.6, the lost status request flag on release 1.5's spares: its edit file and patches,
+       which release 1.7 took into the RTL and no longer applies. Release 1.6 builds from its own commit, which
+       the README names
 
 Metal-only ECO
 --------------

@@ -327,12 +327,12 @@ def profile_packet(number, first, fft_shift, det_shift, folded, skipped, alterna
     return packet
 
 
-def status_packet(counter, armed, running, waiting, valid, reason, rejected, bad_packets):
+def status_packet(counter, armed, running, waiting, valid, reason, rejected, bad_packets, lost=0):
     return [0x2 << 28,
             counter & MASK32,
             ((counter >> 32) & 0xFFFF) | (armed << 16) | (running << 17) | (waiting << 18) | (valid << 19)
             | ((reason & 0xF) << 20) | (min(rejected, 0xFF) << 24),
-            min(bad_packets, 0xFFFF)]
+            min(bad_packets, 0xFFFF) | ((lost & 1) << 16)]
 
 
 # inbound packets

@@ -556,6 +556,13 @@ class PacketTest(unittest.TestCase):
         packet = model.status_packet((0x1234 << 32) | 0x89ABCDEF, 1, 0, 1, 1, 2, 300, 70000)
         self.assertEqual(packet, [0x20000000, 0x89ABCDEF, 0xFF2D1234, 0xFFFF])
 
+        # lost-request flag, alone and beside a saturated bad-packet count
+        flagged = model.status_packet(0, 0, 0, 0, 0, 0, 0, 0, lost=1)
+        self.assertEqual(flagged, [0x20000000, 0, 0, 0x10000])
+        flagged = model.status_packet(5, 0, 1, 0, 1, 1, 3, 70000, lost=1)
+        self.assertEqual(flagged[3], 0x1FFFF)
+        self.assertEqual(model.status_packet(5, 0, 1, 0, 1, 1, 3, 70000)[3], 0xFFFF)
+
     def test_inbound(self):
         self.assertEqual(model.write_packet(0x004, model.register_words(0x0123456789ABCDEF, 4)),
                          [0x1004, 0xCDEF, 0x89AB, 0x4567, 0x0123])

@@ -11,12 +11,12 @@ synth = "$build/synth.v"
 def = "$build/final/pfs.def"
 gds = "$build/final/pfs.gds"
 
-# release 1.3, the 100 MHz speed grade in release 1.2's footprint
+# release 1.7, an all-layer revision in release 1.2's footprint, as releases 1.3 to 1.5 were
 # the footprint DEF holds release 1.2's outline, rows and pins, from tests/footprint_def.py
 [frozen]
 start = "tests/cases/release_1_2_footprint.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "release 1.3 replaces release 1.2 in place on the chip, so the die, the core, every pin's shape and layer and the order of the pins on each edge stay release 1.2's; the inside of the footprint is laid out anew"
+reason = "release 1.7 replaces release 1.2's footprint in place on the chip, as releases 1.3 to 1.6 did, so the die, the core, every pin's shape and layer and the order of the pins on each edge stay release 1.2's; the inside of the footprint is laid out anew"
 
 # the grade's period; the locked limits allow up to 12.8 ns
 [[goal]]
@@ -96,9 +96,30 @@ fails = "bench:run/test=workload,period_ns=10.0"
 patch = "tests/faults/scale_copy_dropped.patch"
 fails = "bench:run/test=srst,period_ns=10.0"
 
+# the gates' test pins are rewired in the final netlist, which the capture test reads; planted in
+# the RTL, the fault would reach the synthesized reference as well, and both sides of the compare
+# would agree
 [[fault]]
-patch = "tests/faults/gate_on_test_mode.patch"
-build = "make place THREADS=4"
-command = "make scan-capture THREADS=4"
+name = "gate_on_test_mode"
+build = "sed -i -f tests/cases/scan_capture_gates_on_test_mode.sed build/pfs/final/pfs.v"
+command = "make scan-capture SCAN_NETLIST=build/pfs/final/pfs.v THREADS=4"
 says = "scan-capture: FAIL"
+needs = ["build/pfs/final/pfs.v"]
 release = true
+
+# faults of the lost-request flag, of release 1.6, and of a commit against hrst_n
+[[fault]]
+patch = "tests/faults/lost_flag_never_cleared.patch"
+fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/lost_flag_kept_through_hrst.patch"
+fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/lost_flag_at_fifteen.patch"
+fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/commit_flags_reset_by_hrst.patch"
+fails = "bench:run/test=hrst,period_ns=10.0"

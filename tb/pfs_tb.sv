@@ -623,6 +623,9 @@ module pfs_tb;
     int  last_rejected = -1;
     int  last_bad = -1;
     int  bad_since_status = 0;
+    bit  lost_expected = 1'b0;
+    int  status_lost = 0;
+    int  lost_reports = 0;
 
     function automatic longint counter_now();
         return epoch.spectrum_count();
@@ -665,6 +668,18 @@ module pfs_tb;
         request_status();
         wait_for_status(answers + 1);
     endtask
+
+    // a request that finds 15 unanswered ones is lost if all of them wait in the sample domain. That is known
+    // only in the middle of a profile packet, where none can be taken and the trailer is still far off.
+    function automatic void lose_status_request();
+        if (packet_words.size() < 64 || packet_words.size() > PROFILE_WORDS - 64 || packet_words[0][31:28] != 4'h1) begin
+            fail($sformatf("bench set-up: a status request meets %0d unanswered ones outside a profile packet",
+                           status_requests.size()));
+        end
+        status_lost++;
+        lost_expected = 1'b1;
+        note("status request lost, 15 waiting");
+    endfunction
 
     task automatic wait_for_status(input int answers);
         int waited;
@@ -752,6 +767,7 @@ module pfs_tb;
             end
             if (monitor_armed) hrst_since_profile = 1'b1;
             status_requests.delete();
+            lost_expected = 1'b0;
             status_kept_for_cut = 1'b0;
             srst_hit_packet = 1'b0;
         end else if (monitor_armed) begin
@@ -793,6 +809,7 @@ module pfs_tb;
         pps_zero_expected = 1'b0;
         srst_assert_time = $realtime;
         srst_cut_words = packet_words.size();
+        lost_expected = 1'b0;
         if (packet_words.size() > 0) srst_hit_packet = 1'b1;
 
         // every status request whose packet is not leaving is dropped
@@ -828,6 +845,9 @@ module pfs_tb;
                     if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1 && srst_n !== 1'b1) begin
                         status_dropped++;
                         note("status request taken after srst_n fell, dropped");
+                    end else if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1
+                                 && status_requests.size() >= 15) begin
+                        lose_status_request();
                     end else if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1) begin
                         status_request_t request;
                         request.counter_low = counter_now();
@@ -928,6 +948,7 @@ module pfs_tb;
         int reason;
         int rejected;
         int bad;
+        logic lost;
         status_request_t request;
         bit kept;
         if (cut) return;
@@ -976,8 +997,9 @@ module pfs_tb;
         reason = packet_words[2][23:20];
         rejected = packet_words[2][31:24];
         bad = packet_words[3][15:0];
-        note($sformatf("status: counter %0d armed %0d running %0d waiting %0d valid %0d reason %0d rejected %0d bad %0d",
-                       counter, armed, running, waiting, valid, reason, rejected, bad));
+        lost = packet_words[3][16];
+        note($sformatf("status: counter %0d armed %0d running %0d waiting %0d valid %0d reason %0d rejected %0d bad %0d lost %0d",
+                       counter, armed, running, waiting, valid, reason, rejected, bad, lost));
         if (counter < request.counter_low - 4 || counter > counter_now() + 2) begin
             fail($sformatf("status spectrum counter %0d outside %0d to %0d", counter, request.counter_low - 4,
                            counter_now() + 2));
@@ -1003,6 +1025,10 @@ module pfs_tb;
             if (expected > 65535) expected = 65535;
             if (bad != expected) fail($sformatf("status bad packets %0d, expected %0d", bad, expected));
         end
+        if (lost !== lost_expected) fail($sformatf("status lost-request flag %0d, expected %0d", lost, lost_expected));
+        if (packet_words[3][31:17] !== '0) fail($sformatf("status word 3 is %08h, with bits above 16 set", packet_words[3]));
+        if (lost_expected) lost_reports++;
+        lost_expected = 1'b0;
         last_rejected = rejected;
         last_bad = bad;
         rejects_since_status = 0;
@@ -2471,7 +2497,10 @@ module pfs_tb;
 
     task automatic run_hrst();
         int written;
+        longint count;
+        realtime taken;
         logic [15:0] data[$];
+        logic [15:0] words[$];
         bit [2*CHANNELS-1:0] reached;
 
         // an idle block stays idle through a host domain reset
@@ -2518,6 +2547,31 @@ module pfs_tb;
         phase_name = "after hrst";
         wait_profiles(2);
         if (epoch.models.size() != 2 || epoch.spectrum_count() < watch_load) fail("phase model committed after hrst_n never loaded");
+
+        // a commit whose last word is taken 3.3 sclk cycles before hrst_n falls takes effect, and the status
+        // packet after the reset shows its phase model waiting
+        phase_name = "commit against hrst";
+        write_configuration(random_model(), registers[12'h010], registers[12'h011], 8);
+        count = counter_now() + 30;
+        words = '{16'h2001, 16'(count), 16'(count >> 16), 16'(count >> 32)};
+        send_packet(words);
+        taken = $realtime - DRIVE_DELAY_NS;
+        epoch.models.push_back(model_from_registers(count));
+        #(taken + 3.3 * sclk_period_ns - $realtime);
+        hrst_n = 1'b0;
+        hrst_counter_low = counter_now();
+        last_rejected = -1;
+        last_bad = -1;
+        reason_expected = -1;
+        repeat (3) @(posedge hclk);
+        @(negedge hclk);
+        hrst_n = 1'b1;
+        hrst_counter_high = counter_now();
+        check_status(0, 1, 1, 1);
+        phase_name = "after hrst";
+        while (counter_now() < count + 4) @(posedge sclk);
+        check_status(0, 1, 0, 1);
+        wait_profiles(1);
 
         // the first sub-integration after arming, aborted a few spectra in
         phase_name = "hrst first";
@@ -2714,6 +2768,63 @@ module pfs_tb;
         end
         if (status_truncated != truncated + 1) fail("status packet leaving at srst_n not closed by a truncated trailer");
         check_status(0, 0, 0, 0);
+    endtask
+
+    // lost status requests
+    // a burst from word 1000 of a profile packet lands in the middle of its dump, where no request is taken
+    task automatic request_behind_dump(input int count, input int lost);
+        int lost_before;
+        lost_before = status_lost;
+        wait_packet_words(1000);
+        request_status_burst(count);
+        if (status_lost != lost_before + lost) begin
+            fail($sformatf("bench set-up: %0d of %0d status requests lost behind the dump, meant %0d",
+                           status_lost - lost_before, count, lost));
+        end
+    endtask
+
+    task automatic run_lost_request();
+        int answers;
+        int reports;
+        standard_start(16, 0, 4'b0101, 9);
+
+        // fifteen can wait
+        phase_name = "fifteen behind a dump";
+        answers = status_answers;
+        request_behind_dump(15, 0);
+        wait_for_status(answers + 15);
+
+        // the flag goes out in the first answer after the trailer, and the second one is clear
+        phase_name = "two lost behind a dump";
+        answers = status_answers;
+        reports = lost_reports;
+        request_behind_dump(17, 2);
+        wait_for_status(answers + 15);
+        if (lost_reports != reports + 1) fail("bench set-up: no status packet reported the lost requests");
+
+        // srst_n in the same dump clears the flag with the waiting requests
+        phase_name = "lost, then srst";
+        request_behind_dump(16, 1);
+        repeat (50) @(posedge hclk);
+        pulse_srst(4);
+        wait_packet_words_gone();
+        check_status(0, 0, 0, 0);
+        arm(0);
+
+        // and so does hrst_n, whose status request in the first cycle after it must find the flag clear
+        phase_name = "lost, then hrst";
+        request_behind_dump(16, 1);
+        repeat (50) @(posedge hclk);
+        pulse_hrst(3);
+        if (cut_packets == 0) fail("bench set-up: hrst_n did not cut the profile packet");
+
+        // a loss after the reset is reported again
+        phase_name = "lost after hrst";
+        answers = status_answers;
+        reports = lost_reports;
+        request_behind_dump(16, 1);
+        wait_for_status(answers + 15);
+        if (lost_reports != reports + 1) fail("bench set-up: no status packet reported the lost request");
     endtask
 
     // clamp flags
@@ -3062,6 +3173,7 @@ module pfs_tb;
             "zero_saturation": run_zero_saturation();
             "fold_bounds": run_fold_bounds();
             "clamp": run_clamp();
+            "lost_request": run_lost_request();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
