@@ -52,8 +52,8 @@ legalized, and no repair command runs.
      - the edit file
    * - ``PFS_RESULTS``
      - the ECO's build folder, which receives ``final/pfs.odb``, ``final/pfs.def``, ``final/pfs.v``,
-       ``eco_nets.txt`` (the routed nets), ``eco_cells.txt`` (the spares used) and ``eco_registers.txt`` (each
-       spare flip-flop with the register that it becomes)
+       ``eco_nets.txt`` (the routed nets), ``eco_cells.txt`` (the spares used, diodes included) and
+       ``eco_registers.txt`` (each spare flip-flop with the register that it becomes)
    * - ``PFS_FLOW``
      - the ``flow`` folder, whose loading and clock-trunk scripts are sourced
    * - ``PFS_METAL_CASE``
@@ -65,7 +65,8 @@ Edit file
 ~~~~~~~~~
 
 Plain text, one statement per line, with ``#`` starting a comment. A ``spare`` statement opens the entry of one
-spare, and the ``pin`` and ``load`` statements after it belong to that spare.
+spare, and the ``pin`` and ``load`` statements after it belong to that spare. A ``diode`` statement stands alone and
+can appear anywhere in the file.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,9 @@ spare, and the ``pin`` and ``load`` statements after it belong to that spare.
      - the input pin leaves its net and joins the spare's output
    * - ``register NAME``
      - the spare, a flip-flop, becomes the register ``NAME`` of the patched RTL
+   * - ``diode INSTANCE NET``
+     - the open diode ``spare_g<group>_diode_0`` of the base layout joins ``NET``, which the edit routes: a spare's
+       output net, or a net that a ``pin`` or ``load`` statement takes a pin to or from
 
 The spare's output net is new and named ``<spare>_<output pin>``. Inputs that no ``pin`` statement names stay on
 their tie nets. An inverter put into an existing net, for example, takes its input from the net and the chosen
@@ -103,13 +107,46 @@ other word. After the database is read, the script refuses a spare that is missi
 used, a net or pin that does not exist, a load that is not an input, and a touched net that is a supply net or a
 clock trunk.
 
+The diode protects a net whose new wiring breaks an antenna rule, and should be taken from the group nearest the
+input that breaks it. Its ``DIODE`` pin joins the net before routing, so the pin is routed with the net's other pins
+and the antenna check counts the diode's diffusion area with the net's. A diode on a net that the edit does not
+route is refused, because every such net is held. The script refuses a diode statement in these cases:
+
+.. list-table:: Diode refusals
+   :header-rows: 1
+
+   * - input
+     - message
+   * - a statement without its net
+     - ``line N: a diode takes a spare diode and the net that it protects``
+   * - the diode named twice
+     - ``line N: diode NAME named twice``
+   * - the diode also named by a ``spare`` statement
+     - ``NAME is named as a spare and as a diode``
+   * - an instance outside the spare groups
+     - ``NAME is not a spare diode``
+   * - a spare diode that the layout does not have
+     - ``no spare diode NAME, and a metal-only ECO adds no cell``
+   * - a spare of another master
+     - ``NAME is MASTER, not a spare diode``
+   * - a diode already on a net
+     - ``diode NAME is not free, DIODE is on NET``
+   * - a net that does not exist
+     - ``no net NET for the diode NAME``
+   * - a supply net
+     - ``NET is a supply net, which takes no diode``
+   * - a clock trunk
+     - ``NET is a clock trunk, which keeps its route and takes no diode``
+   * - a net that the edit does not route
+     - ``NET is not routed by the edit, and a diode on it would reroute a held net``
+
 Routing
 ~~~~~~~
 
 Every other routed net is made special for the run, with its wiring copied as special wires, because the router
 rips up and touches up the neighbours of the nets that it routes but never moves special wiring. A net with li1,
-met1 or met2 metal within 1.5 um of a connected spare is left free, because held metal could shut in the spare's
-open output, and the router may move it. The clock trunks are always held, and their double spacing is kept by
+met1 or met2 metal within 1.5 um of a connected spare or diode is left free, because held metal could shut in the
+spare's open output or the diode's pin, and the router may move it. The clock trunks are always held, and their double spacing is kept by
 temporary blockages round their met3 and met4 shapes. The touched nets are then routed by incremental global
 routing and detailed routing on met1 to met4, with the settings of the global route stage, and the held nets are
 restored.
@@ -143,10 +180,10 @@ Every check runs and prints its finding, and the run stops without writing if an
    * - the router's markers against those of the start
      - ``N new router markers``
 
-A metal-only ECO adds no diode, so an antenna violation is mended by a nearer spare, not by repair. The touched
-nets' wiring and the neighbours that the router moved are listed in the log. The log ends with each scene's slack
-and the setup and hold slack through each spare used, on parasitics extracted by the tool after the database is
-written.
+An antenna violation is mended by a spare diode on the net or by a nearer spare, never by repair, which would add
+cells. The touched nets' wiring and the neighbours that the router moved are listed in the log. The log ends with
+each scene's slack and the setup and hold slack through each spare used, on parasitics extracted by the tool after
+the database is written.
 
 Procedure
 ~~~~~~~~~
@@ -173,7 +210,6 @@ pin of its own net, so the li1 mask stays as the cells draw it.
 Known limits
 ~~~~~~~~~~~~
 
-- The group's diode is not yet a statement of the edit file. No net of release 1.6 needed one.
 - The held-wiring code repeats that of ``route.tcl``, which stays as release 1.2 used it.
 - The project's equivalence target is made for the placed netlist. On a final netlist it ended without an
   answer, because the clock tree's cloned gates have no partner in the RTL, so the edited netlist is judged by

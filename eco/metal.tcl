@@ -12,6 +12,7 @@ set masters [dict create]
 set registers [dict create]
 set spare_pins [dict create]
 set spare_loads [dict create]
+set diodes [dict create]
 set spare ""
 set line_number 0
 set file [open $::env(PFS_METAL_EDIT)]
@@ -46,6 +47,12 @@ foreach line [split [read $file] \n] {
             if {[dict exists $registers $spare]} { error "$where: register of $spare named twice" }
             dict set registers $spare [lindex $words 1]
         }
+        diode {
+            if {[llength $words] != 3} { error "$where: a diode takes a spare diode and the net that it protects" }
+            lassign $words - name net
+            if {[dict exists $diodes $name]} { error "$where: diode $name named twice" }
+            dict set diodes $name $net
+        }
         load {
             if {$spare eq ""} { error "$where: a load before any spare" }
             if {[llength $words] != 2 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1]]} { error "$where: a load is one INSTANCE/PIN" }
@@ -59,6 +66,9 @@ foreach line [split [read $file] \n] {
 }
 close $file
 if {![dict size $masters]} { error "metal: the edit file names no spare" }
+foreach name [dict keys $diodes] {
+    if {[dict exists $masters $name]} { error "metal: $name is named as a spare and as a diode" }
+}
 
 set stage_input $::env(PFS_METAL_START)
 source $::env(PFS_FLOW)/load.tcl
@@ -180,8 +190,30 @@ foreach name [dict keys $touched] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { error "metal: $name is a supply net" }
     if {[dict exists $trunks $name]} { error "metal: $name is a clock trunk, which keeps its route" }
 }
+
+# diodes
+# a diode joins only a net that the edit routes anyway, since every other net is held
+set diode_plan {}
+dict for {name net_name} $diodes {
+    if {![regexp {^spare_g[0-9]+_} $name]} { error "metal: $name is not a spare diode" }
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} { error "metal: no spare diode $name, and a metal-only ECO adds no cell" }
+    set master [[$inst getMaster] getName]
+    if {$master ne "sky130_fd_sc_hd__diode_2"} { error "metal: $name is $master, not a spare diode" }
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net ne "NULL"} { error "metal: diode $name is not free, DIODE is on [$net getName]" }
+    if {$net_name ni $output_nets} {
+        set net [find_net $net_name]
+        if {$net eq "NULL"} { error "metal: no net $net_name for the diode $name" }
+        set net_name [$net getName]
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { error "metal: $net_name is a supply net, which takes no diode" }
+        if {[dict exists $trunks $net_name]} { error "metal: $net_name is a clock trunk, which keeps its route and takes no diode" }
+        if {![dict exists $touched $net_name]} { error "metal: $net_name is not routed by the edit, and a diode on it would reroute a held net" }
+    }
+    lappend diode_plan [list $inst $net_name]
+}
 set eco_nets [concat [dict keys $touched] $output_nets]
-puts "metal: [llength $plan] spares, [llength $eco_nets] nets to route: $eco_nets"
+puts "metal: [llength $plan] spares, [llength $diode_plan] diodes, [llength $eco_nets] nets to route: $eco_nets"
 
 # start state
 # every cell's master, place and status, the supply wiring, every other net's wiring and pins, and
@@ -307,7 +339,7 @@ puts "metal: [dict size $cells_before] cells, [llength $markers_before] router m
 # Clock trunks are always held.
 set margin [expr {round(1.5 * $micron)}]
 set clear {}
-foreach entry $plan {
+foreach entry [concat $plan $diode_plan] {
     set box [[lindex $entry 0] getBBox]
     lappend clear [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
@@ -413,6 +445,12 @@ foreach entry $plan {
         puts "metal: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$old getName] to [$target getName]"
     }
 }
+foreach entry $diode_plan {
+    lassign $entry inst name
+    if {[$inst isDoNotTouch]} { lappend kept $inst; $inst setDoNotTouch 0 }
+    [$inst findITerm DIODE] connect [$block findNet $name]
+    puts "metal: [$inst getName]/DIODE joins $name"
+}
 foreach object $kept { $object setDoNotTouch 1 }
 
 foreach name $eco_nets {
@@ -517,9 +555,15 @@ if {[llength $li1_before] || [llength $li1_after]} {
 set found [clock_trunks::check $block [clock_trunks::trace $block] [clock_trunks::bands $block]]
 foreach item $found { fault [lindex $item 2] }
 
-# a metal-only ECO adds no diode, so an antenna violation asks for another spare
+# antennas
+# a violation is mended by a spare diode on the net or by a nearer spare, never by repair, which
+# would add cells
 set antennas [check_antennas -report_file $out/metal_antennas.rpt]
-if {$antennas} { fault "$antennas antenna violations" }
+if {$antennas} {
+    fault "$antennas antenna violations"
+} else {
+    puts "metal: no antenna violations, [llength $diode_plan] spare diodes connected"
+}
 
 set markers_after [markers $out/metal_drc.rpt]
 set new_markers {}
@@ -542,7 +586,7 @@ set file [open $out/eco_nets.txt w]
 puts $file [join $eco_nets \n]
 close $file
 set file [open $out/eco_cells.txt w]
-puts $file [join [lmap entry $plan { [lindex $entry 0] getName }] \n]
+puts $file [join [lmap entry [concat $plan $diode_plan] { [lindex $entry 0] getName }] \n]
 close $file
 set file [open $out/eco_registers.txt w]
 dict for {name register} $registers { puts $file "$name $register" }

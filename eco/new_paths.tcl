@@ -21,6 +21,10 @@ foreach name $cells {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "new paths: no cell $name in the database" }
     set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+        puts $report [format "%-40s %-30s %9s" $name [[$inst getMaster] getName] "no output"]
+        continue
+    }
     set pin [get_pins [string cat $name / [[$output getMTerm] getName]]]
     set paths [find_timing_paths -through $pin -path_delay $delay_type -group_path_count 1]
     if {![llength $paths]} {

@@ -12,12 +12,13 @@ rm -rf "$root"
 source tests/case_verdicts.sh
 
 # the metal-only ECO with an edit file of tests/cases and, for a check after routing, a case that
-# spoils the routed result; the good edit, given as 'made', must write its database
+# spoils the routed result; the good edit, given as 'made', must write its database. A fifth
+# argument starts the edit from another case's database
 metal_case() {
-    local name=$1 edit=$2 case_file=$3 expected=$4
+    local name=$1 edit=$2 case_file=$3 expected=$4 start=${5:-$build/final/pfs.odb}
     local dir=$root/$name
     mkdir -p "$dir"
-    if PFS_METAL_START=$build/final/pfs.odb PFS_METAL_EDIT=$edit PFS_METAL_CASE=$case_file PFS_RESULTS=$dir PFS_FLOW=flow \
+    if PFS_METAL_START=$start PFS_METAL_EDIT=$edit PFS_METAL_CASE=$case_file PFS_RESULTS=$dir PFS_FLOW=flow \
         $LAYOUT eco/metal.tcl > "$dir/metal.log" 2>&1; then
         if [[ $expected == made ]] && [[ -s $dir/final/pfs.def ]]; then
             verdict "$name" 1 "$(grep -m1 '^metal: wiring of' "$dir/metal.log")"
@@ -59,6 +60,19 @@ metal_case metal_pin_strayed tests/cases/metal_spare_pair.txt tests/cases/metal_
 metal_case metal_net_unrouted tests/cases/metal_spare_pair.txt tests/cases/metal_net_unrouted.tcl '^metal: 1 nets left without wiring: spare_g0_inv_0_Y'
 metal_case metal_li1_outside tests/cases/metal_spare_pair.txt tests/cases/metal_li1_outside.tcl '^metal: li1 outside the pins of its net.*'
 metal_case metal_marker_added tests/cases/metal_spare_pair.txt tests/cases/metal_marker_added.tcl '^metal: [0-9]+ new router markers: .*'
+metal_case metal_good_diode tests/cases/metal_spare_pair_diode.txt '' made
+metal_case metal_diode_words tests/cases/metal_diode_words.txt '' 'metal: line [0-9]+: a diode takes a spare diode and the net that it protects'
+metal_case metal_diode_twice tests/cases/metal_diode_twice.txt '' 'metal: line [0-9]+: diode spare_g0_diode_0 named twice'
+metal_case metal_diode_as_spare tests/cases/metal_diode_as_spare.txt '' 'metal: spare_g0_diode_0 is named as a spare and as a diode'
+metal_case metal_diode_not_spare tests/cases/metal_diode_not_spare.txt '' 'metal: ANTENNA_1 is not a spare diode'
+metal_case metal_diode_missing tests/cases/metal_diode_missing.txt '' 'metal: no spare diode spare_g0_diode_1, and a metal-only ECO adds no cell'
+metal_case metal_diode_not_diode tests/cases/metal_diode_not_diode.txt '' 'metal: spare_g0_inv_2 is sky130_fd_sc_hd__inv_4, not a spare diode'
+metal_case metal_diode_used tests/cases/metal_diode_used.txt '' 'metal: diode spare_g0_diode_0 is not free, DIODE is on spare_g0_inv_0_Y' \
+    "$root/metal_good_diode/final/pfs.odb"
+metal_case metal_diode_no_net tests/cases/metal_diode_no_net.txt '' 'metal: no net spare_g0_inv_0_A for the diode spare_g0_diode_0'
+metal_case metal_diode_supply tests/cases/metal_diode_supply.txt '' 'metal: VDD is a supply net, which takes no diode'
+metal_case metal_diode_trunk tests/cases/metal_diode_trunk.txt '' 'metal: clknet_0_sclk is a clock trunk, which keeps its route and takes no diode'
+metal_case metal_diode_untouched tests/cases/metal_diode_untouched.txt '' 'metal: net1422 is not routed by the edit, and a diode on it would reroute a held net'
 capture_case capture_copies_open tests/cases/scan_capture_copies_open.sed '^scan-capture: FAIL, .*case [a-z0-9_]+ has [0-9]+ wrong flops and [0-9]+ wrong clock pins'
 
 finish "final cases"
