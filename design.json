@@ -70,9 +70,9 @@
       "+test=arm_count +then=lost_request +period_ns=10.0",
       "+test=srst +period_ns=10.0",
       "+test=hrst +period_ns=10.0",
-      "+test=backpressure +period_ns=10.0",
+      "+test=reset_requests +period_ns=10.0",
       "+test=status +then=clamp +period_ns=10.0",
-      "+test=phase_edge +period_ns=10.0",
+      "+test=backpressure +then=phase_edge +period_ns=10.0",
       "+test=early_arm +period_ns=10.0"
     ]
   },

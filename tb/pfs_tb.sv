@@ -626,6 +626,8 @@ module pfs_tb;
     bit  lost_expected = 1'b0;
     int  status_lost = 0;
     int  lost_reports = 0;
+    int  status_taken = 0;
+    int  lost_flags_seen = 0;
 
     function automatic longint counter_now();
         return epoch.spectrum_count();
@@ -826,9 +828,15 @@ module pfs_tb;
     logic [15:0] inbound_words[$];
     bit          commit_ready_check = 1'b0;
     int          srst_low_edges = 0;
+    int          srst_fall_edges = 3;
 
+    always @(negedge srst_n) srst_fall_edges = 0;
+
+    // a request taken at the first or second hclk edge after srst_n falls is dropped, even where a short
+    // reset has already ended by then
     always @(posedge hclk) begin
         srst_low_edges = (srst_n === 1'b0) ? srst_low_edges + 1 : 0;
+        if (srst_fall_edges < 3) srst_fall_edges++;
         if (monitor_armed && srst_low_edges > 3 && host_in_ready !== 1'b0) fail("host_in_ready high during srst_n");
         if (hrst_n !== 1'b1) begin
             inbound_words.delete();
@@ -842,7 +850,9 @@ module pfs_tb;
                 inbound_words.push_back(host_in_data);
                 if (host_in_last) begin
                     if (inbound_words[0][15:12] == 4'h2 && inbound_words.size() == 4) commit_ready_check = 1'b1;
-                    if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1 && srst_n !== 1'b1) begin
+                    if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1) status_taken++;
+                    if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1
+                        && (srst_n !== 1'b1 || srst_fall_edges <= 2)) begin
                         status_dropped++;
                         note("status request taken after srst_n fell, dropped");
                     end else if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1
@@ -1028,6 +1038,7 @@ module pfs_tb;
         if (lost !== lost_expected) fail($sformatf("status lost-request flag %0d, expected %0d", lost, lost_expected));
         if (packet_words[3][31:17] !== '0) fail($sformatf("status word 3 is %08h, with bits above 16 set", packet_words[3]));
         if (lost_expected) lost_reports++;
+        if (lost) lost_flags_seen++;
         lost_expected = 1'b0;
         last_rejected = rejected;
         last_bad = bad;
@@ -2827,6 +2838,166 @@ module pfs_tb;
         if (lost_reports != reports + 1) fail("bench set-up: no status packet reported the lost request");
     endtask
 
+    // status requests after a reset of one domain
+    // every request taken after the reset is owed its own packet, and with at most three waiting the
+    // lost-request flag must stay clear
+    localparam int REQUEST_GAPS = 21;
+    localparam int ANSWER_LIMIT_CYCLES = 100;
+    localparam int QUIET_CYCLES = 50;
+
+    task automatic reset_request_case(input bit host, input int length, input int count, input int gap,
+                                      output bit passed);
+        int taken;
+        int dropped;
+        int answers;
+        int packets;
+        int flags;
+        int owed;
+        int waited;
+        realtime last_taken;
+        string text;
+        phase_name = $sformatf("%s %0d cycles, %0d requests from gap %0d", host ? "hrst_n" : "srst_n", length,
+                               count, gap);
+
+        // idle link, and nothing left of the last case
+        waited = 0;
+        while ((packet_words.size() > 0 || host_out_valid === 1'b1) && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (waited == ANSWER_LIMIT_CYCLES) fail("bench set-up: outbound link still busy before the reset");
+        status_requests.delete();
+        lost_expected = 1'b0;
+        taken = status_taken;
+        dropped = status_dropped;
+        answers = status_answers;
+        packets = packets_done;
+        flags = lost_flags_seen;
+
+        // pin low for exactly length cycles of its own clock
+        @(posedge hclk);
+        #(HCLK_PERIOD_NS * 0.37);
+        if (host) begin
+            hrst_n = 1'b0;
+            hrst_counter_low = counter_now();
+            last_rejected = -1;
+            last_bad = -1;
+            reason_expected = -1;
+            #(length * HCLK_PERIOD_NS);
+            hrst_n = 1'b1;
+            hrst_counter_high = counter_now();
+        end else begin
+            force_pol_value = 1'b0;
+            force_idle_cycles = length + 6;
+            force_pol_request = 1'b1;
+            srst_n = 1'b0;
+            armed_expected = 1'b0;
+            running_expected = 1'b0;
+            running_known = 1'b1;
+            first_profile_expected = 1'b0;
+            last_rejected = -1;
+            reason_expected = -1;
+            #(length * sclk_period_ns);
+            srst_n = 1'b1;
+        end
+
+        // requests, each held until it is taken
+        if (gap > 0) begin
+            repeat (gap) @(posedge hclk);
+            #(DRIVE_DELAY_NS);
+        end
+        waited = 0;
+        for (int k = 0; k < count && waited < ANSWER_LIMIT_CYCLES; k++) begin
+            host_in_valid = 1'b1;
+            host_in_data = 16'h3000;
+            host_in_last = 1'b1;
+            waited = 0;
+            do begin
+                @(posedge hclk);
+                waited++;
+            end while (host_in_ready !== 1'b1 && waited < ANSWER_LIMIT_CYCLES);
+            #(DRIVE_DELAY_NS);
+        end
+        host_in_valid = 1'b0;
+        host_in_last = 1'b0;
+        last_taken = $realtime - DRIVE_DELAY_NS;
+
+        // answers, then a quiet spell in which no further packet may start
+        owed = status_taken - taken - (status_dropped - dropped);
+        waited = 0;
+        while (status_answers - answers < owed && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+        repeat (QUIET_CYCLES) @(posedge hclk);
+        while (packet_words.size() > 0 && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+
+        taken = status_taken - taken;
+        dropped = status_dropped - dropped;
+        answers = status_answers - answers;
+        packets = packets_done - packets;
+        flags = lost_flags_seen - flags;
+        passed = taken == count && answers == owed && packets == answers && flags == 0;
+        if (!passed) begin
+            error_count++;
+            text = $sformatf("%s low for %0d %s cycles, %0d requests from %0d idle hclk cycles after the release: ",
+                             host ? "hrst_n" : "srst_n", length, host ? "hclk" : "sclk", count, gap);
+            text = {text, $sformatf("%0d taken, %0d status packets within %0.1f us, lost flag %s", taken, answers,
+                                    ($realtime - last_taken) / 1000.0, flags > 0 ? "set" : "clear")};
+            if (dropped > 0) text = {text, $sformatf(", %0d taken as srst_n fell", dropped)};
+            if (packets != answers) text = {text, $sformatf(", %0d other packets", packets - answers)};
+            if (taken < count) text = {text, $sformatf(", request %0d not taken", taken + 1)};
+            $error("reset_requests: %s", text);
+        end
+        status_requests.delete();
+        lost_expected = 1'b0;
+
+        // back to a known state: a request long after the reset is answered, with the block idle
+        phase_name = {phase_name, ", after"};
+        answers = status_answers;
+        expect_armed = 0;
+        expect_running = 0;
+        expect_waiting = 0;
+        expect_valid = 0;
+        request_status();
+        waited = 0;
+        while (status_answers == answers && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (status_answers == answers) fail("status request after the case not answered");
+        status_requests.delete();
+    endtask
+
+    task automatic run_reset_requests();
+        int lengths[2] = '{2, 40};
+        int passed;
+        int failed;
+        bit ok;
+        power_up();
+        phase_name = "idle status";
+        repeat (100) @(posedge sclk);
+        check_status(0, 0, 0, 0);
+        passed = 0;
+        failed = 0;
+        for (int host = 0; host < 2; host++) begin
+            foreach (lengths[l]) begin
+                for (int count = 1; count <= 3; count++) begin
+                    for (int gap = 0; gap < REQUEST_GAPS; gap++) begin
+                        reset_request_case(host, lengths[l], count, gap, ok);
+                        if (ok) passed++;
+                        else failed++;
+                    end
+                end
+            end
+        end
+        phase_name = "end";
+        $display("reset_requests: %0d passed, %0d failed", passed, failed);
+    endtask
+
     // clamp flags
     // constant samples put nearly all power into slot 0, or into slot C - 1 when turned. With DET_SHIFT 0 every
     // large pattern saturates the detector there, and a word then clamps in the fold at its 257th update,
@@ -3174,6 +3345,7 @@ module pfs_tb;
             "fold_bounds": run_fold_bounds();
             "clamp": run_clamp();
             "lost_request": run_lost_request();
+            "reset_requests": run_reset_requests();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
