@@ -34,7 +34,11 @@ the lost-request flag made in metal on release 1.5's spares, made before the edi
 specification and the proposal alone. It checked the function of every existing net that the edit uses from its
 driving cone, composed the spares against the patched RTL's next state in every input combination, and worked the
 cycle rules, the clock, reset and scan leaves, the drive of each new load and the sign-off configuration. Row E8 is
-a fault that a bench probe found while the flag's runs were written.
+a fault that a bench probe found while the flag's runs were written. Rows Q1 to Q11 come from the review of release 1.7's mend of row
+E8, made before the fix from the requirements, the specification and the proposal alone. It worked every reset of
+either domain at its shortest and longer, the two overlapping in each order, a request in the first cycle that
+``host_in_ready`` is high and one in every cycle, the Gray count's sampling at its asynchronous and synchronous
+clears, the count's bound over the clock range, the constraints and the planted faults.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -659,6 +663,91 @@ The covering tests are listed as planned, and runs/ records which of them have r
        sample side holds its copy of the request toggle at its reset value for 15 sclk cycles after the clear and
        then sees only the toggle's parity. This breaks the rule that each request is answered.
      - serious
-     - Not mended: it needs an RTL change beyond release 1.6's metal-only scope. Vanilla-PFS interface, section
-       Ordering, states the outcome as a known fault, and the README lists it as open.
-     - none; the probe is not in the bench, because it fails
+     - Mended in release 1.7, an all-layer revision: the host side counts status requests in a 4-bit Gray count
+       and the sample side passes one request in each enabled cycle in which the synchronized count differs from
+       its own count of requests passed (Vanilla-PFS specification, section Clocks and resets). Rows Q1 to Q11
+       are the review of the fix.
+     - bench run ``reset_requests``, which failed on release 1.6's sources (32 of 252 cases at 10.0 ns) and passes
+       at 10.0 and 12.8 ns and at 8 channels; fault ``status_parity_only`` (run record Status requests after a reset)
+   * - Q1
+     - The proposal did not say how release 1.7 is built, and a metal-only ECO on release 1.6 could not hold about
+       15 flip-flops, two Gray incrementers and two synchronizers from spares, whose stages would lie in groups
+       hundreds of um apart. Holding ``host_in_ready`` low after ``hrst_n`` until the sample side is enabled was
+       offered as a smaller fix.
+     - serious
+     - Release 1.7 is an all-layer revision laid out anew in release 1.2's footprint, so the synchronizer is an
+       instance of ``pfs_sync`` like every other. ``host_in_ready`` keeps its meaning, so the smaller fix was not
+       taken.
+     - the release run of release 1.7
+   * - Q2
+     - A commit taken in the window after ``hrst_n`` behind three status requests is captured in the first enabled
+       cycle, while the requests drain one per cycle after it, where the shared synchronizer had kept their order.
+     - moderate
+     - No outcome changes: the status packet gives the state at the time it is sent, and whether the answer to a
+       request taken before a commit shows that commit is free (Vanilla-PFS interface, section Ordering). The
+       status and commit synchronizers are now separate instances.
+     - bench run ``reset_requests``, case of three requests and a commit after ``hrst_n``
+   * - Q3
+     - The count and ``hclear_s`` cross on paths bounded separately to 10 ns, so a mixed sample of the count's
+       asynchronous clear can reach the compare up to two sclk cycles before ``hclear_s`` and give one request
+       pulse per cycle, where the toggle gave at most one.
+     - moderate
+     - ``hclear_s`` empties the fold's waiting count, its writer, the lost-request flag and both sides of the
+       profile FIFO with priority, so no packet from such a pulse can leave; the specification states it.
+     - none in simulation, which cannot give the race; listed as a weakness
+   * - Q4
+     - Two figures of the argument were short: the host side's clear after ``srst_n`` comes up to 90.6 ns after the
+       sample reset falls and reaches the compare 110 ns after the sample side leaves reset (113 ns at 12.8 ns),
+       and the window after ``hrst_n`` is 253.2 ns, not 243.2 ns.
+     - minor
+     - The specification gives the corrected figures; both margins stand (150 and 192 ns of settle, 12 hclk edges
+       and at most 10 requests).
+     - none
+   * - Q5
+     - The proposed assertion compared the counts modulo 16, so a wrap would read as a small backlog, and it was off
+       in the window where the count runs ahead.
+     - moderate
+     - The assertion compares unbounded simulation copies of the requests taken and passed, and holds their
+       difference to 0 to 12 in every enabled cycle. A copy of the RTL with the bound set to 0 fails every run
+       that sends a request.
+     - every bench run; fault ``status_gray_bit3``
+   * - Q6
+     - The run sent requests only after each reset, so the clear of a non-zero count, the sample side's count held
+       at 0 and overlapping resets were not exercised.
+     - moderate
+     - The run gains requests before and during each reset and overlapping resets in both orders. Faults
+       ``status_taken_kept`` and ``status_count_kept_by_sclear`` break the two clears.
+     - bench runs ``reset_requests``, ``srst`` and ``hrst``
+   * - Q7
+     - With at most three requests a case, bits 2 and 3 of the count never changed and the worst backlog of 10
+       requests was never reached.
+     - moderate
+     - The run gains a case that offers a request in every hclk cycle from the first cycle ``host_in_ready`` is high
+       after the shortest ``hrst_n``. Fault ``status_gray_bit3`` breaks the increment at bit 3.
+     - bench runs ``reset_requests`` and ``arm_count`` then ``lost_request``
+   * - Q8
+     - At 10.0 ns the clocks stand at 2:1 with a fixed phase, so the races of the argument do not appear in RTL
+       simulation, and no synchronizer model gives a late stage.
+     - moderate
+     - The run varies the hclk phase against sclk from case to case and runs at 12.8 ns as well. A synchronizer
+       model with a random late stage was not written; the races rest on the argument of the specification.
+     - bench run ``reset_requests`` at 10.0 and 12.8 ns
+   * - Q9
+     - The one planted fault, the parity compare restored, shows only that the old fault is caught.
+     - moderate
+     - Four faults are planted: ``status_parity_only``, ``status_taken_kept``, ``status_count_kept_by_sclear`` and
+       ``status_gray_bit3``, each with the run that must catch it.
+     - sign-off faults
+   * - Q10
+     - Carrying the Gray count and the commit toggle in one synchronizer instance could make the crossings check
+       read five unrelated bits as one bus, and the specification listed three kinds of crossing.
+     - minor
+     - The count has its own instance, ``u_status_sync``. The constraints find every crossing by its clocks, so they
+       need no change, and the specification lists the status requests as a fourth kind.
+     - sign-off crossings
+   * - Q11
+     - "Every request taken after a reset ends is answered" is false where a later reset begins before the
+       request's packet starts.
+     - minor
+     - The interface row says so.
+     - bench run ``reset_requests``, overlapping resets

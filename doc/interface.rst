@@ -434,10 +434,10 @@ Ordering
    * - status request against ``hrst_n``
      - every request not yet answered is dropped, and a status packet that is leaving is cut without a trailer
    * - status requests just after a reset ends
-     - a known fault of releases 1.5 and 1.6. For 15 sclk cycles after the sample domain sees a reset of either
-       domain end (7 hclk cycles at 10 and 20 ns) the sample domain ignores the request toggle and then compares it
-       with its reset value, so of the status requests taken in that window only their count's parity remains: one
-       is answered, two are dropped with no packet and no lost-request flag. Requests taken later are answered
+     - changed in release 1.7. Each request taken after a reset of either domain ends is answered by its own status
+       packet, in order, or sets the lost-request flag if 15 wait, as for any other request, unless a later reset
+       drops it before its packet starts. In releases 1.5 and 1.6 the sample domain kept only the parity of the
+       requests taken in the first 15 sclk cycles after it saw the reset end, so two such requests were both dropped
    * - commit against ``srst_n``
      - the reset undoes every commit, acknowledged or not. The block is left unarmed without a phase model, and
        the scale set is copied again from the register file when the reset ends. A commit that waits for its

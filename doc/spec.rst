@@ -564,9 +564,10 @@ product rule 1: the nets above them are clock trunks, and the nets from them to 
 nets. A copy of a gate is the same gate to every check. The sign-off's equivalence check proves it as a clock
 enable, and the project's capture test compares each copy's edges with those of the gate it copies.
 
-Each crossing between the domains is one of three kinds: the configuration copy (request and acknowledge through
-``pfs_sync``, data taken under the synchronized request), the profile FIFO (Gray pointers through ``pfs_sync``, words
-taken under the pointers) and the reset synchronizers. Each crossing path is bounded by a maximum delay of one sclk
+Each crossing between the domains is one of four kinds: the configuration copy (request and acknowledge through
+``pfs_sync``, data taken under the synchronized request), the status requests (a Gray count through ``pfs_sync``,
+compared with the count already passed on), the profile FIFO (Gray pointers through ``pfs_sync``, words taken under
+the pointers) and the reset synchronizers. Each crossing path is bounded by a maximum delay of one sclk
 period, 10.0 ns, that ignores clock latency, and its hold check is removed. The reason is that such a path ends at a
 synchronizer's first flop or at a register that a synchronized request or pointer qualifies, where only its delay
 matters. The profile FIFO's write-pointer Gray bits into hclk are bounded more tightly, to 5.0 ns or half an sclk
@@ -592,6 +593,30 @@ scale set is copied again when it ends. A reset of the hclk domain, seen in the 
 sub-integration or dump, clears all accumulator words and starts a new sub-integration after the clear, because the
 host side that would have received the rest of the profile has restarted. The first outbound word after it is a packet
 header.
+
+After either reset the sample side keeps its end of the configuration copy and of the status requests disabled
+until the reset's clear has ended and 15 more sclk cycles have passed. Over that settle time the host side's clear
+after a short ``srst_n`` reaches the sample side: the host side applies it at most 90.6 ns after ``srst_local_n``
+falls, counting the crossing's 10.0 ns, a late first stage and the edge that applies it, and it reaches the sample
+side's compare 110 ns after the sample side leaves reset at 10.0 ns (113 ns at 12.8 ns), inside the settle time of
+150 ns (192 ns). No request can be taken in that time, because ``host_in_ready`` stays low from the second hclk edge
+of an ``srst_n`` until the scale set's copy is acknowledged.
+
+The host side counts status requests in a 4-bit Gray count, cleared by ``hrst_n`` and by the synchronized sclk reset,
+and the sample side passes one request to the fold in each enabled cycle in which the synchronized count differs from
+its own count of requests passed, which the disabled crossing holds at 0. So requests taken while the sample side
+settles after an ``hrst_n`` are kept as a count and passed on once it is enabled (in releases 1.5 and 1.6 a toggle
+kept only their parity). The count steps at most once per hclk cycle, 20 ns apart, so with the crossing's 10.0 ns
+bound every sample is a value that the count held. From the host domain leaving reset to the sample side being
+enabled is at most 253.2 ns at 12.8 ns (the crossing, three sclk cycles of synchronizer and the 15-cycle settle),
+which holds 12 hclk edges. The first two come before ``host_in_ready`` rises, so at most 10 requests wait, and the
+sample side then passes one per sclk cycle, faster than the host side can add one per hclk cycle. The count never
+wraps, and a simulation assertion holds the requests taken but not passed to at most 12 (10 and two in the
+synchronizer), against unbounded copies of both counts. The count passes one stage more than the sample side's clear, but the two
+paths are bounded separately, so a mixed sample of the host side's asynchronous clear can reach the compare up to
+two sclk cycles before the clear does. The request pulses that it gives fall in those cycles, and the clear then
+empties the fold's waiting count, its writer, the lost-request flag and both sides of the profile FIFO with
+priority, so no packet leaves.
 
 Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are split between the two domains in proportion to their
 flip-flops, and no chain mixes clocks. They are stitched by location after placement, and ``scan_out`` is driven only

@@ -21,8 +21,18 @@ module pfs_config_cdc (
 
     localparam logic [2:0] FLAGS_SCALE = 3'b010;
 
+    function automatic logic [3:0] gray_next(input logic [3:0] gray);
+        logic [3:0] binary;
+        binary[3] = gray[3];
+        for (int i = 2; i >= 0; i--) begin
+            binary[i] = binary[i+1] ^ gray[i];
+        end
+        binary = binary + 4'd1;
+        return binary ^ (binary >> 1);
+    endfunction
+
     logic       request_toggle;
-    logic       status_toggle;
+    logic [3:0] status_count;
     logic       ack_toggle;
     logic       ack_sync;
     logic [1:0] start_delay;
@@ -59,16 +69,20 @@ module pfs_config_cdc (
         end
     end
 
+    // status requests are counted, not toggled, so that requests taken while the sample side is
+    // still settling after a reset are all passed on once it is enabled
     always_ff @(posedge hclk or negedge hrst_n) begin
         if (!hrst_n) begin
             request_toggle <= 1'b0;
-            status_toggle <= 1'b0;
+            status_count <= '0;
         end else if (sclear_h) begin
             request_toggle <= 1'b0;
-            status_toggle <= 1'b0;
+            status_count <= '0;
         end else begin
             request_toggle <= request_toggle ^ (commit_request || copy_issue);
-            status_toggle <= status_toggle ^ status_request;
+            if (status_request) begin
+                status_count <= gray_next(status_count);
+            end
         end
     end
 
@@ -98,27 +112,34 @@ module pfs_config_cdc (
     // sclk side
     logic       request_sync;
     logic       request_seen;
-    logic       status_sync;
-    logic       status_seen;
-    logic       status_last;
+    logic [3:0] status_sync;
+    logic [3:0] status_seen;
+    logic [3:0] status_taken;
     logic [3:0] settle_count;
     logic       enabled;
 
-    pfs_sync #(
-        .WIDTH(2)
-    ) u_request_sync (
+    pfs_sync u_request_sync (
         .clk     (sclk),
         .rst_n   (srst_n),
-        .async_in({status_toggle, request_toggle}),
-        .sync_out({status_sync, request_sync})
+        .async_in(request_toggle),
+        .sync_out(request_sync)
     );
 
-    // The toggles pass one stage more than hclear_s, so an hclk reset that
+    pfs_sync #(
+        .WIDTH(4)
+    ) u_status_sync (
+        .clk     (sclk),
+        .rst_n   (srst_n),
+        .async_in(status_count),
+        .sync_out(status_sync)
+    );
+
+    // The toggle and the count pass one stage more than hclear_s, so an hclk reset that
     // drops them is always blocked by hclear_s before it can look like a request.
     always_ff @(posedge sclk or negedge srst_n) begin
         if (!srst_n) begin
             request_seen <= 1'b0;
-            status_seen <= 1'b0;
+            status_seen <= '0;
         end else begin
             request_seen <= request_sync;
             status_seen <= status_sync;
@@ -157,17 +178,59 @@ module pfs_config_cdc (
         end
     end
 
+    // one request passed on per cycle
     always_ff @(posedge sclk or negedge srst_n) begin
         if (!srst_n) begin
             status_req_s <= 1'b0;
-            status_last <= 1'b0;
+            status_taken <= '0;
         end else if (!enabled) begin
             status_req_s <= 1'b0;
-            status_last <= 1'b0;
+            status_taken <= '0;
         end else begin
-            status_req_s <= (status_seen != status_last);
-            status_last <= status_seen;
+            status_req_s <= (status_seen != status_taken);
+            if (status_seen != status_taken) begin
+                status_taken <= gray_next(status_taken);
+            end
         end
     end
+
+`ifndef SYNTHESIS
+    // requests ahead of the sample side
+    // at most 10 can be taken before the sample side is enabled after a reset, and at most two more
+    // are in the synchronizer; the sample side then passes one per sclk cycle, faster than they can
+    // come. Unbounded copies of both counts show a wrap of the 4-bit count, which the count itself
+    // would hide
+    int  requests_taken = 0;
+    int  requests_passed = 0;
+    bit  srst_seen = 1'b0;
+    bit  hrst_seen = 1'b0;
+
+    always @(posedge hclk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            requests_taken <= 0;
+            hrst_seen <= 1'b1;
+        end else if (sclear_h) begin
+            requests_taken <= 0;
+        end else if (status_request) begin
+            requests_taken <= requests_taken + 1;
+        end
+    end
+
+    always @(posedge sclk or negedge srst_n) begin
+        if (!srst_n) begin
+            requests_passed <= 0;
+            srst_seen <= 1'b1;
+        end else if (!enabled) begin
+            requests_passed <= 0;
+        end else if (status_seen != status_taken) begin
+            requests_passed <= requests_passed + 1;
+        end
+    end
+
+    status_backlog_bounded: assert property (
+        @(posedge sclk) disable iff (!srst_n || !hrst_n || !srst_seen || !hrst_seen || !enabled)
+        requests_taken - requests_passed inside {[0:12]}
+    );
+`endif
 
 endmodule

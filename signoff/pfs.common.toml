@@ -96,8 +96,8 @@ reason = "in test mode both resets bypass their synchronizers and reach every fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.request_toggle", "u_config_cdc.status_toggle", "u_config_cdc.ack_toggle", "u_profile_fifo.write_gray", "u_profile_fifo.read_gray"]
-reason = "commit and status request toggles, their acknowledge, and the Gray pointers of the profile FIFO"
+from = ["u_config_cdc.request_toggle", "u_config_cdc.status_count", "u_config_cdc.ack_toggle", "u_profile_fifo.write_gray", "u_profile_fifo.read_gray"]
+reason = "the commit request toggle, the Gray count of status requests, the acknowledge, and the Gray pointers of the profile FIFO"
 
 [[crossing]]
 scheme = "qualified"

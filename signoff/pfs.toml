@@ -123,3 +123,21 @@ fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"
 [[fault]]
 patch = "tests/faults/commit_flags_reset_by_hrst.patch"
 fails = "bench:run/test=hrst,period_ns=10.0"
+
+# faults of the status requests' count across the crossing
+# the first undoes release 1.7's fix, and the others break the count's clears and its increment
+[[fault]]
+patch = "tests/faults/status_parity_only.patch"
+fails = "bench:run/test=reset_requests,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/status_taken_kept.patch"
+fails = "bench:run/test=hrst,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/status_count_kept_by_sclear.patch"
+fails = "bench:run/test=srst,period_ns=10.0"
+
+[[fault]]
+patch = "tests/faults/status_gray_bit3.patch"
+fails = "bench:run/test=arm_count,then=lost_request,period_ns=10.0"

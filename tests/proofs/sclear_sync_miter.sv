@@ -249,18 +249,19 @@ module sclear_sync_miter (
         cdc_agree: assert (u_gold.u_config_cdc.start_delay == u_mutant.u_config_cdc.start_delay
                            && u_gold.u_config_cdc.copy_pending == u_mutant.u_config_cdc.copy_pending
                            && u_gold.u_config_cdc.request_toggle == u_mutant.u_config_cdc.request_toggle
-                           && u_gold.u_config_cdc.status_toggle == u_mutant.u_config_cdc.status_toggle
+                           && u_gold.u_config_cdc.status_count == u_mutant.u_config_cdc.status_count
                            && u_gold.u_config_cdc.u_ack_sync.stage1 == u_mutant.u_config_cdc.u_ack_sync.stage1
                            && u_gold.u_config_cdc.ack_sync == u_mutant.u_config_cdc.ack_sync
                            && u_gold.u_config_cdc.flags == u_mutant.u_config_cdc.flags
                            && u_gold.u_config_cdc.u_flags_gate.u_cell.latched
                               == u_mutant.u_config_cdc.u_flags_gate.u_cell.latched
                            && u_gold.u_config_cdc.u_request_sync.stage1 == u_mutant.u_config_cdc.u_request_sync.stage1
+                           && u_gold.u_config_cdc.u_status_sync.stage1 == u_mutant.u_config_cdc.u_status_sync.stage1
                            && u_gold.u_config_cdc.request_sync == u_mutant.u_config_cdc.request_sync
                            && u_gold.u_config_cdc.status_sync == u_mutant.u_config_cdc.status_sync
                            && u_gold.u_config_cdc.request_seen == u_mutant.u_config_cdc.request_seen
                            && u_gold.u_config_cdc.status_seen == u_mutant.u_config_cdc.status_seen
-                           && u_gold.u_config_cdc.status_last == u_mutant.u_config_cdc.status_last
+                           && u_gold.u_config_cdc.status_taken == u_mutant.u_config_cdc.status_taken
                            && u_gold.u_config_cdc.settle_count == u_mutant.u_config_cdc.settle_count
                            && u_gold.u_config_cdc.ack_toggle == u_mutant.u_config_cdc.ack_toggle);
 
