@@ -107,3 +107,14 @@ set mouth_regions [list \
     [list [expr {$column2_right - 30}] [expr {$row2_top + $halo}] [expr {$column2_right + $halo + 30}] [expr {$row2_top + $halo + 50}]]]
 foreach region $mouth_regions { create_blockage -region $region -soft }
 puts "macros: cells kept out of $mouth_regions in global placement"
+
+# upper channel over column 2
+# the fold's control, the sub-integration counters and the predictor's outputs meet under row 1
+# of column 2 and gap 1-2, where global routing ran over its horizontal capacity on met1 and met3
+# while the channel's lower half stayed light; the cells there are held to half density, so that
+# their horizontal nets spread down the channel
+set upper_band 110.0
+set upper_region [list [expr {[lindex $column_x 1] + $sram_width + $halo}] [expr {$row1_y - $halo - $upper_band}] \
+    [expr {$column2_right + $halo}] [expr {$row1_y - $halo}]]
+create_blockage -region $upper_region -max_density 50
+puts "macros: cells held to 50% density in $upper_region"

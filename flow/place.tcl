@@ -28,6 +28,12 @@ if {$unmatched} { error "place: $unmatched warnings while reading the constraint
 # global placement
 global_placement -timing_driven -incremental -density 0.60
 puts "place: global placement [expr {[clock seconds] - $start}] s"
+
+# density limits serve global placement only, because legalization and its check count every
+# tap under one as misplaced
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 source [file dirname [info script]]/spares.tcl
 
 # electrical repair
