@@ -2371,11 +2371,51 @@ module pfs_tb;
         early_arm_case("clear ends several blocks later", EARLY_LAST_BLOCK - EARLY_ZERO_BLOCK - 1);
     endtask
 
+    // host_in_ready after srst_n, in run srst
+    // host_in_ready is low from the second hclk edge after srst_n falls until the copy of the scale set is
+    // acknowledged. The sample side leaves reset at the second sclk edge after srst_n rises and keeps its end
+    // of the copy disabled for 15 more sclk cycles, so every hclk edge up to then must find host_in_ready low.
+    localparam int COPY_SETTLE_CYCLES = 15;
+
+    bit  copy_watch = 1'b0;
+    int  copy_fall_edges = 3;
+    int  copy_release_edges = 2;
+    real copy_settled_time = -1.0;
+
+    always @(negedge srst_n) begin
+        if (copy_watch) begin
+            copy_fall_edges = 0;
+            copy_release_edges = 0;
+            copy_settled_time = 1.0e18;
+        end
+    end
+
+    always @(posedge sclk) begin
+        if (srst_n === 1'b1 && copy_release_edges < 2) begin
+            copy_release_edges++;
+            if (copy_release_edges == 2) copy_settled_time = $realtime + COPY_SETTLE_CYCLES * sclk_period_ns;
+        end
+    end
+
+    always @(posedge hclk) begin
+        if (copy_fall_edges < 3) copy_fall_edges++;
+        if (copy_watch && copy_fall_edges == 3 && $realtime <= copy_settled_time && host_in_ready !== 1'b0) begin
+            fail($sformatf("host_in_ready high before the copy after srst_n can be acknowledged (%0.1f ns before the end of the settle time)",
+                           copy_settled_time - $realtime));
+            copy_settled_time = -1.0;
+        end
+    end
+
     task automatic run_srst();
         phase_model_t model;
+        scale_set_t scale;
+        scale_set_t previous;
+        real released;
+        int waited;
         int answers;
         logic [15:0] words[$];
         power_up(1'b0, 2);
+        copy_watch = 1'b1;
 
         // in test mode each reset passes straight through its synchronizer, so both domains are held for
         // as long as the pins are low, and the monitors check the handshakes then. test_mode falls while the
@@ -2491,6 +2531,32 @@ module pfs_tb;
         end
         phase_name = "after the shortest srst";
         wait_profiles(1);
+
+        // a scale set committed while folding is undone by srst_n, and the register file's scale set is copied
+        // again as the reset ends. Every field of the new set differs from the set in force and from zero, and
+        // the re-arm names no set, so its first profile must be folded with the register file's.
+        phase_name = "scale set against srst";
+        previous = scale_current;
+        write_configuration(random_model(), 16'b0110, det_shift_for(9, 4'b0110), 5);
+        scale = scale_from_registers();
+        if (scale.fft_shift == 0 || scale.det_shift == 0 || scale.length < 2 || scale.fft_shift == previous.fft_shift
+            || scale.det_shift == previous.det_shift || scale.length == previous.length) begin
+            fail("bench set-up: the new scale set repeats a field of the set in force or of the reset state");
+        end
+        commit(3'b010, 0);
+        pulse_srst(4);
+        released = $realtime;
+        waited = 0;
+        do begin
+            @(posedge hclk);
+            waited++;
+        end while (host_in_ready !== 1'b1 && waited < 5000);
+        if (host_in_ready !== 1'b1) fail("host_in_ready still low 5000 hclk cycles after srst_n");
+        note($sformatf("host_in_ready high at the hclk edge %0.1f ns after srst_n rose", $realtime - released));
+        arm(1, 3'b100);
+        phase_name = "after the scale set's copy";
+        wait_profiles(1);
+        copy_watch = 1'b0;
     endtask
 
     task automatic wait_packet_words_gone();
