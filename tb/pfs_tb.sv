@@ -629,6 +629,15 @@ module pfs_tb;
     int  status_taken = 0;
     int  lost_flags_seen = 0;
 
+    // record of one reset_requests case: each status request taken, and each packet with its start
+    bit     case_record = 1'b0;
+    real    take_times[$];
+    bit     take_dropped[$];
+    real    packet_starts[$];
+    bit     packet_answers[$];
+    bit     packet_cut[$];
+    longint packet_counters[$];
+
     function automatic longint counter_now();
         return epoch.spectrum_count();
     endfunction
@@ -851,6 +860,10 @@ module pfs_tb;
                 if (host_in_last) begin
                     if (inbound_words[0][15:12] == 4'h2 && inbound_words.size() == 4) commit_ready_check = 1'b1;
                     if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1) status_taken++;
+                    if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1 && case_record) begin
+                        take_times.push_back($realtime);
+                        take_dropped.push_back(srst_n !== 1'b1 || srst_fall_edges <= 2);
+                    end
                     if (inbound_words[0][15:12] == 4'h3 && inbound_words.size() == 1
                         && (srst_n !== 1'b1 || srst_fall_edges <= 2)) begin
                         status_dropped++;
@@ -942,6 +955,13 @@ module pfs_tb;
         int size;
         size = packet_words.size();
         packets_done++;
+        if (case_record) begin
+            packet_starts.push_back(packet_start_time);
+            packet_answers.push_back(!cut && size == STATUS_WORDS && packet_words[0][31:28] == 4'h2
+                                     && packet_words[size - 1][31:28] != 4'hF);
+            packet_cut.push_back(cut);
+            packet_counters.push_back(size > 2 ? longint'({packet_words[2][15:0], packet_words[1]}) : -1);
+        end
         case (packet_words[0][31:28])
             4'h1: check_profile(cut);
             4'h2: check_status_packet(cut);
@@ -961,6 +981,7 @@ module pfs_tb;
         logic lost;
         status_request_t request;
         bit kept;
+        longint counter_high;
         if (cut) return;
         kept = status_kept_for_cut;
         status_kept_for_cut = 1'b0;
@@ -1010,9 +1031,12 @@ module pfs_tb;
         lost = packet_words[3][16];
         note($sformatf("status: counter %0d armed %0d running %0d waiting %0d valid %0d reason %0d rejected %0d bad %0d lost %0d",
                        counter, armed, running, waiting, valid, reason, rejected, bad, lost));
-        if (counter < request.counter_low - 4 || counter > counter_now() + 2) begin
+
+        // a packet that srst_n found leaving and that still ends whole gives the count before the reset
+        counter_high = kept ? previous_epoch.spectrum_count() + 2 : counter_now() + 2;
+        if (counter < request.counter_low - 4 || counter > counter_high) begin
             fail($sformatf("status spectrum counter %0d outside %0d to %0d", counter, request.counter_low - 4,
-                           counter_now() + 2));
+                           counter_high));
         end
         if (expect_armed >= 0 && armed != expect_armed) fail($sformatf("status armed %0d, expected %0d", armed, expect_armed));
         if (expect_running >= 0 && running != expect_running) fail($sformatf("status running %0d, expected %0d", running, expect_running));
@@ -1040,7 +1064,7 @@ module pfs_tb;
         if (lost_expected) lost_reports++;
         if (lost) lost_flags_seen++;
         lost_expected = 1'b0;
-        last_rejected = rejected;
+        last_rejected = kept ? -1 : rejected;
         last_bad = bad;
         rejects_since_status = 0;
         bad_since_status = 0;
@@ -3038,11 +3062,530 @@ module pfs_tb;
         status_requests.delete();
     endtask
 
+    // status requests against resets in mid-traffic, against two resets together, and in a flood after hrst_n
+    // a complete status packet that starts after the last reset pin of a case falls must answer a request taken
+    // after the last pin rose, and one that starts between two resets a request taken between them. A packet
+    // cut by hrst_n was leaving as it fell, and one that ends truncated may start only before the first fall, or
+    // with its first word out by the second hclk edge after an srst_n fall, where the host side closes it.
+    localparam int TRAFFIC_REQUESTS = 7;
+    localparam int LATER_REQUESTS = 2;
+    localparam int PAIR_REQUESTS = 4;
+    localparam int FLOOD_REQUESTS = 12;
+    localparam int OFFER_LIMIT_CYCLES = 200;
+    localparam int PHASES = 5;
+
+    typedef enum int {SRST_IN_HRST, HRST_IN_SRST, HRST_ENDS_FIRST, SRST_ENDS_FIRST, SRST_AFTER_HRST, HRST_AFTER_SRST,
+                      SRST_AFTER_READY, HRST_AFTER_READY, RELEASED_TOGETHER} reset_pair_t;
+
+    real srst_falls[$];
+    real srst_rises[$];
+    real hrst_falls[$];
+    real hrst_rises[$];
+    real case_edge = 0.0;
+    real case_phase_ns = 0.0;
+    int  case_step = 0;
+    int  case_flags = 0;
+    int  requests_taken = 0;
+    bit  offers_done = 1'b0;
+    bit  case_released = 1'b0;
+    bit  ready_missed = 1'b0;
+
+    // idle link and an empty record; each case moves the resets by 0.3 sclk periods against hclk
+    task automatic open_case(input string name);
+        int waited;
+        phase_name = name;
+        waited = 0;
+        while ((packet_words.size() > 0 || host_out_valid === 1'b1) && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (waited == ANSWER_LIMIT_CYCLES) fail("bench set-up: outbound link still busy before the reset");
+        status_requests.delete();
+        lost_expected = 1'b0;
+        take_times.delete();
+        take_dropped.delete();
+        packet_starts.delete();
+        packet_answers.delete();
+        packet_cut.delete();
+        packet_counters.delete();
+        srst_falls.delete();
+        srst_rises.delete();
+        hrst_falls.delete();
+        hrst_rises.delete();
+        case_record = 1'b1;
+        case_flags = lost_flags_seen;
+        case_phase_ns = (0.15 + 0.3 * (case_step % PHASES)) * sclk_period_ns;
+        case_step++;
+        requests_taken = 0;
+        offers_done = 1'b0;
+        case_released = 1'b0;
+        ready_missed = 1'b0;
+    endtask
+
+    // back to a known state: a request long after the case is answered, with the block idle
+    task automatic close_case();
+        int answers;
+        int waited;
+        case_record = 1'b0;
+        status_requests.delete();
+        lost_expected = 1'b0;
+        phase_name = {phase_name, ", after"};
+        answers = status_answers;
+        expect_armed = 0;
+        expect_running = 0;
+        expect_waiting = 0;
+        expect_valid = 0;
+        request_status();
+        waited = 0;
+        while (status_answers == answers && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (status_answers == answers) fail("status request after the case not answered");
+        status_requests.delete();
+    endtask
+
+    task automatic hold_srst(input real length_ns);
+        force_pol_value = 1'b0;
+        force_idle_cycles = int'($ceil(length_ns / sclk_period_ns)) + 6;
+        force_pol_request = 1'b1;
+        srst_n = 1'b0;
+        srst_falls.push_back($realtime);
+        armed_expected = 1'b0;
+        running_expected = 1'b0;
+        running_known = 1'b1;
+        first_profile_expected = 1'b0;
+        last_rejected = -1;
+        reason_expected = -1;
+        #(length_ns);
+        srst_n = 1'b1;
+        srst_rises.push_back($realtime);
+    endtask
+
+    task automatic hold_hrst(input real length_ns);
+        hrst_n = 1'b0;
+        hrst_falls.push_back($realtime);
+        hrst_counter_low = counter_now();
+        last_rejected = -1;
+        last_bad = -1;
+        reason_expected = -1;
+        #(length_ns);
+        hrst_n = 1'b1;
+        hrst_rises.push_back($realtime);
+        hrst_counter_high = counter_now();
+    endtask
+
+    // first hclk edge with host_in_ready high after it has been low
+    task automatic wait_ready_rise();
+        int waited;
+        waited = 0;
+        while (host_in_ready !== 1'b0 && waited < OFFER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+        do begin
+            @(posedge hclk);
+            waited++;
+        end while (host_in_ready !== 1'b1 && waited < OFFER_LIMIT_CYCLES);
+        if (host_in_ready !== 1'b1) ready_missed = 1'b1;
+    endtask
+
+    // status requests back to back, then a scale-set commit if asked, each word held until it is taken
+    task automatic offer_requests(input int count, input bit commit_behind, output bit all_taken);
+        logic [15:0] words[$];
+        int waited;
+        for (int k = 0; k < count; k++) words.push_back(16'h3000);
+        if (commit_behind) begin
+            words.push_back(16'h2002);
+            repeat (3) words.push_back(16'h0000);
+        end
+        all_taken = 1'b1;
+        for (int k = 0; k < words.size() && all_taken; k++) begin
+            host_in_valid = 1'b1;
+            host_in_data = words[k];
+            host_in_last = k < count || k == words.size() - 1;
+            waited = 0;
+            do begin
+                @(posedge hclk);
+                waited++;
+            end while ((host_in_ready !== 1'b1 || hrst_n !== 1'b1) && waited < OFFER_LIMIT_CYCLES);
+            all_taken = host_in_ready === 1'b1 && hrst_n === 1'b1;
+            if (all_taken && k < count) requests_taken++;
+            #(DRIVE_DELAY_NS);
+        end
+        host_in_valid = 1'b0;
+        host_in_last = 1'b0;
+    endtask
+
+    function automatic real earliest(input real first[$], input real second[$]);
+        real value;
+        value = 1.0e15;
+        foreach (first[k]) if (first[k] < value) value = first[k];
+        foreach (second[k]) if (second[k] < value) value = second[k];
+        return value;
+    endfunction
+
+    function automatic real latest(input real first[$], input real second[$]);
+        real value;
+        value = -1.0e15;
+        foreach (first[k]) if (first[k] > value) value = first[k];
+        foreach (second[k]) if (second[k] > value) value = second[k];
+        return value;
+    endfunction
+
+    // host_out_ready is high throughout, so a first word put out at the second edge is taken at the third
+    function automatic bit closed_by_srst(input real start);
+        foreach (srst_falls[k]) begin
+            if (start > srst_falls[k] && start <= srst_falls[k] + 3.0 * HCLK_PERIOD_NS) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // packets of the case by start: complete status packets after the last fall and between the falls, and
+    // truncated ones that no reset of the case explains
+    function automatic void count_packets(input real first_fall, input real last_fall, output int answers,
+                                          output int between, output int others, output bit ordered);
+        longint counter;
+        answers = 0;
+        between = 0;
+        others = 0;
+        ordered = 1'b1;
+        counter = -1;
+        foreach (packet_starts[k]) begin
+            if (packet_starts[k] <= first_fall) continue;
+            if (packet_answers[k] && packet_starts[k] > last_fall) begin
+                answers++;
+                if (packet_counters[k] < counter) ordered = 1'b0;
+                counter = packet_counters[k];
+            end else if (packet_answers[k]) begin
+                between++;
+            end else if (!packet_cut[k] && !closed_by_srst(packet_starts[k])) begin
+                others++;
+            end
+        end
+    endfunction
+
+    function automatic string case_times();
+        string text;
+        text = "";
+        foreach (srst_falls[k]) begin
+            text = {text, text == "" ? "" : " and ", $sformatf("srst_n low %0.1f to %0.1f ns", srst_falls[k] - case_edge,
+                                                                 k < srst_rises.size() ? srst_rises[k] - case_edge : -1.0)};
+        end
+        foreach (hrst_falls[k]) begin
+            text = {text, text == "" ? "" : " and ", $sformatf("hrst_n low %0.1f to %0.1f ns", hrst_falls[k] - case_edge,
+                                                                 k < hrst_rises.size() ? hrst_rises[k] - case_edge : -1.0)};
+        end
+        return {text, " after an hclk edge"};
+    endfunction
+
+    // answers, then a quiet spell in which no further packet may start, and one error line for a failing case
+    task automatic case_verdict(input string label, input int offered, input bit all_taken, input string problem,
+                                output bit passed);
+        real first_fall;
+        real last_fall;
+        real first_rise;
+        real last_rise;
+        real last_taken;
+        int taken;
+        int dropped;
+        int after;
+        int between;
+        int answers;
+        int early_answers;
+        int others;
+        int flags;
+        int waited;
+        bit ordered;
+        bit two_resets;
+        string text;
+        first_fall = earliest(srst_falls, hrst_falls);
+        last_fall = latest(srst_falls, hrst_falls);
+        first_rise = earliest(srst_rises, hrst_rises);
+        last_rise = latest(srst_rises, hrst_rises);
+        two_resets = srst_falls.size() + hrst_falls.size() > 1;
+
+        // requests taken after the last release, between the resets, and as srst_n fell
+        taken = take_times.size();
+        dropped = 0;
+        after = 0;
+        between = 0;
+        foreach (take_times[k]) begin
+            if (take_dropped[k]) dropped++;
+            else if (take_times[k] > last_rise) after++;
+            else if (take_times[k] > first_rise && take_times[k] < last_fall) between++;
+        end
+        last_taken = taken > 0 ? take_times[taken - 1] : $realtime;
+
+        waited = 0;
+        count_packets(first_fall, last_fall, answers, early_answers, others, ordered);
+        while (answers < after && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+            count_packets(first_fall, last_fall, answers, early_answers, others, ordered);
+        end
+        repeat (QUIET_CYCLES) @(posedge hclk);
+        while (packet_words.size() > 0 && waited < ANSWER_LIMIT_CYCLES) begin
+            @(posedge hclk);
+            waited++;
+        end
+        count_packets(first_fall, last_fall, answers, early_answers, others, ordered);
+        flags = lost_flags_seen - case_flags;
+        note($sformatf("%0d requests taken, %0d after the last release, %0d between the resets, %0d as srst_n fell; %0d answers after the last fall, %0d between",
+                       taken, after, between, dropped, answers, early_answers));
+
+        passed = all_taken && taken == offered && answers == after && early_answers <= between && others == 0
+                 && ordered && flags == 0 && !ready_missed && problem == "";
+        if (!passed) begin
+            error_count++;
+            text = $sformatf("%s: %0d of %0d requests taken, %0d after the last release", label, taken, offered, after);
+            if (two_resets) text = {text, $sformatf(", %0d between the resets", between)};
+            if (dropped > 0) text = {text, $sformatf(", %0d as srst_n fell", dropped)};
+            text = {text, $sformatf("; %0d status packets started after the last fall within %0.1f us", answers,
+                                    ($realtime - last_taken) / 1000.0)};
+            if (two_resets) text = {text, $sformatf(", %0d between the falls", early_answers)};
+            text = {text, $sformatf(", lost flag %s", flags > 0 ? "set" : "clear")};
+            if (others > 0) text = {text, $sformatf(", %0d truncated packets that no srst_n explains", others)};
+            if (!ordered) text = {text, ", spectrum counters out of order"};
+            if (ready_missed) text = {text, ", host_in_ready did not rise after the first reset"};
+            if (!all_taken || taken < offered) text = {text, $sformatf(", request %0d not taken", taken + 1)};
+            if (problem != "") text = {text, ", ", problem};
+            $error("reset_requests: %s", text);
+        end
+    endtask
+
+    // a reset that falls just after hclk edge `position` of a burst of requests taken back to back from edge 1.
+    // Up to edge 7 the burst goes on across the reset, and the later edges meet its answers leaving. Two more
+    // requests follow a few idle cycles after the release.
+    task automatic traffic_case(input bit host, input int length, input int position, output bit passed);
+        bit first_taken;
+        bit later_taken;
+        int gap;
+        string label;
+        open_case($sformatf("%s %0d cycles in traffic at edge %0d", host ? "hrst_n" : "srst_n", length, position));
+        gap = case_step % 4;
+        fork
+            begin
+                offer_requests(TRAFFIC_REQUESTS, 1'b0, first_taken);
+                offers_done = 1'b1;
+                wait (case_released);
+                if (gap > 0) begin
+                    repeat (gap) @(posedge hclk);
+                    #(DRIVE_DELAY_NS);
+                end
+                offer_requests(LATER_REQUESTS, 1'b0, later_taken);
+            end
+            begin
+                wait (requests_taken >= 1 || offers_done);
+                repeat (position - 1) @(posedge hclk);
+                case_edge = $realtime;
+                #(case_phase_ns);
+                if (host) hold_hrst(length * HCLK_PERIOD_NS);
+                else hold_srst(length * sclk_period_ns);
+                case_released = 1'b1;
+            end
+        join
+        label = $sformatf("%s low for %0d %s cycles from %0.1f ns after edge %0d of %0d requests taken back to back from edge 1, %0d more from %0d idle hclk cycles later",
+                          host ? "hrst_n" : "srst_n", length, host ? "hclk" : "sclk", case_phase_ns, position,
+                          TRAFFIC_REQUESTS, LATER_REQUESTS, gap);
+        case_verdict(label, TRAFFIC_REQUESTS + LATER_REQUESTS, first_taken && later_taken, "", passed);
+        close_case();
+    endtask
+
+    function automatic string pair_name(reset_pair_t pair, int spacing);
+        case (pair)
+            SRST_IN_HRST: return "srst_n inside hrst_n";
+            HRST_IN_SRST: return "hrst_n inside srst_n";
+            HRST_ENDS_FIRST: return "srst_n falling inside hrst_n and ending after it";
+            SRST_ENDS_FIRST: return "hrst_n falling inside srst_n and ending after it";
+            SRST_AFTER_HRST: return $sformatf("srst_n %0d hclk cycles after hrst_n", spacing);
+            HRST_AFTER_SRST: return $sformatf("hrst_n %0d hclk cycles after srst_n", spacing);
+            SRST_AFTER_READY: return $sformatf("srst_n %0d hclk cycles after host_in_ready rises behind hrst_n", spacing);
+            HRST_AFTER_READY: return $sformatf("hrst_n %0d hclk cycles after host_in_ready rises behind srst_n", spacing);
+            default: return spacing == 2 ? "both resets falling and released together"
+                                         : $sformatf("%s first, both released together", spacing == 0 ? "srst_n" : "hrst_n");
+        endcase
+    endfunction
+
+    // 0 to 14 hclk cycles after host_in_ready rises, the later ones when answers to requests taken between
+    // the resets are leaving
+    function automatic int ready_spacing(reset_pair_t pair, int spacing);
+        int cycles[5] = '{0, 1, 3, 9, 14};
+        if (pair == SRST_AFTER_READY || pair == HRST_AFTER_READY) return cycles[spacing];
+        return spacing;
+    endfunction
+
+    // two resets from a phase after an hclk edge. spacing is 0 or 1 for ends 0.45 sclk or 1.6 hclk periods apart,
+    // a gap of whole hclk cycles between one reset and the next, or the order of the falls of two released
+    // together. The requests are offered from the first fall, or a few idle cycles after the last release.
+    int pair_gap_step = 0;
+
+    task automatic pair_case(input reset_pair_t pair, input bit long_reset, input int spacing, input bit early,
+                             output bit passed);
+        real srst_length;
+        real hrst_length;
+        real apart;
+        real srst_fall;
+        real srst_rise;
+        real hrst_fall;
+        real hrst_rise;
+        int gap;
+        bit all_taken;
+        string label;
+        srst_length = (long_reset ? 10 : 2) * sclk_period_ns;
+        hrst_length = (long_reset ? 10 : 2) * HCLK_PERIOD_NS;
+        apart = spacing == 0 ? 0.45 * sclk_period_ns : 1.6 * HCLK_PERIOD_NS;
+        srst_fall = 0.0;
+        hrst_fall = 0.0;
+        case (pair)
+            SRST_IN_HRST: begin
+                srst_fall = 1.3 * HCLK_PERIOD_NS;
+                srst_rise = srst_fall + srst_length;
+                hrst_rise = srst_rise + apart;
+            end
+            HRST_IN_SRST: begin
+                hrst_fall = 0.75 * sclk_period_ns;
+                hrst_rise = hrst_fall + hrst_length;
+                srst_rise = hrst_rise + apart;
+            end
+            HRST_ENDS_FIRST: begin
+                hrst_rise = hrst_length;
+                srst_fall = hrst_rise - 1.5 * HCLK_PERIOD_NS;
+                srst_rise = hrst_rise + apart;
+            end
+            SRST_ENDS_FIRST: begin
+                srst_rise = srst_length;
+                hrst_fall = 0.75 * sclk_period_ns;
+                hrst_rise = (srst_rise > hrst_fall + 2.0 * HCLK_PERIOD_NS ? srst_rise : hrst_fall + 2.0 * HCLK_PERIOD_NS) + apart;
+            end
+            SRST_AFTER_HRST: begin
+                hrst_rise = hrst_length;
+                srst_fall = hrst_rise + spacing * HCLK_PERIOD_NS + 0.45 * sclk_period_ns;
+                srst_rise = srst_fall + srst_length;
+            end
+            HRST_AFTER_SRST: begin
+                srst_rise = srst_length;
+                hrst_fall = srst_rise + spacing * HCLK_PERIOD_NS + 0.45 * sclk_period_ns;
+                hrst_rise = hrst_fall + hrst_length;
+            end
+            RELEASED_TOGETHER: begin
+                if (spacing == 0) hrst_fall = 0.75 * sclk_period_ns;
+                if (spacing == 1) srst_fall = 0.75 * sclk_period_ns;
+                srst_rise = srst_fall + srst_length > hrst_fall + hrst_length ? srst_fall + srst_length : hrst_fall + hrst_length;
+                hrst_rise = srst_rise;
+            end
+            default: begin
+                srst_rise = srst_length;
+                hrst_rise = hrst_length;
+            end
+        endcase
+        open_case(pair_name(pair, spacing));
+        gap = early ? 0 : pair_gap_step % 4;
+        if (!early) pair_gap_step++;
+        @(posedge hclk);
+        case_edge = $realtime;
+        #(case_phase_ns);
+        fork
+            begin
+                if (pair == SRST_AFTER_READY) begin
+                    hold_hrst(hrst_length);
+                    wait_ready_rise();
+                    repeat (spacing) @(posedge hclk);
+                    #(case_phase_ns);
+                    hold_srst(srst_length);
+                end else if (pair == HRST_AFTER_READY) begin
+                    hold_srst(srst_length);
+                    wait_ready_rise();
+                    repeat (spacing) @(posedge hclk);
+                    #(case_phase_ns);
+                    hold_hrst(hrst_length);
+                end else begin
+                    fork
+                        begin
+                            #(srst_fall);
+                            hold_srst(srst_rise - srst_fall);
+                        end
+                        begin
+                            #(hrst_fall);
+                            hold_hrst(hrst_rise - hrst_fall);
+                        end
+                    join
+                end
+                case_released = 1'b1;
+            end
+            begin
+                if (!early) begin
+                    wait (case_released);
+                    if (gap > 0) begin
+                        repeat (gap) @(posedge hclk);
+                        #(DRIVE_DELAY_NS);
+                    end
+                end
+                offer_requests(PAIR_REQUESTS, 1'b0, all_taken);
+            end
+        join
+        label = {pair_name(pair, spacing), ", ", case_times()};
+        if (early) label = {label, $sformatf(", %0d requests offered from the first fall", PAIR_REQUESTS)};
+        else label = {label, $sformatf(", %0d requests from %0d idle hclk cycles after the last release", PAIR_REQUESTS, gap)};
+        case_verdict(label, PAIR_REQUESTS, all_taken, "", passed);
+        close_case();
+    endtask
+
+    // the shortest hrst_n with a request offered in every hclk cycle from the fall, so from the first cycle with
+    // host_in_ready high: twelve requests, or three and a scale-set commit behind them
+    task automatic flood_case(input bit commit_behind, output bit passed);
+        int count;
+        int waited;
+        bit all_taken;
+        string problem;
+        string label;
+        count = commit_behind ? 3 : FLOOD_REQUESTS;
+        open_case(commit_behind ? "commit behind requests after hrst_n" : "flood after hrst_n");
+        problem = "";
+        @(posedge hclk);
+        case_edge = $realtime;
+        #(case_phase_ns);
+        fork
+            begin
+                hold_hrst(2.0 * HCLK_PERIOD_NS);
+                case_released = 1'b1;
+            end
+            offer_requests(count, commit_behind, all_taken);
+        join
+
+        // the commit's acknowledge
+        if (commit_behind && all_taken) begin
+            waited = 0;
+            do begin
+                @(posedge hclk);
+                waited++;
+            end while (host_in_ready !== 1'b1 && waited < ANSWER_LIMIT_CYCLES);
+            if (waited == 1) problem = "host_in_ready high in the cycle after the commit's last word";
+            else if (host_in_ready !== 1'b1) problem = $sformatf("commit not acknowledged in %0d hclk cycles", waited);
+            else note($sformatf("commit acknowledged %0d hclk cycles after its last word", waited));
+            scale_pending = scale_from_registers();
+            scale_pending_valid = 1'b1;
+            scale_pending_cycle = cycle;
+        end
+        if (take_times.size() == count) begin
+            note($sformatf("%0d requests taken in %0.0f hclk cycles from %0.1f ns after the release", count,
+                           (take_times[count - 1] - take_times[0]) / HCLK_PERIOD_NS + 1.0,
+                           take_times[0] - hrst_rises[0]));
+        end
+        label = $sformatf("%s %s", case_times(), commit_behind
+                          ? "with 3 requests and a scale-set commit offered back to back from the fall"
+                          : $sformatf("with %0d requests offered one in every hclk cycle from the fall", count));
+        case_verdict({"shortest hrst_n, ", label}, count, all_taken, problem, passed);
+        close_case();
+    endtask
+
     task automatic run_reset_requests();
         int lengths[2] = '{2, 40};
+        int traffic_edges[13] = '{1, 2, 3, 4, 5, 6, 7, 9, 12, 15, 19, 24, 30};
         int passed;
         int failed;
         bit ok;
+        logic [15:0] scale_words[$];
         power_up();
         phase_name = "idle status";
         repeat (100) @(posedge sclk);
@@ -3060,6 +3603,51 @@ module pfs_tb;
                 end
             end
         end
+        note($sformatf("one reset after the requests: %0d passed, %0d failed", passed, failed));
+
+        // requests in mid-traffic across a reset
+        for (int host = 0; host < 2; host++) begin
+            foreach (lengths[l]) begin
+                foreach (traffic_edges[k]) begin
+                    traffic_case(host, lengths[l], traffic_edges[k], ok);
+                    if (ok) passed++;
+                    else failed++;
+                end
+            end
+        end
+
+        // two resets
+        for (int pair = SRST_IN_HRST; pair <= RELEASED_TOGETHER; pair++) begin
+            int spacings;
+            case (pair)
+                SRST_AFTER_HRST, HRST_AFTER_SRST: spacings = 4;
+                SRST_AFTER_READY, HRST_AFTER_READY: spacings = 5;
+                RELEASED_TOGETHER: spacings = 3;
+                default: spacings = 2;
+            endcase
+            for (int long_reset = 0; long_reset < 2; long_reset++) begin
+                for (int spacing = 0; spacing < spacings; spacing++) begin
+                    for (int early = 0; early < 2; early++) begin
+                        pair_case(reset_pair_t'(pair), long_reset, ready_spacing(reset_pair_t'(pair), spacing), early, ok);
+                        if (ok) passed++;
+                        else failed++;
+                    end
+                end
+            end
+        end
+
+        // a flood after the shortest hrst_n, and a commit behind three requests
+        phase_name = "scale set";
+        scale_words = '{16'h0005, 16'd9, 16'd4, 16'd0};
+        write_registers(12'h010, scale_words);
+        for (int commit_behind = 0; commit_behind < 2; commit_behind++) begin
+            for (int k = 0; k < PHASES; k++) begin
+                flood_case(commit_behind, ok);
+                if (ok) passed++;
+                else failed++;
+            end
+        end
+
         phase_name = "end";
         $display("reset_requests: %0d passed, %0d failed", passed, failed);
     endtask
