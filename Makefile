@@ -160,13 +160,13 @@ $(BUILD)/final/pfs.gds: $(BUILD)/gds.stamp
 # from the unchanged RTL and scripts. Its RTL and bench changes are patches, applied to copies in
 # the ECO's build folder, and its stages run in a make of their own on that folder, with ECO_START
 # naming the start's build; from its routed database on, the stages above serve both. An ECO names
-# its patches, the start's DEF SHA-256, its edit file (a metal-only ECO) and the sign-off
-# configuration that freezes the start; none is set here, since release 1.7 is laid out anew.
-# Release 1.6's, the lost-request flag on release 1.5's final database, are kept as a record in
+# its patches, its edit file (a metal-only ECO) and the sign-off configuration that freezes the
+# start; none is set here. The start's DEF SHA-256 defaults to release 1.7's final DEF. Release
+# 1.6's, the lost-request flag on release 1.5's final database, are kept as a record in
 # eco/release-1.6 and build from the commit that the README names
 ECO ?= build/eco
 ECO_PATCHES ?=
-ECO_START_SHA256 ?=
+ECO_START_SHA256 ?= 52c3d9006b2204ba1286c233d2778a7589281cdf2509fbeb7bf29282e119e6c3
 ECO_CONFIG ?=
 ECO_SIGNOFF_OUT ?= build/signoff/pfs-eco
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO)/rtl TB_DIR=$(ECO)/tb DESIGN_JSON=$(ECO)/design.json \

@@ -1075,6 +1075,21 @@ The flag's reset is the buffered synchronized reset of ``status_waiting``, and t
 ``status_waiting[2]`` and ``status_waiting[3]``, which lengthens that chain to 1,081 flip-flops. The hand-off's scan
 order (``pfs_scan_order.csv``) gives every chain's order.
 
+Release 1.7
+-----------
+
+Release 1.7 is an all-layer revision in release 1.2's footprint, made after release 1.6's metal-only ECO. Its RTL
+holds release 1.6's lost-request flag and mends the status requests taken just after a reset (section Clocks and
+resets), which a metal-only ECO could not, because the mend needs about 15 flip-flops and a synchronizer. The block is
+laid out anew from the RTL with release 1.5's floorplan, macros, grid, met4 bands, clock units and spare procedure,
+and every mask may change. The outline, the pins and their order are release 1.2's, and the sign-off's frozen check
+holds them.
+
+One change was made to the placement. Global placement holds the fold channel's upper 110 um, from gap 1-2 to the
+right edge of column 2, to half density. The fold's control, the sub-integration counters and the predictor's outputs
+meet there under row 1, and their horizontal nets had run the global route over capacity while the channel's lower
+half stayed light.
+
 Product rules
 -------------
 
