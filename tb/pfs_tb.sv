@@ -3042,24 +3042,7 @@ module pfs_tb;
             if (taken < count) text = {text, $sformatf(", request %0d not taken", taken + 1)};
             $error("reset_requests: %s", text);
         end
-        status_requests.delete();
-        lost_expected = 1'b0;
-
-        // back to a known state: a request long after the reset is answered, with the block idle
-        phase_name = {phase_name, ", after"};
-        answers = status_answers;
-        expect_armed = 0;
-        expect_running = 0;
-        expect_waiting = 0;
-        expect_valid = 0;
-        request_status();
-        waited = 0;
-        while (status_answers == answers && waited < ANSWER_LIMIT_CYCLES) begin
-            @(posedge hclk);
-            waited++;
-        end
-        if (status_answers == answers) fail("status request after the case not answered");
-        status_requests.delete();
+        close_case();
     endtask
 
     // status requests against resets in mid-traffic, against two resets together, and in a flood after hrst_n
