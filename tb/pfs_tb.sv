@@ -181,11 +181,61 @@ module pfs_tb;
     end
 
     // hclk is unrelated in phase to sclk
+    localparam real SAMPLE_LEAD_NS = 0.1;
+
+    real         hclk_rise_time = -1.0;
+    logic        sampled_in_ready;
+    logic        sampled_out_valid;
+    logic [31:0] sampled_out_data;
+    logic        sampled_out_last;
+    logic        sampled_hrst_n;
+
+    // the host pins are sampled just ahead of each rising edge, so that every bench process at the edge
+    // sees what the block takes there, whatever order the simulator evaluates the edge in
     initial begin
         hclk = 1'b0;
-        #3.3;
-        forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+        #(3.3 + HCLK_PERIOD_NS / 2.0 - SAMPLE_LEAD_NS);
+        forever begin
+            sampled_in_ready = host_in_ready;
+            sampled_out_valid = host_out_valid;
+            sampled_out_data = host_out_data;
+            sampled_out_last = host_out_last;
+            sampled_hrst_n = hrst_n;
+            #(SAMPLE_LEAD_NS);
+            hclk_rise_time = $realtime;
+            hclk = 1'b1;
+            #(HCLK_PERIOD_NS / 2.0);
+            hclk = 1'b0;
+            #(HCLK_PERIOD_NS / 2.0 - SAMPLE_LEAD_NS);
+        end
     end
+
+    // host pins at a rising hclk edge as sampled ahead of it, and as they stand anywhere else
+    function automatic logic edge_in_ready();
+        return $realtime == hclk_rise_time ? sampled_in_ready : host_in_ready;
+    endfunction
+
+    function automatic logic edge_out_valid();
+        return $realtime == hclk_rise_time ? sampled_out_valid : host_out_valid;
+    endfunction
+
+    function automatic logic [31:0] edge_out_data();
+        return $realtime == hclk_rise_time ? sampled_out_data : host_out_data;
+    endfunction
+
+    function automatic logic [3:0] edge_out_type();
+        logic [31:0] data;
+        data = edge_out_data();
+        return data[31:28];
+    endfunction
+
+    function automatic logic edge_out_last();
+        return $realtime == hclk_rise_time ? sampled_out_last : host_out_last;
+    endfunction
+
+    function automatic logic edge_hrst_n();
+        return $realtime == hclk_rise_time ? sampled_hrst_n : hrst_n;
+    endfunction
 
     pfs dut (
         .sclk          (sclk),
@@ -446,10 +496,10 @@ module pfs_tb;
             waited = 0;
             forever begin
                 @(posedge hclk);
-                if (host_in_ready === 1'b1 && hrst_n === 1'b1) break;
+                if (edge_in_ready() === 1'b1 && edge_hrst_n() === 1'b1) break;
 
                 // a host domain reset cuts the packet, and the rest is not sent
-                if (hrst_n !== 1'b1) begin
+                if (edge_hrst_n() !== 1'b1) begin
                     packet_taken = k;
                     host_in_valid = 1'b0;
                     host_in_last = 1'b0;
@@ -544,7 +594,7 @@ module pfs_tb;
             @(posedge hclk);
             waited++;
             if (waited == 5000) fail($sformatf("commit %0h not acknowledged in 5000 hclk cycles", flags));
-        end while (host_in_ready !== 1'b1 && waited < 5000);
+        end while (edge_in_ready() !== 1'b1 && waited < 5000);
         last_ack_cycle = cycle;
 
         // expected outcome, in the order the specification checks it
@@ -662,7 +712,7 @@ module pfs_tb;
                 @(posedge hclk);
                 waited++;
                 if (waited == inbound_timeout_cycles) fail($sformatf("status request %0d of a burst not taken", k));
-            end while ((host_in_ready !== 1'b1 || hrst_n !== 1'b1) && waited < inbound_timeout_cycles);
+            end while ((edge_in_ready() !== 1'b1 || edge_hrst_n() !== 1'b1) && waited < inbound_timeout_cycles);
         end
         #(DRIVE_DELAY_NS);
         host_in_valid = 1'b0;
@@ -721,11 +771,11 @@ module pfs_tb;
     logic next_ready;
 
     always @(posedge hclk) begin
-        if (hrst_n !== 1'b1) begin
+        if (edge_hrst_n() !== 1'b1) begin
             words_out = 0;
-        end else if (host_out_valid === 1'b1 && host_out_ready === 1'b1) begin
-            if (words_out == 0) profile_out = host_out_data[31:28] == 4'h1;
-            words_out = host_out_last ? 0 : words_out + 1;
+        end else if (edge_out_valid() === 1'b1 && host_out_ready === 1'b1) begin
+            if (words_out == 0) profile_out = edge_out_type() == 4'h1;
+            words_out = edge_out_last() ? 0 : words_out + 1;
         end
         if (profile_out && hold_words.size() > 0 && words_out == hold_words[0]) begin
             void'(hold_words.pop_front());
@@ -768,9 +818,9 @@ module pfs_tb;
     bit          header_expected_after_hrst = 1'b0;
 
     always @(posedge hclk) begin
-        if (hrst_n !== 1'b1) begin
-            if (monitor_armed && host_out_valid !== 1'b0) fail("host_out_valid high during hrst_n");
-            if (monitor_armed && host_in_ready !== 1'b0) fail("host_in_ready high during hrst_n");
+        if (edge_hrst_n() !== 1'b1) begin
+            if (monitor_armed && edge_out_valid() !== 1'b0) fail("host_out_valid high during hrst_n");
+            if (monitor_armed && edge_in_ready() !== 1'b0) fail("host_in_ready high during hrst_n");
             if (packet_words.size() > 0) begin
                 cut_packets++;
                 check_packet(1'b1);
@@ -783,20 +833,20 @@ module pfs_tb;
             srst_hit_packet = 1'b0;
         end else if (monitor_armed) begin
             if (previous_hrst_n && previous_valid && !previous_ready) begin
-                if (host_out_valid !== 1'b1 || host_out_data !== previous_data || host_out_last !== previous_last) begin
+                if (edge_out_valid() !== 1'b1 || edge_out_data() !== previous_data || edge_out_last() !== previous_last) begin
                     fail($sformatf("outbound word %08h changed or withdrawn before it was taken", previous_data));
                 end
             end
-            if (host_out_valid && host_out_ready) begin
+            if (edge_out_valid() && host_out_ready) begin
                 if (packet_words.size() == 0) packet_start_time = $realtime;
 
                 // profiles come only after an arm. Words of a packet cut by srst_n may still leave just after it.
-                if (packet_words.size() == 0 && host_out_data[31:28] == 4'h1 && !epoch.arm_taken
+                if (packet_words.size() == 0 && edge_out_type() == 4'h1 && !epoch.arm_taken
                     && $realtime > srst_assert_time + 1000.0) begin
                     fail("profile packet from a block that was not armed since its sample domain reset");
                 end
-                packet_words.push_back(host_out_data);
-                if (host_out_last) begin
+                packet_words.push_back(edge_out_data());
+                if (edge_out_last()) begin
                     check_packet(1'b0);
                     packet_words.delete();
                     srst_hit_packet = 1'b0;
@@ -806,11 +856,11 @@ module pfs_tb;
                 end
             end
         end
-        previous_valid = host_out_valid;
+        previous_valid = edge_out_valid();
         previous_ready = host_out_ready;
-        previous_data = host_out_data;
-        previous_last = host_out_last;
-        previous_hrst_n = hrst_n;
+        previous_data = edge_out_data();
+        previous_last = edge_out_last();
+        previous_hrst_n = edge_hrst_n();
     end
 
     // a new epoch starts with every sample domain reset
@@ -825,7 +875,7 @@ module pfs_tb;
 
         // every status request whose packet is not leaving is dropped
         status_kept_for_cut = packet_words.size() > 0 ? packet_words[0][31:28] == 4'h2
-                                                      : host_out_valid === 1'b1 && host_out_data[31:28] == 4'h2;
+                                                      : edge_out_valid() === 1'b1 && edge_out_type() == 4'h2;
         while (status_requests.size() > int'(status_kept_for_cut)) begin
             void'(status_requests.pop_back());
             status_dropped++;
@@ -846,16 +896,16 @@ module pfs_tb;
     always @(posedge hclk) begin
         srst_low_edges = (srst_n === 1'b0) ? srst_low_edges + 1 : 0;
         if (srst_fall_edges < 3) srst_fall_edges++;
-        if (monitor_armed && srst_low_edges > 3 && host_in_ready !== 1'b0) fail("host_in_ready high during srst_n");
-        if (hrst_n !== 1'b1) begin
+        if (monitor_armed && srst_low_edges > 3 && edge_in_ready() !== 1'b0) fail("host_in_ready high during srst_n");
+        if (edge_hrst_n() !== 1'b1) begin
             inbound_words.delete();
             commit_ready_check = 1'b0;
         end else begin
-            if (commit_ready_check && host_in_ready !== 1'b0) begin
+            if (commit_ready_check && edge_in_ready() !== 1'b0) begin
                 fail("host_in_ready high in the cycle after a commit's last word");
             end
             commit_ready_check = 1'b0;
-            if (host_in_valid && host_in_ready) begin
+            if (host_in_valid && edge_in_ready()) begin
                 inbound_words.push_back(host_in_data);
                 if (host_in_last) begin
                     if (inbound_words[0][15:12] == 4'h2 && inbound_words.size() == 4) commit_ready_check = 1'b1;
@@ -2423,7 +2473,7 @@ module pfs_tb;
 
     always @(posedge hclk) begin
         if (copy_fall_edges < 3) copy_fall_edges++;
-        if (copy_watch && copy_fall_edges == 3 && $realtime <= copy_settled_time && host_in_ready !== 1'b0) begin
+        if (copy_watch && copy_fall_edges == 3 && $realtime <= copy_settled_time && edge_in_ready() !== 1'b0) begin
             fail($sformatf("host_in_ready high before the copy after srst_n can be acknowledged (%0.1f ns before the end of the settle time)",
                            copy_settled_time - $realtime));
             copy_settled_time = -1.0;
@@ -2574,8 +2624,8 @@ module pfs_tb;
         do begin
             @(posedge hclk);
             waited++;
-        end while (host_in_ready !== 1'b1 && waited < 5000);
-        if (host_in_ready !== 1'b1) fail("host_in_ready still low 5000 hclk cycles after srst_n");
+        end while (edge_in_ready() !== 1'b1 && waited < 5000);
+        if (edge_in_ready() !== 1'b1) fail("host_in_ready still low 5000 hclk cycles after srst_n");
         note($sformatf("host_in_ready high at the hclk edge %0.1f ns after srst_n rose", $realtime - released));
         arm(1, 3'b100);
         phase_name = "after the scale set's copy";
@@ -2854,11 +2904,11 @@ module pfs_tb;
         out_stall = 1'b1;
         request_status();
         waited = 0;
-        while (host_out_valid !== 1'b1 && waited < 1000) begin
+        while (edge_out_valid() !== 1'b1 && waited < 1000) begin
             @(posedge hclk);
             waited++;
         end
-        if (host_out_valid !== 1'b1 || host_out_data[31:28] != 4'h2) fail("bench set-up: no status packet waits on the link");
+        if (edge_out_valid() !== 1'b1 || edge_out_type() != 4'h2) fail("bench set-up: no status packet waits on the link");
         pulse_srst(4);
         repeat (4) @(posedge hclk);
         out_stall = 1'b0;
@@ -2951,7 +3001,7 @@ module pfs_tb;
 
         // idle link, and nothing left of the last case
         waited = 0;
-        while ((packet_words.size() > 0 || host_out_valid === 1'b1) && waited < ANSWER_LIMIT_CYCLES) begin
+        while ((packet_words.size() > 0 || edge_out_valid() === 1'b1) && waited < ANSWER_LIMIT_CYCLES) begin
             @(posedge hclk);
             waited++;
         end
@@ -3005,7 +3055,7 @@ module pfs_tb;
             do begin
                 @(posedge hclk);
                 waited++;
-            end while (host_in_ready !== 1'b1 && waited < ANSWER_LIMIT_CYCLES);
+            end while (edge_in_ready() !== 1'b1 && waited < ANSWER_LIMIT_CYCLES);
             #(DRIVE_DELAY_NS);
         end
         host_in_valid = 1'b0;
@@ -3078,7 +3128,7 @@ module pfs_tb;
         int waited;
         phase_name = name;
         waited = 0;
-        while ((packet_words.size() > 0 || host_out_valid === 1'b1) && waited < ANSWER_LIMIT_CYCLES) begin
+        while ((packet_words.size() > 0 || edge_out_valid() === 1'b1) && waited < ANSWER_LIMIT_CYCLES) begin
             @(posedge hclk);
             waited++;
         end
@@ -3162,15 +3212,15 @@ module pfs_tb;
     task automatic wait_ready_rise();
         int waited;
         waited = 0;
-        while (host_in_ready !== 1'b0 && waited < OFFER_LIMIT_CYCLES) begin
+        while (edge_in_ready() !== 1'b0 && waited < OFFER_LIMIT_CYCLES) begin
             @(posedge hclk);
             waited++;
         end
         do begin
             @(posedge hclk);
             waited++;
-        end while (host_in_ready !== 1'b1 && waited < OFFER_LIMIT_CYCLES);
-        if (host_in_ready !== 1'b1) ready_missed = 1'b1;
+        end while (edge_in_ready() !== 1'b1 && waited < OFFER_LIMIT_CYCLES);
+        if (edge_in_ready() !== 1'b1) ready_missed = 1'b1;
     endtask
 
     // status requests back to back, then a scale-set commit if asked, each word held until it is taken
@@ -3183,6 +3233,11 @@ module pfs_tb;
             repeat (3) words.push_back(16'h0000);
         end
         all_taken = 1'b1;
+
+        // a case can open right at an hclk edge. The first word then waits for the drive delay, because a word
+        // put on the link in the edge's own time step may or may not be taken there, depending on the order in
+        // which the simulator evaluates the edge.
+        if ($realtime == hclk_rise_time) #(DRIVE_DELAY_NS);
         for (int k = 0; k < words.size() && all_taken; k++) begin
             host_in_valid = 1'b1;
             host_in_data = words[k];
@@ -3191,8 +3246,8 @@ module pfs_tb;
             do begin
                 @(posedge hclk);
                 waited++;
-            end while ((host_in_ready !== 1'b1 || hrst_n !== 1'b1) && waited < OFFER_LIMIT_CYCLES);
-            all_taken = host_in_ready === 1'b1 && hrst_n === 1'b1;
+            end while ((edge_in_ready() !== 1'b1 || edge_hrst_n() !== 1'b1) && waited < OFFER_LIMIT_CYCLES);
+            all_taken = edge_in_ready() === 1'b1 && edge_hrst_n() === 1'b1;
             if (all_taken && k < count) requests_taken++;
             #(DRIVE_DELAY_NS);
         end
@@ -3542,9 +3597,9 @@ module pfs_tb;
             do begin
                 @(posedge hclk);
                 waited++;
-            end while (host_in_ready !== 1'b1 && waited < ANSWER_LIMIT_CYCLES);
+            end while (edge_in_ready() !== 1'b1 && waited < ANSWER_LIMIT_CYCLES);
             if (waited == 1) problem = "host_in_ready high in the cycle after the commit's last word";
-            else if (host_in_ready !== 1'b1) problem = $sformatf("commit not acknowledged in %0d hclk cycles", waited);
+            else if (edge_in_ready() !== 1'b1) problem = $sformatf("commit not acknowledged in %0d hclk cycles", waited);
             else note($sformatf("commit acknowledged %0d hclk cycles after its last word", waited));
             scale_pending = scale_from_registers();
             scale_pending_valid = 1'b1;
