@@ -9,8 +9,43 @@ floorplan are given in Vanilla-PFS specification, and its ports and packets in V
 The block is signed off only where a release run of the sign-off command says so. The README gives the release
 runs' figures and the items listed as open. Release 1.5 is release 1.4's 100 MHz block with spare cells in the base
 layout and a new structure of its clock trees, laid out again in release 1.2's footprint. Release 1.6 is release
-1.5's layout with the lost-request flag made in the metal layers. The same die serves the 78.125 MHz product. Clock,
-supply and power figures below are those of the release 1.5 layout unless a release is named.
+1.5's layout with the lost-request flag made in the metal layers. Release 1.7 is laid out anew in the same footprint
+from RTL that holds the flag and mends the status requests taken just after a reset. The same die serves the
+78.125 MHz product. Clock and power figures below are those of the release 1.7 layout, and supply drop figures those
+of release 1.5, unless a release is named.
+
+Release 1.7 against release 1.6
+-------------------------------
+
+Release 1.7 is an all-layer revision of the same footprint (Vanilla-PFS specification, section Release 1.7). Every
+mask may change, and the outline, the pins and their order are those of release 1.2, as the sign-off's frozen check
+holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.7 against release 1.6
+   * - status requests
+     - every request taken after a reset of either domain ends is answered by its own packet or flagged as lost
+       (Vanilla-PFS interface, section Ordering, row "status requests just after a reset ends"); in release 1.6 two
+       requests taken within about 7 hclk cycles of the end of an ``hrst_n`` were both dropped
+   * - other ports, packets, register map, latencies
+     - unchanged, the lost-request flag included
+   * - pins, outline, abstract LEF
+     - unchanged (release 1.2's outline, pins and pin order)
+   * - masks
+     - all layers are new
+   * - scan test
+     - the chains are stitched anew: six of 1,082 flip-flops, one of 1,081 and the hclk chain of 947, 8,520 in all;
+       ``pfs_scan_order.csv`` gives every chain's order
+   * - spare cells
+     - 45 groups of 15 cells (675), all free, in ``pfs_spares.csv``; the count follows the placement
+   * - netlist, SPEF, Liberty models
+     - new
+   * - clock
+     - the latest ``sclk`` pin at 3.257 ns at ss and the skew 0.453 ns (3.412 and 0.431 ns in release 1.6); the mean
+       arrivals are in section Clocks and resets
 
 Release 1.6 against release 1.5
 -------------------------------
@@ -252,18 +287,18 @@ chip's tree must balance.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``sclk``
-     - 3.22 ns
-     - 1.79 ns
-     - 1.20 ns
+     - 3.07 ns
+     - 1.72 ns
+     - 1.15 ns
    * - ``hclk``
-     - 2.41 ns
+     - 2.42 ns
      - 1.33 ns
      - 0.89 ns
 
 The chip balances its trees against these arrivals, which the Liberty models carry in their arcs. The arrivals are
 the sign-off's ``clock_arrival`` figures of the layout. The latest
-``sclk`` pin, macros' clock pins included, is reached after 3.41 ns at ss, and the skew over them is 0.43 ns (the
-project's clock report). Release 1.4 had 3.10 ns and 0.28 ns. The tree is built from the kit's two largest clock
+``sclk`` pin, macros' clock pins included, is reached after 3.26 ns at ss, and the skew over them is 0.45 ns (the
+project's clock report). Releases 1.5 and 1.6 had 3.41 ns and 0.43 ns, and release 1.4 3.10 ns and 0.28 ns. The tree is built from the kit's two largest clock
 buffers down to the clock units. Its latency follows the placement inside the block, so a later release of the same
 footprint can move these arrivals by about half a nanosecond.
 
@@ -329,8 +364,9 @@ Power
 The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run across the block to within 11.5 um of its
 edges and through which the chip's grid feeds the block. The straps cross the macros and the bands. The eight macros
 are budgeted at 8 mW each (4.4 mA at 1.80 V), and the standard cells' power comes from the activity of the workload
-testbench run. The block draws 118.7 mW at tt_025C_1v80 on that workload at 100 MHz, the budget included (release
-1.3 run), and 108.3 mW at 78.125 MHz (own report on the same layout). The macros' ``clk0`` pins take clock edges only
+testbench run. The block draws 124.2 mW at tt_025C_1v80 on that workload at 100 MHz, the budget included (release
+1.7's layout in a partial sign-off run; the release run's figure is in the README), and 112.8 mW at 78.125 MHz (own
+report on the same layout). The macros' ``clk0`` pins take clock edges only
 in cycles in which port 0 is selected, and their ``clk1`` pins only during the clear after a reset.
 
 The block is held to a static drop of 3% of the supply per rail (54 mV at 1.80 V), measured from its met5 pins. It is
@@ -385,8 +421,8 @@ density on the merged layout.
 Hand-off views
 --------------
 
-``make eco-build`` builds the views of release 1.6 into ``build/eco/handoff`` (``make handoff`` those of release
-1.5 into ``build/pfs/handoff``), with the timing models at sclk 10.0 ns for both modes. Each timing model is written in
+``make handoff`` builds the views of release 1.7 into ``build/pfs/handoff``, with the timing models at sclk 10.0 ns
+for both modes. Release 1.6's views build from its own commit with ``make eco-build``, into ``build/eco/handoff``. Each timing model is written in
 a session of its own, with one corner loaded, from the committed constraints of its mode without their
 ``set_driving_cell`` lines, and reads the parasitics of its own corner. The sign-off pairs the slow corner with the
 kit's maximum RC rules and the fast corner with the minimum ones, and the SPEF files follow it.

@@ -120,7 +120,7 @@ Worst paths at ss
 
 Read by ``make paths`` on the released layout with the extraction of a partial sign-off run of the same database
 (``signoff run signoff/pfs.toml --only frozen,slack,clocks,power,ir``), which gave setup +1.071 ns in the func mode at
-ss_100C_1v60 with sclk at 10.0 ns, hold +0.135 ns at ff_n40C_1v95 and +0.542 ns at ss, and shift-mode setup +2.112 ns:
+ss_100C_1v60 with sclk at 10.0 ns, hold +0.135 ns at ff_n40C_1v95 and +0.542 ns at ss, and shift-mode setup +1.546 ns at ss:
 
 .. list-table:: Func mode, setup at ss_100C_1v60 (``paths/func_setup_ss.txt``)
    :header-rows: 1

@@ -844,3 +844,17 @@ several sample-domain resets in one run.
      - 30 min 36 s, mostly the two builds
 
 The proofs model the clock gate cell as its latch and AND gate, not by the kit's model.
+
+Release 1.7
+-----------
+
+Release 1.7 takes release 1.6's flag into ``rtl/`` and replaces the status request toggle by a Gray count
+(``runs/reset-requests-1.rst``). The sign-off's mutant check with the default seed, in a partial run on the bench
+before ``reset_requests`` gained its later cases (``signoff run signoff/pfs.toml --only mutants``, 1,164 s), gave 28 of
+30 over all modules and 19 of 20 in control logic, with release 1.5's three survivors and their reasons: ``take_x``
+inverted in the detector, ``status_req_s`` without reset (now ``pfs_config_cdc.sv:182``) and stage 0's
+``position[1]`` inverted in the FFT. The ``status_req_s`` reason of release 1.5 still holds with the count: the
+disabled crossing clears the pulse at the first sclk edge after the reset, and the fold's waiting count is held in
+reset until then. The draw put no mutant in the new count's logic or in the flag's, and the four faults of the
+count (``status_parity_only``, ``status_taken_kept``, ``status_count_kept_by_sclear``, ``status_gray_bit3``) and the
+three of the flag stand in for mutants there, each caught by the run that ``signoff/pfs.toml`` names.

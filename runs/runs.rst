@@ -494,3 +494,39 @@ SIGNOFF_FLAGS=--record``.
      - 16 edges (release 1.5's)
      - 0 (21 false router markers)
      - 503,676
+   * - ``layout-8.rst``, release 1.7's RTL without the density limit, default start
+     - release 1.7's RTL with the flow of ``4b98fc3``, before the limit
+     - global route, tool's estimate
+     - +0.524
+     - 0
+     - +0.450
+     - 5 edges
+     -
+     -
+   * - ``layout-8.rst``, density limit, default start (released)
+     - ``917bc03``
+     - final, own clock report; sign-off partial run
+     - +1.071 (func, sign-off)
+     - 0
+     - +0.135 (ff, sign-off)
+     - 3 edges
+     - 0 (21 false router markers)
+     -
+   * - ``layout-8.rst``, density limit, start 2
+     - ``917bc03``, ``PLACE_SEED=2``
+     - final, own clock report
+     - +0.526 (func, flow's)
+     - 0
+     - +0.141 (ff, flow's)
+     - 7 edges
+     -
+     -
+   * - ``layout-8.rst``, density limit, start 3
+     - ``917bc03``, ``PLACE_SEED=3``
+     - final, own clock report
+     - +0.796 (func, flow's)
+     - 0
+     - +0.140 (ff, flow's)
+     - 4 edges
+     -
+     -
