@@ -530,3 +530,12 @@ SIGNOFF_FLAGS=--record``.
      - 4 edges
      -
      -
+   * - ``release-8.rst``
+     - ``0976cc2`` (record), release ``58a612e``
+     - whole sign-off, PASS
+     - +1.071 (func), +1.546 (shift)
+     - 0
+     - +0.135 (ff)
+     - 3 edges
+     - 0 (21 false router markers)
+     -
