@@ -387,10 +387,14 @@ stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the gr
      - ``VDD``
      - ``VSS``
      - worst place
-   * - every strap along its length (sign-off, release 1.3 run)
+   * - every strap along its length (sign-off, release 1.7 run)
      - 0.034%, 0.61 mV (worst rail)
      -
      - the macros
+   * - strap ends on every edge (release 1.7 layout, ``make edge-ir``)
+     - 0.310%, 5.57 mV
+     - 0.295%, 5.30 mV
+     - ``clkbuf_leaf_14_sclk``, x = 1,796.5, y = 1,710.9
    * - strap ends on every edge (release 1.3 layout, ``make edge-ir``)
      - 0.301%, 5.42 mV
      - 0.288%, 5.19 mV
@@ -404,10 +408,11 @@ stripes over the upper macro row (y = 2,260.1 to 2,261.7) are fed through the gr
      - 0.347%, 6.24 mV
      - ``u_fold.g_lane[2].u_lane.u_sram_low``, x = 2,233.5, y = 1,387.1
 
-Fed at the strap ends, the drop is largest in the middle of the upper arm (in the channel on release 1.3), where a strap lies farthest from both of
+Fed at the strap ends, the drop is largest in the middle of the upper arm (in the channel on releases 1.3 and 1.7), where a strap lies farthest from both of
 its ends. The notch's edge can be left unjoined if the front-end block leaves the chip no way to it. The chip's grid
 adds its own drop up to the strap ends. With that feed the vias between the outer macros' rings and the met5 straps
-carry the most current, up to 3.05 mA through two cuts (1.5 mA a cut) on the release 1.1 layout, under the kit's
+carry the most current, up to 3.05 mA through two cuts (1.5 mA a cut) on the release 1.1 layout and 2.73 mA (1.36 mA
+a cut) on release 1.7's, under the kit's
 average limit of 2.49 mA per cut. The sign-off does not judge current density, and these figures come from the current files of the run record.
 
 Metal fill

@@ -133,3 +133,10 @@ On the release 1.1 layout (DEF SHA-256 ``5245e1a71667a64c...``, 120.6 mW), ``mak
 on ``VDD`` and 0.294% (5.29 mV) on ``VSS``, at the upper macro of lane 2, in 367 s. Its largest via4 currents, read
 from the current files of that run, are 3.05 mA on ``VSS`` at (99.3, 1,384.5) and 2.17 mA on ``VDD`` at (102.7,
 2,050.9), each through two cuts. The run without the notch's edge was not repeated.
+
+On the release 1.7 layout (DEF SHA-256 ``52c3d9006b2204ba...``), ``make edge-ir`` from commit ``722bd4f`` wrote 166
+feed points for each rail and gave 0.310% (5.57 mV) on ``VDD`` and 0.295% (5.30 mV) on ``VSS``, worst at the clock
+buffer ``clkbuf_leaf_14_sclk`` (1,796.5, 1,710.9), in 1,501 s beside a CI run. Its largest via4 currents, read from
+the current files of that run, are 2.73 mA on ``VSS`` at (99.3, 1,384.5) and 1.92 mA on ``VDD`` at (102.7, 2,050.9),
+each through a via of two cuts (``via5_6_1740_3200_2_1_1600_1600`` in the DEF), so at most 1.36 mA a cut against
+2.49 mA. The run without the notch's edge was not repeated.
