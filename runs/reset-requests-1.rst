@@ -139,6 +139,30 @@ The first error of ``status_parity_only`` is the first failing case of release 1
 ``status_count_kept_by_sclear`` the RTL's backlog assertion fires first. The sign-off's own fault check, with each
 fault against the run that ``signoff/pfs.toml`` names, is in the release record.
 
+Spoiled cases of the reset checks
+---------------------------------
+
+A status packet that is leaving when ``srst_n`` falls and ends by the second hclk edge answers its request, and the
+bench holds its counter to the count of the epoch before the reset. Two cases of ``tests/cases`` spoil a copy of the
+RTL for that check and for the window in which a cut status packet may start. Each runs in ``make bad-inputs``, and
+``make bench-8 CASE=...`` on the sources of commit ``d1ba629`` (RTL and bench as released in 1.7) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - spoil
+     - runs that fail, first error
+   * - ``rtl_kept_status_counter_high.sed``
+     - the counter's upper half one higher in a status packet's word 2 once ``srst_n`` has fallen
+     - ``reset_requests`` (4 errors): "status spectrum counter 4294967305 outside 7 to 14", in the mid-traffic case
+       with ``srst_n`` low for 2 sclk cycles
+   * - ``rtl_output_clear_late.sed``
+     - the profile FIFO's read side and the transmitter take the sample clear one hclk cycle late
+     - ``reset_requests`` (10 of 430 cases): "status packet truncated with no sample domain reset as it
+       started", then the case's own "1 truncated packets that no srst_n explains", first in the mid-traffic case
+       with ``srst_n`` low for 2 sclk cycles
+
 Left open
 ---------
 
@@ -146,5 +170,3 @@ Left open
 - At 10.0 ns hclk is exactly twice sclk, so only the reset pins' offsets vary the phase there; 12.8 ns gives a
   ratio of 1.5625.
 - In one mid-traffic case ``status_gray_bit3`` shows only through the closing request after the case.
-- A status packet that is leaving when ``srst_n`` falls and ends by the second hclk edge answers its request; the
-  bench's check of that packet's counter was changed for it and has not been seen to fail on a bad input.

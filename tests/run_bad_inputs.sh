@@ -166,6 +166,8 @@ own_check_case bench_8_diff3_bit_lost bench-8 tests/cases/rtl_diff3_bit_lost.sed
 own_check_case bench_8_fold_seen_low_cleared bench-8 tests/cases/rtl_fold_seen_low_cleared.sed '^bench-8: FAIL, missed: arm_count_then_lost_request hrst$'
 own_check_case bench_8_scale_copy_dropped bench-8 tests/cases/rtl_scale_copy_dropped.sed '^bench-8: FAIL, missed: srst$'
 own_check_case bench_8_status_packet_not_closed bench-8 tests/cases/rtl_status_packet_not_closed.sed '^bench-8: FAIL, missed: reset_requests status_then_clamp$'
+own_check_case bench_8_kept_status_counter_high bench-8 tests/cases/rtl_kept_status_counter_high.sed 'status spectrum counter [0-9]+ outside [0-9]+ to [0-9]+'
+own_check_case bench_8_output_clear_late bench-8 tests/cases/rtl_output_clear_late.sed 'reset_requests: .*, [0-9]+ truncated packets that no srst_n explains'
 own_check_case fold_flag_at_top fold-bounds tests/cases/rtl_fold_flag_at_top.sed 'fold_bounds: the bench gives BENCH FAIL.*'
 patch_case eco_patch_good tests/cases/eco_new.v made
 patch_case eco_output_changed tests/cases/eco_new_output.v 'output y changes its function'
