@@ -313,6 +313,7 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory bench-8 || failed="$$failed bench-8"; \
 	$(MAKE) --no-print-directory bench-slow || failed="$$failed bench-slow"; \
 	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
+	$(MAKE) --no-print-directory density || failed="$$failed density"; \
 	$(MAKE) --no-print-directory proofs || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
 	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \
@@ -463,8 +464,15 @@ bench-slow:
 bad-inputs: $(BUILD)/placed.odb
 	LAYOUT="$(layout)" tests/run_bad_inputs.sh $(BUILD)
 
-# spoiled inputs that need the final database: the metal-only ECO's edits and checks, and the
-# capture test on the gates' copies
+# the kit's clear-area density deck on the final GDS, with a python script of tests/cases as CASE
+# writing a spoiled copy of the GDS first
+.PHONY: density
+DENSITY_DIR ?= $(BUILD)/density
+density: $(BUILD)/final/pfs.gds
+	PYTHON_EXE=$(PYTHON_EXE) tests/run_density.sh $(BUILD) $(DENSITY_DIR) $(CASE)
+
+# spoiled inputs that need the final database: the metal-only ECO's edits and checks, the
+# capture test on the gates' copies and the density deck on a spoiled GDS
 final-cases: $(BUILD)/final/pfs.odb
 	LAYOUT="$(layout)" tests/run_final_cases.sh $(BUILD)
 

@@ -418,10 +418,39 @@ average limit of 2.49 mA per cut. The sign-off does not judge current density, a
 Metal fill
 ----------
 
-The GDS has no metal density fill, and the block's sign-off did not check density. Fill is left to the chip, because
+The GDS has no metal density fill, and the block's sign-off does not check density. Fill is left to the chip, because
 the density windows at the block's edges, over the notch and over the bands take in the chip's own metal, and the
 bands must stay free of the block's met4. The chip fills the block's area together with the rest of the die and checks
 density on the merged layout.
+
+The kit's density deck holds, for each layer, a least share of the area clear of that layer's metal, over the whole
+boundary and not in windows. ``make density`` runs it on the block's GDS within its own boundary, so that the chip
+knows how much metal the block brings. On release 1.7's GDS every layer is well inside its limit:
+
+.. list-table:: Metal density within the block's boundary, release 1.7 GDS
+   :header-rows: 1
+
+   * - layer
+     - metal
+     - least clear area
+   * - li1
+     - 14.4%
+     - 40%
+   * - met1
+     - 20.7%
+     - 40%
+   * - met2
+     - 10.0%
+     - 40%
+   * - met3
+     - 4.2%
+     - 40%
+   * - met4
+     - 8.7%
+     - 40%
+   * - met5
+     - 23.1%
+     - 24%
 
 Hand-off views
 --------------

@@ -48,6 +48,20 @@ capture_case() {
     fi
 }
 
+# the density deck on a spoiled copy of the GDS
+density_case() {
+    local name=$1 case_file=$2 expected=$3
+    local dir=$root/$name
+    mkdir -p "$dir"
+    if make density BUILD="$build" DENSITY_DIR="$dir/density" CASE="$case_file" > "$dir/make.log" 2>&1; then
+        verdict "$name" 0 "make density passed"
+    elif grep -Eq "$expected" "$dir/make.log"; then
+        verdict "$name" 1 "$(grep -Eom1 "$expected" "$dir/make.log")"
+    else
+        verdict "$name" 0 "make density failed elsewhere, see $dir/make.log"
+    fi
+}
+
 metal_case metal_good tests/cases/metal_spare_pair.txt '' made
 metal_case metal_adds tests/cases/metal_edit_adds.txt '' 'metal: line [0-9]+: add: a metal-only ECO adds no cell'
 metal_case metal_moves tests/cases/metal_edit_moves.txt '' 'metal: line [0-9]+: move: a metal-only ECO moves no cell'
@@ -74,5 +88,7 @@ metal_case metal_diode_supply tests/cases/metal_diode_supply.txt '' 'metal: VDD 
 metal_case metal_diode_trunk tests/cases/metal_diode_trunk.txt '' 'metal: clknet_0_sclk is a clock trunk, which keeps its route and takes no diode'
 metal_case metal_diode_untouched tests/cases/metal_diode_untouched.txt '' 'metal: net1422 is not routed by the edit, and a diode on it would reroute a held net'
 capture_case capture_copies_open tests/cases/scan_capture_copies_open.sed '^scan-capture: FAIL, .*case [a-z0-9_]+ has [0-9]+ wrong flops and [0-9]+ wrong clock pins'
+
+density_case density_met2_sheet tests/cases/gds_met2_sheet.py '^density: m2: clear-area density 0\.0000 below 0\.4$'
 
 finish "final cases"
