@@ -190,3 +190,59 @@ define power_activity
 	grep -qx 'BENCH PASS' $(power_sim_dir)/workload.log \
 		|| { echo "workload: the bench gives $$(grep -E '^BENCH ' $(power_sim_dir)/workload.log || echo no verdict)"; exit 1; }
 endef
+
+# the bench with a synchronizer model that resolves late
+# each run of bench_tests whose test $(1) names, at 8 channels, once for each seed of $(3), window
+# of $(4) and sclk period of $(2), with tests/sync_random_model.sv in place of pfs_sync and any
+# plusargs of $(5) added. A run is named after its test, period, window and seed, and the runs that
+# $(6) names are expected to miss: the target fails on any other miss, on a listed miss that passes
+# and on a listed run that is not run. A sed script of tests/cases given as CASE spoils a copy of
+# the RTL first, and it must change more than the synchronizer that the model replaces
+sync_random_dir = $(SIM_DIR)/sync_random_c8
+sync_random_files = $(TB_DIR)/pfs_ref_pkg.sv $(TB_DIR)/pfs_tb.sv tests/sync_random_model.sv tests/sync_random_tb.sv
+define check_sync_random
+	$(call need_files,$(sim_cells) $(sim_sram) $(RTL) $(sync_random_files) $(CASE))
+	$(if $(bench_tests),,$(error design.json gives the bench no test))
+	rm -rf $(sync_random_dir)
+	mkdir -p $(sync_random_dir)/rtl $(sync_random_dir)/tests
+	ln -s $(abspath tests/cases) $(sync_random_dir)/tests/cases
+	$(call spoil_rtl,$(sync_random_dir))
+	$(if $(CASE),,cp $(RTL) $(sync_random_dir)/rtl/)
+	cmp -s $(RTL_DIR)/pfs_sync.sv $(sync_random_dir)/rtl/pfs_sync.sv || (echo "$(CASE) changes pfs_sync.sv, which the model replaces"; exit 1)
+	$(if $(CASE),changed=0; for file in $(filter-out %/pfs_sync.sv,$(RTL)); do \
+		cmp -s $$file $(sync_random_dir)/rtl/$$(basename $$file) || changed=1; done; \
+		[ $$changed = 1 ] || (echo "$(CASE) changes only pfs_sync.sv"; exit 1))
+	sed -i 's/^\(    parameter int CHANNELS = \)16$$/\18/' $(sync_random_dir)/rtl/pfs.sv
+	grep -qx '    parameter int CHANNELS = 8' $(sync_random_dir)/rtl/pfs.sv || (echo "pfs.sv: no default channel count to set"; exit 1)
+	$(call sim_files,$(sync_random_dir),$(addprefix $(sync_random_dir)/rtl/,$(filter-out pfs_sync.sv,$(notdir $(RTL)))) $(sync_random_files),-DPFS_TB_CHANNELS=8)
+	runs=""; for run in $(bench_tests); do \
+		test=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
+		case " $(1) " in *" $$test "*) runs="$$runs $$run";; esac; \
+	done; \
+	for test in $(1); do echo " $$runs " | grep -q "+test=$$test[, ]" || { echo "sync-random: design.json gives no run of $$test"; exit 1; }; done; \
+	missed=""; passed=""; names=""; \
+	for run in $$runs; do \
+		for period in $(2); do for window in $(4); do for seed in $(3); do \
+			test=$$(echo $${run#+test=} | sed 's/,+period_ns=[^,]*//; s/,+/_/g; s/=/_/g')_p$${period}_w$${window}_s$$seed; \
+			names="$$names $$test"; log=$(sync_random_dir)/$$test.log; status=0; \
+			args=$$(echo " $$run " | tr , ' ' | sed "s/ +period_ns=[^ ]* / +period_ns=$$period /"); \
+			echo " $$args " | grep -q " +period_ns=$$period " || { echo "$$test: the run gives no +period_ns"; exit 1; }; \
+			$(sim_run) $(sync_random_dir) $$test sync_random_tb --timescale 1ns/1ps $$args \
+				+sync_seed=$$seed +sync_window_ns=$$window +sync_trace=u_status_sync $(5) || status=1; \
+			if ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+				echo "$$test: the bench gives $$(grep -E '^BENCH ' $$log || echo no verdict)"; status=1; \
+			fi; \
+			grep -h '^sync: status count' $$log || { echo "$$test: no count of the status count's samples"; status=1; }; \
+			case " $(6) " in \
+				*" $$test "*) [ $$status = 1 ] && echo "$$test: listed miss, missed" || passed="$$passed $$test";; \
+				*) [ $$status = 0 ] || missed="$$missed $$test";; \
+			esac; \
+		done; done; done; \
+	done; \
+	[ -n "$$names" ] || { echo "sync-random: FAIL, no run"; exit 1; }; \
+	for listed in $(6); do case " $$names " in *" $$listed "*) ;; *) missed="$$missed $$listed(not run)";; esac; done; \
+	[ -z "$$passed" ] || echo "sync-random: listed misses that pass:$$passed"; \
+	[ -z "$$missed" ] || echo "sync-random: missed:$$missed"; \
+	if [ -n "$$missed$$passed" ]; then echo "sync-random: FAIL"; exit 1; fi; \
+	echo "sync-random: pass, $$(echo $$names | wc -w) runs$(if $(strip $(6)), with $(words $(6)) listed misses)"
+endef
