@@ -38,7 +38,9 @@ a fault that a bench probe found while the flag's runs were written. Rows Q1 to 
 E8, made before the fix from the requirements, the specification and the proposal alone. It worked every reset of
 either domain at its shortest and longer, the two overlapping in each order, a request in the first cycle that
 ``host_in_ready`` is high and one in every cycle, the Gray count's sampling at its asynchronous and synchronous
-clears, the count's bound over the clock range, the constraints and the planted faults.
+clears, the count's bound over the clock range, the constraints and the planted faults. Rows L1 to L4 are findings
+of the bench run with a model of ``pfs_sync`` whose first stage may resolve a cycle late, on release 1.7's RTL (run
+record Synchronizers that resolve late). They are open in release 1.7.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -694,7 +696,8 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - moderate
      - ``hclear_s`` empties the fold's waiting count, its writer, the lost-request flag and both sides of the
        profile FIFO with priority, so no packet from such a pulse can leave; the specification states it.
-     - none in simulation, which cannot give the race; listed as a weakness
+     - ``make sync-random`` with the path into ``u_hclear_sync`` delayed by 1.0 to 9.5 ns: up to 53 mixed samples a
+       run passed as requests, and every run gave ``BENCH PASS`` (run record Synchronizers that resolve late)
    * - Q4
      - Two figures of the argument were short: the host side's clear after ``srst_n`` comes up to 90.6 ns after the
        sample reset falls and reaches the compare 110 ns after the sample side leaves reset (113 ns at 12.8 ns),
@@ -751,3 +754,39 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - minor
      - The interface row says so.
      - bench run ``reset_requests``, overlapping resets
+   * - L1
+     - Where ``srst_n`` falls just before an hclk edge and ``u_sclear_sync`` resolves a cycle late, ``host_in_ready``
+       falls at the third hclk edge after the fall and a status request taken at that edge is dropped. Vanilla-PFS
+       interface, sections Resets and Ordering, gives exactly the second edge for both, which no synchronizer can
+       keep for an asynchronous pin.
+     - minor
+     - The interface now says that an edge counted from a reset pin comes one later where the pin changes inside
+       the first stage's window (section Resets). The bench still checks the second edge, so the model's runs stay
+       listed misses until it allows both.
+     - ``make sync-random``, 21 listed misses of ``srst`` and ``reset_requests``
+   * - L2
+     - An ``hrst_n`` that falls two sclk cycles before ``pfs_subint`` marks a block as the first of a
+       sub-integration lets the marked block reach the fold during its clear. The fold does not fold it and the next
+       sub-integration starts after the clear, but the assertion ``start_after_clear`` fails, against "The fold must
+       be idle when the first block reaches it" (Vanilla-PFS specification, section Sub-integrations). The RTL's own
+       synchronizer gives it with a forced reset, and the bench's ``hrst`` run never puts a reset there.
+     - minor
+     - None in release 1.7; no effect was seen at the ports.
+     - ``make sync-random``, listed miss ``hrst_p12.8_wany_s3``
+   * - L3
+     - If the path from ``srst_n`` into ``u_sclear_sync`` is 7.0 ns or more slower than the profile FIFO's write
+       pointer bits into hclk, a mixed sample of the cleared pointer is read before ``sclear_h`` blocks it. Status
+       packets without a request followed at 7.0 ns, and a stale word left as a packet's first word at 9.5 ns. Each
+       path is bounded to 10.0 ns on its own, so the constraints allow it.
+     - serious
+     - None in release 1.7, whose layout has the clear 1.3 to 1.8 ns ahead of the pointer at ss. A constraint that
+       bounds each clear's arrival against the bits it blocks is needed in the next revision, and the comments in
+       ``pfs_async_fifo`` and ``pfs_config_cdc`` that the extra stage always blocks the clear hold only while it does.
+     - probe of ``make sync-random`` with ``+sync_delay_path=u_sclear_sync``; timing query on the released layout
+   * - L4
+     - The same race at ``hrst_n``: with the path into ``u_hclear_sync`` slower than the read pointer's, the FIFO's
+       free count leaves its range for a cycle (assertions ``free_in_range`` and ``no_overflow``), and mixed samples
+       of the status count pass as requests (row Q3). No run showed an effect at the ports.
+     - moderate
+     - None in release 1.7, whose layout has the clear 1.0 to 1.4 ns ahead at ss; the constraint of row L3.
+     - probe of ``make sync-random`` with ``+sync_delay_path=u_hclear_sync``; timing query on the released layout

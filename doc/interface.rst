@@ -393,6 +393,12 @@ synchronizer. On the sample bus the first sample that can be taken is therefore 
 ``sclk`` after ``srst_n`` rises. On the host link ``host_in_ready`` rises once the parser and the crossing are out of
 reset. A transfer in the first cycle after a reset ends is accepted normally.
 
+Every edge on this page that is counted from a reset pin assumes that the pin changes outside the setup and hold
+window of the first synchronizer stage that samples it. A pin that changes inside that window may be taken one edge
+later, and every edge counted from it then comes one later. After such an ``srst_n`` fall, ``host_in_ready`` falls
+at the third rising edge of ``hclk``, and a status request taken at that edge is dropped (Vanilla-PFS design review,
+row L1).
+
 Ordering
 --------
 

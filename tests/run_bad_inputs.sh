@@ -169,6 +169,8 @@ own_check_case bench_8_status_packet_not_closed bench-8 tests/cases/rtl_status_p
 own_check_case bench_8_kept_status_counter_high bench-8 tests/cases/rtl_kept_status_counter_high.sed 'status spectrum counter [0-9]+ outside [0-9]+ to [0-9]+'
 own_check_case bench_8_output_clear_late bench-8 tests/cases/rtl_output_clear_late.sed 'reset_requests: .*, [0-9]+ truncated packets that no srst_n explains'
 own_check_case fold_flag_at_top fold-bounds tests/cases/rtl_fold_flag_at_top.sed 'fold_bounds: the bench gives BENCH FAIL.*'
+SYNC_TESTS=commit SYNC_SEEDS=1 SYNC_WINDOWS=2.0 SYNC_MISSES= own_check_case sync_random_fifo_binary sync-random \
+    tests/cases/rtl_fifo_pointers_binary.sed '^sync-random: missed: commit_p10.0_w2.0_s1 commit_p12.8_w2.0_s1$'
 patch_case eco_patch_good tests/cases/eco_new.v made
 patch_case eco_output_changed tests/cases/eco_new_output.v 'output y changes its function'
 patch_case eco_port_added tests/cases/eco_new_port.v 'port d of the new netlist is missing from the start'
