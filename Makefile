@@ -315,6 +315,7 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory sync-random || failed="$$failed sync-random"; \
 	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
 	$(MAKE) --no-print-directory density || failed="$$failed density"; \
+	$(MAKE) --no-print-directory clear-order || failed="$$failed clear-order"; \
 	$(MAKE) --no-print-directory proofs || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
 	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \
@@ -487,6 +488,23 @@ sync-random:
 # spoiled constraints, floorplans, netlists and RTL, each of which must be refused by its check
 bad-inputs: $(BUILD)/placed.odb
 	LAYOUT="$(layout)" tests/run_bad_inputs.sh $(BUILD)
+
+# the order in which each reset's clear and the pointer and count bits that it blocks reach their
+# first synchronizer stages on the final layout, at ss with maximum RC and at ff with minimum RC, each
+# in a session of its own; a tcl file of tests/cases given as CASE spoils the timing first
+CLEAR_VIEWS := ss_100C_1v60:rcmax ff_n40C_1v95:rcmin
+CLEAR_DIR ?= $(BUILD)/clear_order
+.PHONY: clear-order
+clear-order: $(BUILD)/handoff.done
+	@rm -rf $(CLEAR_DIR) && mkdir -p $(CLEAR_DIR); status=0; \
+	for view in $(CLEAR_VIEWS); do \
+		set -- $$(echo $$view | tr : ' '); log=$(CLEAR_DIR)/$$1.log; \
+		PFS_CLEAR_CORNER=$$1 PFS_CLEAR_DB=$(abspath $(BUILD))/final/pfs.odb PFS_CLEAR_SPEF=$(abspath $(HANDOFF))/pfs_$$2.spef \
+			PFS_CLEAR_CASE=$(if $(CASE),$(abspath $(CASE))) $(layout) tests/clear_order.tcl > $$log 2>&1 || status=1; \
+		grep -q "^clear order $$1: pass$$" $$log || status=1; \
+		grep '^clear order' $$log || tail -5 $$log; \
+	done; \
+	echo "clear-order: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
 
 # the kit's clear-area density deck on the final GDS, with a python script of tests/cases as CASE
 # writing a spoiled copy of the GDS first

@@ -779,14 +779,16 @@ The covering tests are listed as planned, and runs/ records which of them have r
        packets without a request followed at 7.0 ns, and a stale word left as a packet's first word at 9.5 ns. Each
        path is bounded to 10.0 ns on its own, so the constraints allow it.
      - serious
-     - None in release 1.7, whose layout has the clear 1.3 to 1.8 ns ahead of the pointer at ss. A constraint that
-       bounds each clear's arrival against the bits it blocks is needed in the next revision, and the comments in
-       ``pfs_async_fifo`` and ``pfs_config_cdc`` that the extra stage always blocks the clear hold only while it does.
-     - probe of ``make sync-random`` with ``+sync_delay_path=u_sclear_sync``; timing query on the released layout
+     - None in the design or constraints of release 1.7. ``make clear-order`` checks on the final layout that each
+       clear reaches its first stage before the earliest bit that it blocks, and release 1.7 passes with leads of
+       0.52 to 0.60 ns at ss and 0.17 to 0.20 ns at ff. A constraint or a change of the clear that keeps the order
+       by construction is needed in the next revision, and the comments in ``pfs_async_fifo`` and
+       ``pfs_config_cdc`` that the extra stage always blocks the clear hold only while the order holds.
+     - probe of ``make sync-random`` with ``+sync_delay_path=u_sclear_sync``; ``make clear-order``
    * - L4
      - The same race at ``hrst_n``: with the path into ``u_hclear_sync`` slower than the read pointer's, the FIFO's
        free count leaves its range for a cycle (assertions ``free_in_range`` and ``no_overflow``), and mixed samples
        of the status count pass as requests (row Q3). No run showed an effect at the ports.
      - moderate
-     - None in release 1.7, whose layout has the clear 1.0 to 1.4 ns ahead at ss; the constraint of row L3.
-     - probe of ``make sync-random`` with ``+sync_delay_path=u_hclear_sync``; timing query on the released layout
+     - As row L3.
+     - probe of ``make sync-random`` with ``+sync_delay_path=u_hclear_sync``; ``make clear-order``

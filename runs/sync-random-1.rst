@@ -234,37 +234,44 @@ other than the exact-edge ones of row L1 begin. Up to 6.0 ns every error was of 
 ``reset_requests`` gave status packets without a request or with a spectrum counter out of range (three runs), at
 8.0 and 9.0 ns the same in two and three runs, and only at 9.5 ns did a stale word leave as a header (one run).
 
-On the released layout the clears are the earlier paths. A timing query in the layout tool on the final database,
-with the release run's ss extraction, the func constraints and the flip-flops' clear arcs enabled, gives these
-arrivals from the reset pins:
+On the released layout the clears are the earlier paths. ``make clear-order`` (``tests/clear_order.tcl``, in
+``make signoff``) times the final database in the layout tool, one corner a session (ss_100C_1v60 with the maximum-RC
+SPEF of the hand-off, ff_n40C_1v95 with the minimum-RC one), with the flip-flops' clear arcs enabled
+(``sta_preset_clear_arcs_enabled``) and only the clocks and the reset pins' input delays constrained. For each reset
+pin it compares the latest arrival of the clear at its synchronizer's first stage with the earliest arrival of any
+bit that the clear must block, and fails unless the clear is ahead. On release 1.7's layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - from
-     - to the first stage of
-     - arrival at ss_100C_1v60
-   * - ``srst_n``
-     - ``u_sclear_sync``
-     - 5.822 ns
-   * - ``srst_n``
+   * - pin, clear
+     - blocked bits at their first stage
+     - lead at ss
+     - lead at ff
+   * - ``srst_n``, ``u_sclear_sync``
      - ``u_profile_fifo.u_write_sync``, five bits
-     - 7.125 to 7.572 ns
-   * - ``hrst_n``
-     - ``u_hclear_sync``
-     - 5.274 ns
-   * - ``hrst_n``
-     - ``u_config_cdc.u_status_sync``, four bits
-     - 6.388 to 6.662 ns
-   * - ``hrst_n``
+     - 0.551 ns
+     - 0.174 ns
+   * - ``hrst_n``, ``u_hclear_sync``
      - ``u_profile_fifo.u_read_sync``, five bits
-     - 6.311 to 6.606 ns
+     - 0.523 ns
+     - 0.178 ns
+   * - ``hrst_n``, ``u_hclear_sync``
+     - ``u_config_cdc.u_status_sync``, four bits
+     - 0.588 ns
+     - 0.199 ns
+   * - ``hrst_n``, ``u_hclear_sync``
+     - ``u_config_cdc.u_request_sync``
+     - 0.602 ns
+     - 0.204 ns
 
-Each clear reaches its first stage 1.0 to 1.8 ns before the pointer or count bits that it must block, so the
-released block lies on the safe side of every race above. The constraints do not keep it there: each path is
-bounded to 10.0 ns on its own, and no constraint bounds a clear's arrival against the pointer's. The timer does not
-time through a clear arc unless ``sta_preset_clear_arcs_enabled`` is set, so the project's path reports end these
-paths at the clear pins, and the query above set it. The fast corner was not read.
+So the released block lies on the safe side of every race above, at both corners. The constraints do not keep it
+there: each path is bounded to 10.0 ns on its own, and no constraint bounds a clear's arrival against the bits it
+blocks, so a later layout could lose the order without a failing timing check, and ``make clear-order`` is the only
+guard. The constraints keep no hold check from the reset pins, which is why the check constrains the pins itself. The
+spoiled case ``tests/cases/clear_order_sclear_late.tcl`` gives the wire into ``u_sclear_sync`` a delay of 3 ns, and
+the check then fails at both corners (``clear order ss_100C_1v60: FAIL, 1 clears not ahead``, a lead of -2.446 ns).
+It runs in ``make final-cases``.
 
 Bad inputs
 ----------

@@ -62,6 +62,20 @@ density_case() {
     fi
 }
 
+# the clear order on a spoiled timing of the final database
+clear_case() {
+    local name=$1 case_file=$2 expected=$3
+    local dir=$root/$name
+    mkdir -p "$dir"
+    if make clear-order BUILD="$build" CLEAR_DIR="$dir/clear_order" CASE="$case_file" > "$dir/make.log" 2>&1; then
+        verdict "$name" 0 "make clear-order passed"
+    elif grep -Eq "$expected" "$dir/make.log"; then
+        verdict "$name" 1 "$(grep -Eom1 "$expected" "$dir/make.log")"
+    else
+        verdict "$name" 0 "make clear-order failed elsewhere, see $dir/make.log"
+    fi
+}
+
 metal_case metal_good tests/cases/metal_spare_pair.txt '' made
 metal_case metal_adds tests/cases/metal_edit_adds.txt '' 'metal: line [0-9]+: add: a metal-only ECO adds no cell'
 metal_case metal_moves tests/cases/metal_edit_moves.txt '' 'metal: line [0-9]+: move: a metal-only ECO moves no cell'
@@ -89,6 +103,7 @@ metal_case metal_diode_trunk tests/cases/metal_diode_trunk.txt '' 'metal: clknet
 metal_case metal_diode_untouched tests/cases/metal_diode_untouched.txt '' 'metal: net1422 is not routed by the edit, and a diode on it would reroute a held net'
 capture_case capture_copies_open tests/cases/scan_capture_copies_open.sed '^scan-capture: FAIL, .*case [a-z0-9_]+ has [0-9]+ wrong flops and [0-9]+ wrong clock pins'
 
+clear_case clear_order_sclear_late tests/cases/clear_order_sclear_late.tcl '^clear order ss_100C_1v60: FAIL, 1 clears not ahead$'
 density_case density_met2_sheet tests/cases/gds_met2_sheet.py '^density: m2: clear-area density 0\.0000 below 0\.4$'
 
 finish "final cases"
