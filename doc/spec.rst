@@ -616,7 +616,14 @@ synchronizer), against unbounded copies of both counts. The count passes one sta
 paths are bounded separately, so a mixed sample of the host side's asynchronous clear can reach the compare up to
 two sclk cycles before the clear does. The request pulses that it gives fall in those cycles, and the clear then
 empties the fold's waiting count, its writer, the lost-request flag and both sides of the profile FIFO with
-priority, so no packet leaves.
+priority, so no packet leaves. A bench run with a synchronizer model whose first stage may resolve a cycle late shows
+such pulses and no packet from them (Vanilla-PFS design review, row Q3).
+
+Each clear blocks the pointer, count or toggle that the same reset clears asynchronously only while it reaches its
+synchronizer's first stage no later than their bits do. The crossing bounds hold each path to 10.0 ns on its own and
+do not keep that order, so ``make clear-order`` checks it on the final layout at ss and ff. With the clear into hclk
+7.0 ns or more behind the profile FIFO's write pointer, the same model lets stale and unrequested packets out (rows
+L3 and L4).
 
 Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are split between the two domains in proportion to their
 flip-flops, and no chain mixes clocks. They are stitched by location after placement, and ``scan_out`` is driven only
