@@ -539,3 +539,12 @@ SIGNOFF_FLAGS=--record``.
      - 3 edges
      - 0 (21 false router markers)
      -
+   * - ``signoff-after-1.7.rst``
+     - ``00cfff4``
+     - whole sign-off, PASS, with the added own reports
+     - +1.071 (func), +1.546 (shift)
+     - 0
+     - +0.135 (ff)
+     - 3 edges
+     - 0 (21 false router markers)
+     -
