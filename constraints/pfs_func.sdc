@@ -21,9 +21,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # the SRAMs have a typical view only, so their own delays and checks get twice the margin
+# a hold check takes the early factor and a setup check the late one; the view's hold values are
+# negative, so 0.90 brings them nearer zero and 1.10 lengthens the setup values
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # slew limit
 # the SRAM view limits its address and mask pins to 0.04 ns, which no cell can drive, so the
