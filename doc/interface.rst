@@ -175,8 +175,8 @@ Registers
 ---------
 
 The register file is written by write packets in 16-bit words. Its data registers have no reset, so they must be
-written before their first commit. Writes to unlisted addresses are ignored. Values of more than one word are
-stored low word first.
+written before their first commit. Writes to unlisted addresses are ignored. Addresses count modulo 0x1000, so a
+write that runs past 0xFFF continues at 0x000. Values of more than one word are stored low word first.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,9 @@ behaves as follows:
   ``phi = PHASE``, ``d1 = DIFF1``, ``d2 = DIFF2``, ``d3 = DIFF3`` and the new offsets, and the predictor steps on
   from there.
 - The scale set waits for the next sub-integration to start, so that a profile never mixes two scales. A later scale
-  set replaces one that is still waiting.
+  set replaces one that is still waiting. Where a scale set is accepted after an arm and before the first
+  sub-integration after it starts, which of the two sets that sub-integration uses is free, and its header gives the
+  one used.
 - An arm commit loads both sets. The block becomes armed, and the first valid sample with ``smp_pps`` high after that,
   whether it is kept or discarded,
   starts the count: the first block whose first pair is formed in a later cycle than the PPS sample is spectrum 0. The load count of an arm commit
@@ -283,13 +285,15 @@ Outbound packets
 
 A sub-integration folds ``SUBINT_LEN`` consecutive spectra. The fold then drains for four cycles and dumps the
 accumulators as one profile packet, clearing each word as it is read. Spectra that arrive during the dump are not
-folded, and the predictor keeps stepping through them. The next sub-integration starts at the first spectrum after
-the dump. Every accumulator word is cleared after a reset, in 512 cycles, and no sub-integration starts before that
-clear has ended. The start is decided where the block two ahead of the first spectrum enters the FFT. If the clear
-has more than one block (2C cycles) left to run at that point, the first sub-integration after an arm starts two
-blocks after the first block that enters once the clear has ended, and word 1 of its header gives that spectrum.
-This happens only when the PPS that starts the count comes within 512 cycles of the reset's release. Every outbound packet ends with ``host_out_last`` on its last word, and bits [31:28] of its first word give
-the type. Packets never interleave.
+folded, and the predictor keeps stepping through them. The next sub-integration starts at the first spectrum after the
+dump. Every accumulator word is cleared in the 512 cycles after a reset ends, and no sub-integration starts before
+that clear has ended. The start is decided where the block two ahead of the first spectrum enters the FFT. For the
+first sub-integration after an arm with a load count of 0 or 1, it is decided where spectrum 0 enters the FFT. If the
+clear has more than one block (2C cycles) left to run at that point, the first sub-integration after an arm starts two
+blocks after the first block that enters once the clear has ended, and word 1 of its header gives that spectrum. This
+happens only when the PPS that starts the count comes within 512 cycles of the reset's release. Every outbound packet
+ends with ``host_out_last`` on its last word, and bits [31:28] of its first word give the type. Packets never
+interleave.
 
 .. list-table:: Profile packet
    :header-rows: 1
@@ -306,8 +310,9 @@ the type. Packets never interleave.
      - [23:0] spectra folded, [27:24] fold clamp flags, [31:28] detector clamp flags
    * - 4
      - spectra between the previous sub-integration and this one, not folded (saturating), 0 for the first after
-       arming; after a host-domain reset that aborts the first sub-integration after arming, every spectrum since
-       the sample domain left reset
+       arming. After a host-domain reset they are counted from the last spectrum of the last sub-integration that
+       reached its last spectrum, whether or not its profile was sent whole, or from the end of the last
+       sample-domain reset if none has
    * - 5
      - alternation errors since the previous profile header (saturating)
    * - 6
@@ -346,10 +351,13 @@ that is counted in cycles.
      - [15:0] bad inbound packets (saturating), [16] a status request was lost, the last word
 
 Bits that the tables do not list are zero. In the status packet, armed is set from an accepted arm commit until
-the PPS that starts the count, and running from that PPS on. The rejected-commit count and reason are cleared by a
-sample-domain reset, and the bad-packet count by a host-domain reset. The spectrum counter is zero after a sample
-domain reset and counts every spectrum. A status request is answered at
-the next packet boundary, so a request that arrives during a dump is answered after that profile's trailer.
+the PPS that starts the count, and running from that PPS on. Phase model waiting is set from an accepted commit
+that loads a phase model until that model comes into force, and phase model valid once a phase model has come into
+force since the last sample-domain reset. The rejected-commit count and reason are cleared by a sample-domain reset,
+and the bad-packet count by a host-domain reset. The spectrum counter is zero after a sample domain reset and counts
+every spectrum. It steps as each spectrum leaves the detector, so it reads ``n`` once spectrum ``n - 1`` has left it,
+about three blocks after that spectrum's first pair is formed. A status request is answered at the next packet
+boundary, so a request that arrives during a dump is answered after that profile's trailer.
 
 Bit 16 of word 3 is new in release 1.6, and it was zero before. The sample domain holds it as a flag. A request
 reaches the sample domain as a pulse of one sclk cycle, and when 15 requests are waiting in that cycle it is lost
