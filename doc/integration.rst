@@ -342,7 +342,9 @@ arrival.
 ``srst_n`` and ``hrst_n`` are active low, asserted asynchronously and released inside the block through
 synchronizers. Each must be held low for at least two cycles of its own clock (20 ns for ``srst_n`` at 100 MHz,
 25.6 ns at 78.125 MHz, and 40 ns for ``hrst_n``), and either may be pulsed alone at any time. ``test_mode`` passes both resets straight through to the
-flip-flops. No port accepts a transfer while the logic behind it is in reset.
+flip-flops. No port accepts a transfer while its own domain is in reset. After ``srst_n`` falls, ``host_in_ready``
+falls at the second rising edge of ``hclk``, and a status request or commit taken before then is dropped or undone by
+the reset (Vanilla-PFS interface, sections Resets and Ordering).
 
 The chip's test controller must follow the order that Vanilla-PFS specification, section Clocks and resets, gives
 for scan. ``test_mode`` is high before ``scan_en`` first rises and until after it last falls, and ``srst_n`` and

@@ -140,8 +140,7 @@ count that has already passed is rejected as well.
 
 While the block is armed and waits for its PPS, load counts count from the coming spectrum 0 and none is checked
 against the counter. An arm commit with load count 0 thus puts its phase model in force at spectrum 0. The scale set
-of an arm commit loads when the arm reaches the sclk domain, and the PPS that starts the count is taken only from two
-blocks after that (0.64 us at 16 channels and 0.32 us at 8, or 0.82 us and 0.41 us at 78.125 MHz).
+of an arm commit loads when the arm reaches the sclk domain.
 
 Widths
 ------
@@ -587,7 +586,9 @@ even the shortest ``srst_n`` pulse at least once. ``test_mode`` passes both rese
 to the flip-flops, for the tester to control.
 
 Either reset holds both sides of the profile FIFO and of the configuration request. No port accepts a transfer while
-the logic behind it is in reset. The outcome of each reset alone is defined in Vanilla-PFS interface, section Resets.
+its own domain is in reset. After ``srst_n`` falls, ``host_in_ready`` falls at the second rising edge of ``hclk``,
+and a status request or commit taken before then is dropped or undone by the reset (Vanilla-PFS interface, sections
+Resets and Ordering). The outcome of each reset alone is defined in Vanilla-PFS interface, section Resets.
 A reset of the sclk domain restarts the spectrum counter and leaves the predictor unarmed, and the register file's
 scale set is copied again when it ends. A reset of the hclk domain, seen in the sclk domain, aborts any
 sub-integration or dump, clears all accumulator words and starts a new sub-integration after the clear, because the
