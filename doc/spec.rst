@@ -675,41 +675,63 @@ The upper arm holds the macro field. Column ``p`` holds the macro pair of Stokes
 edge faces up. Both macros of a pair thus face one fold channel, which holds the four lanes. Port 0 has 70 pins on the
 bottom edge of the macro (``addr0[1:0]``, ``wmask0``, ``din0`` and ``dout0``, on met4, 80 to 530 um from the corner)
 and 10 on its left edge (``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]``, on met3, within 185 um of the corner).
-Because row 2 is row 1 mirrored about a horizontal axis, the port-0 pins of a pair line up across the channel. Each
-macro has a halo of 5 um.
+In columns 0, 1 and 3, row 2 is row 1 mirrored about a horizontal axis, so the port-0 pins of a pair line up across
+the channel. Column 2's row-2 macro is placed MX, so that its port-0 side pins and its ``clk0`` gate face gap 1-2 and
+the inner corner, where sclk enters. Each macro has a halo of 5 um.
 
 .. list-table:: Macro orientations
    :header-rows: 1
 
    * - column
-     - row 1
-     - row 2
+     - row
+     - orientation
      - port-0 side pins face
      - port-1 side pins face
    * - 0
+     - 1
      - MY
+     - gap 0-1
+     - left margin
+   * - 0
+     - 2
      - R180
      - gap 0-1
      - left margin
    * - 1
+     - 1
      - R0
+     - gap 0-1
+     - gap 1-2
+   * - 1
+     - 2
      - MX
      - gap 0-1
      - gap 1-2
    * - 2
+     - 1
      - MY
-     - R180
      - gap 2-3
      - gap 1-2
+   * - 2
+     - 2
+     - MX
+     - gap 1-2
+     - gap 2-3
    * - 3
+     - 1
      - R0
+     - gap 2-3
+     - right margin
+   * - 3
+     - 2
      - MX
      - gap 2-3
      - right margin
 
-Two columns share each gap of side pins, and the two gaps without side pins hold the reserved bands and the port-1
-ties. The width left beside the four columns (943 um at the estimate) is shared between the margins and gaps in the
-ratio 1, 3, 2, 3 and 1.5 from left to right.
+Gap 0-1 takes the port-0 side pins of columns 0 and 1, and gap 2-3 those of column 3 and of column 2's row-1
+macro. Gap 1-2 holds band 2 and the port-1 ties of column 1 and of column 2's row-1 macro. The width left beside the
+four columns (943 um at the estimate) is shared between the margins and gaps in the ratio 1, 3, 2, 3 and 1.5 from left
+to right.
 
 .. list-table:: Columns, at the estimate
    :header-rows: 1
@@ -730,12 +752,13 @@ ratio 1, 3, 2, 3 and 1.5 from left to right.
      - 269 um
      - 784.3 to 1,053.4
    * - gap 1-2
-     - port-1 ties of columns 1 and 2, band 2
+     - port-1 ties of column 1 and of column 2's row 1, band 2
      - 65 um
      - 179 um
      - 1,736.5 to 1,915.9
    * - gap 2-3
-     - side-pin drivers of columns 2 and 3, the detector output rising into the channel
+     - side-pin drivers of column 3 and of column 2's row 1, port-1 ties of column 2's row 2, the detector output
+       rising into the channel
      - 110 um
      - 269 um
      - 2,599.0 to 2,868.1
@@ -793,9 +816,8 @@ Beside the two corners of the row-2 macro of column 3 that face gap 2-3, a strip
 the halo is kept free of cells in global placement. The detector output turns out of the gap there, and the vertical
 routes beside the corners ran over capacity in global routing when cells and their pins filled the strip. On the
 other side of the mouth, a strip of the same size beside the top corner of column 2's row-2 macro, and a box of the
-channel above that corner (from 30 um left of the macro's edge to 35 um right of it, 50 um high), are kept free of cells too. That
-macro's port-0 pins and its ``clk0`` gate sit at the corner, and every layout at 10.0 ns overflowed there without
-them (run record 100 MHz speed grade).
+channel above that corner (from 30 um left of the macro's edge to 35 um right of it, 50 um high), are kept free of
+cells too. Every layout at 10.0 ns overflowed there without them (run record 100 MHz speed grade).
 
 The two reserved bands are vertical, 25 um wide, on met4, centred in gap 0-1 (x = 906.2 to 931.2 um) and gap 1-2 (x =
 1,813.3 to 1,838.3 um), and run from the top edge down to the notch's top edge (y = 1,156). No met4 shape of the block
