@@ -371,8 +371,8 @@ the error against exact evaluation and holds it to this bound with the host's ro
 Fold
 ----
 
-Each Stokes parameter has one macro pair. The accumulator address ``a = bin x C + p`` has 10 bits. Words 0 to 511 are
-in the macro of row 1 and words 512 to 1023 in the macro of row 2, and the top address bit selects the macro. The fold
+Each Stokes parameter has one macro pair. The accumulator address ``a = bin x C + p`` has 10 bits. Words 512 to 1023
+are in the macro of row 1 and words 0 to 511 in the macro of row 2, and the top address bit selects the macro. The fold
 uses only port 0, for read and write. Port 1 is tied off (``csb1`` high, ``addr1`` low).
 
 The macro's view puts all of its internal power on its two clock pins, whether the macro is selected or not, so each

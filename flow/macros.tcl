@@ -90,17 +90,17 @@ foreach left {0 1} {
 puts "bands: $bands"
 
 # band gap
-# gap 1-2 holds only band 2 and port-1 ties, and band 2 takes met4 from its middle; beside row 2
-# the placer would fill it with the logic at the inner corner, and global routing would then
-# overflow at its foot, so global placement is kept out
+# beside row 2, gap 1-2 holds band 2, which takes met4 from its middle, and the side pins of
+# column 2's row-2 macro; the placer would fill it with the logic at the inner corner, and global
+# routing would then overflow at its foot, so global placement is kept out
 set gap_left [expr {[lindex $column_x 1] + $sram_width + $halo}]
 set gap_right [expr {[lindex $column_x 2] - $halo}]
 create_blockage -region [list $gap_left $row2_y $gap_right $row2_top] -soft
 
 # mouth of gap 2-3 beside column 2
-# column 2's row-2 macro has its port-0 pins and clk0 gate at the corner that faces the mouth,
-# where vertical routes out of the gap turn into the channel; global routing ran over capacity
-# there, so a strip beside that corner and a box of the channel above it are kept free of cells
+# vertical routes out of the gap turn into the channel beside the top corner of column 2's row-2
+# macro; global routing ran over capacity there, so a strip beside that corner and a box of the
+# channel above it are kept free of cells
 set column2_right [expr {[lindex $column_x 2] + $sram_width}]
 set mouth_regions [list \
     [list [expr {$column2_right + $halo}] [expr {$row2_top - $corner_height}] [expr {$column2_right + $halo + $corner_strip}] $row2_top] \
