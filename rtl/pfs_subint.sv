@@ -113,7 +113,7 @@ module pfs_subint #(
     // tags for the block entering the FFT
     assign length_used = (length == 24'd0) ? 24'd1 : length;
     assign start_tag = !hclear_s && ((state == SEQ_GUARD && guard == 2'd1)
-                                     || (state == SEQ_FIRST && f_start && arm_zero && fold_ready));
+                                     || (state == SEQ_FIRST && f_start && arm_zero && fold_ready_soon));
     assign last_tag = (start_tag && length_used == 24'd1) || (state == SEQ_OPEN && remaining == 24'd1);
     assign f_tag = {last_tag, start_tag, f_start};
 
@@ -127,7 +127,9 @@ module pfs_subint #(
             first <= 1'b0;
             fold_seen_low <= 1'b0;
         end else begin
-            if (!fold_ready) begin
+            // a start can be marked in the last block of a clear, so those cycles do not count as the fold
+            // having left idle
+            if (!fold_ready_soon) begin
                 fold_seen_low <= 1'b1;
             end
             if (accept_arm) begin
