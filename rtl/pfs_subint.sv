@@ -132,6 +132,9 @@ module pfs_subint #(
             if (!fold_ready_soon) begin
                 fold_seen_low <= 1'b1;
             end
+            if (block && f_start) begin
+                started <= 1'b1;
+            end
             if (accept_arm) begin
                 state <= SEQ_FIRST;
                 started <= 1'b0;
@@ -141,9 +144,6 @@ module pfs_subint #(
                     state <= SEQ_WAIT;
                 end
             end else if (block) begin
-                if (state == SEQ_FIRST && f_start) begin
-                    started <= 1'b1;
-                end
                 if (start_tag) begin
                     first <= 1'b0;
                     fold_seen_low <= 1'b0;
