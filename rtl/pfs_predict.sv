@@ -112,7 +112,7 @@ module pfs_predict #(
             reason = 4'd3;
         end else if (load_model && model_pending) begin
             reason = 4'd2;
-        end else if (cap_flags[0] && !cap_flags[2] && !armed && count_passed) begin
+        end else if (cap_flags[0] && !cap_flags[2] && count_passed) begin
             reason = 4'd1;
         end else begin
             reason = 4'd0;
@@ -257,9 +257,9 @@ module pfs_predict #(
         end
     end
 
-    // an arm's model for spectrum 0 loads at once and waits for spectrum 0 without stepping
+    // an arm's model for spectrum 0 loads at the pps and waits for spectrum 0 without stepping
     assign load = model_pending && !pending_new && !pending_settle
-                  && ((pending_arm && pending_zero && prestart)
+                  && ((pending_arm && pending_zero && running)
                       || (!prestart && count_match && d_valid && d_last_slot));
     assign advance = d_valid && d_last_slot && model_valid && !prestart && !load;
 
