@@ -40,6 +40,7 @@ module pfs_predict #(
     logic [3:0]              reason;
     logic                    accept_model;
     logic                    started;
+    logic                    before_zero;
     logic                    prestart;
     logic                    pending_arm;
     logic                    pending_zero;
@@ -156,10 +157,13 @@ module pfs_predict #(
     end
 
     // spectra between the arm and spectrum 0 do not step an arm's model
-    assign prestart = armed | (running & ~started);
+    assign before_zero = running & ~started;
+    assign prestart = armed | before_zero;
 
     // spectrum counter
-    assign count_event = d_valid & (d_last_slot | (d_first_slot & d_tag[0]));
+    // the pps zeroes the count, which holds until spectrum 0 leaves the detector, so that the blocks
+    // formed before the pps are not counted
+    assign count_event = pps_taken | (d_valid & d_last_slot & ~before_zero);
 
     pfs_clock_gate u_count_gate (
         .clk      (clk),
@@ -171,7 +175,7 @@ module pfs_predict #(
     always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             spec_count <= '0;
-        end else if (d_first_slot && d_tag[0]) begin
+        end else if (pps_taken) begin
             spec_count <= '0;
         end else begin
             spec_count <= spec_count + 1'b1;
