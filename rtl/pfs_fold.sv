@@ -73,6 +73,8 @@ module pfs_fold #(
     logic [11:0]  word;
     logic         parity;
     logic [3:0]   status_waiting;
+    logic [3:0]   status_deferred;
+    logic         status_new;
     logic         status_take;
     logic         status_drop;
     logic         status_word3;
@@ -285,8 +287,11 @@ module pfs_fold #(
     assign dump_issue = credit && write_state == WRITE_PAYLOAD;
 
     // status requests
-    // every request gets its own packet; up to 15 can wait behind a profile
-    assign status_take = write_state == WRITE_IDLE && fold_state != FOLD_DUMP && status_waiting != 4'd0;
+    // every request gets its own packet; up to 15 can wait behind a profile. Those waiting as a dump begins
+    // go out ahead of its header, and those that come during the dump are deferred to its trailer, so that
+    // a stream of requests cannot hold the header back
+    assign status_new = status_req_s && !(&status_waiting);
+    assign status_take = write_state == WRITE_IDLE && status_waiting != status_deferred;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -294,7 +299,17 @@ module pfs_fold #(
         end else if (hclear_s) begin
             status_waiting <= '0;
         end else begin
-            status_waiting <= status_waiting + {3'd0, status_req_s && !(&status_waiting)} - {3'd0, status_take};
+            status_waiting <= status_waiting + {3'd0, status_new} - {3'd0, status_take};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_deferred <= '0;
+        end else if (hclear_s || fold_state != FOLD_DUMP) begin
+            status_deferred <= '0;
+        end else begin
+            status_deferred <= status_deferred + {3'd0, status_new};
         end
     end
 
@@ -325,10 +340,10 @@ module pfs_fold #(
             case (write_state)
                 WRITE_IDLE: begin
                     word <= '0;
-                    if (fold_state == FOLD_DUMP) begin
-                        write_state <= WRITE_HEADER;
-                    end else if (status_take) begin
+                    if (status_take) begin
                         write_state <= WRITE_STATUS;
+                    end else if (fold_state == FOLD_DUMP) begin
+                        write_state <= WRITE_HEADER;
                     end
                 end
                 WRITE_STATUS: begin
