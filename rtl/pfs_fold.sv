@@ -498,8 +498,16 @@ module pfs_fold #(
     even_load: assert property (@(posedge clk) disable iff (checks_off) e0_fold_load |-> !parity);
     one_source: assert property (@(posedge clk) disable iff (checks_off) !(e0_fold_load && dump_issue));
     one_word: assert property (@(posedge clk) disable iff (checks_off) !(direct_issue && dump_valid2));
+
+    // a block marked just before an abort reaches the fold within two blocks, in the abort or early in the
+    // clear after it, and is not folded there
+    logic aborted_start;
+
+    assign aborted_start = fold_state == FOLD_ABORT || (fold_state == FOLD_CLEAR && timer < 9'(4 * CHANNELS));
+
     start_after_clear: assert property (@(posedge clk) disable iff (checks_off || hclear_s)
-                                        d_valid && d_first_slot && d_tag[1] |-> fold_state == FOLD_IDLE);
+                                        d_valid && d_first_slot && d_tag[1] && !aborted_start
+                                        |-> fold_state == FOLD_IDLE);
 `endif
 
 endmodule
