@@ -105,6 +105,7 @@ module pfs_fold_lane (
     pfs_check_enable u_check_enable (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .checks_off(checks_off)
     );
 

@@ -153,11 +153,13 @@ module pfs_sample_in #(
 
 `ifndef SYNTHESIS
     // assertion enable
+    // no register here is behind a clock gate, so a scan shift leaves the check true
     logic checks_off;
 
     pfs_check_enable u_check_enable (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (1'b0),
         .checks_off(checks_off)
     );
 

@@ -1,1 +1,1 @@
-s/assign checks_off = !rst_n || !released\[3\];/assign checks_off = !rst_n;/
+s/assign checks_off = !rst_n || scan_en || !released\[3\];/assign checks_off = !rst_n || scan_en;/
