@@ -73,7 +73,7 @@
       "+test=reset_requests +period_ns=10.0",
       "+test=status +then=clamp +period_ns=10.0",
       "+test=backpressure +then=phase_edge +period_ns=10.0",
-      "+test=early_arm +period_ns=10.0"
+      "+test=early_arm +then=clear_start +period_ns=10.0"
     ]
   },
   "spec": "doc/spec.rst",

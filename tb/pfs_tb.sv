@@ -279,11 +279,15 @@ module pfs_tb;
     endfunction
 
     task automatic finish_run();
+        string run_name;
+        string then_name;
+        run_name = test_name;
+        if ($value$plusargs("then=%s", then_name)) run_name = {test_name, " then ", then_name};
         if (error_count == 0) begin
-            $display("run %s done", test_name);
+            $display("run %s done", run_name);
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+            $display("BENCH FAIL %s: %0d errors", run_name, error_count);
         end
         $finish;
     endtask
@@ -623,6 +627,7 @@ module pfs_tb;
             running_known = 1'b1;
             epoch.arm_taken = 1'b1;
             hrst_since_profile = 1'b0;
+            hrsts_since_profile = 0;
             epoch.models.delete();
             epoch.models.push_back(model_from_registers(count));
             scale_current = scale_from_registers();
@@ -826,6 +831,7 @@ module pfs_tb;
                 check_packet(1'b1);
                 packet_words.delete();
             end
+            if (monitor_armed && previous_hrst_n) hrsts_since_profile++;
             if (monitor_armed) hrst_since_profile = 1'b1;
             status_requests.delete();
             lost_expected = 1'b0;
@@ -944,6 +950,7 @@ module pfs_tb;
     int     previous_number = -1;
     longint previous_capture_low = -1;
     bit     hrst_since_profile = 1'b0;
+    int     hrsts_since_profile = 0;
     longint hrst_counter_low = 0;
     longint hrst_counter_high = 0;
     int     saturated_high = 0;
@@ -1204,6 +1211,10 @@ module pfs_tb;
             // a host domain reset that aborts the first sub-integration makes this one number 1
             if (number == 0) begin
                 if (first < first_profile_count) fail($sformatf("first profile after arming starts at %0d, before the load count %0d", first, first_profile_count));
+                if (first > hrst_counter_high + HRST_START_SPECTRA && first > first_profile_count) begin
+                    fail($sformatf("first profile after arming and a host domain reset starts at %0d, after %0d", first,
+                                   hrst_counter_high + HRST_START_SPECTRA));
+                end
                 if (skipped >= 0 && skipped != 0) fail($sformatf("first profile after arming skips %0d", skipped));
             end else if (number == 1) begin
                 if (first < hrst_counter_low - 1 || first > hrst_counter_high + HRST_START_SPECTRA) begin
@@ -1218,8 +1229,10 @@ module pfs_tb;
             if (first != first_profile_count) fail($sformatf("first profile after arming starts at %0d, not at the load count %0d", first, first_profile_count));
             if (skipped >= 0 && skipped != 0) fail($sformatf("first profile after arming skips %0d", skipped));
         end else if (hrst_since_profile) begin
-            if (number != previous_number + 1 && number != previous_number + 2) begin
-                fail($sformatf("profile number %0d after a host domain reset, last seen %0d", number, previous_number));
+            // each host domain reset can abort one sub-integration that gave no packet
+            if (number < previous_number + 1 || number > previous_number + 1 + hrsts_since_profile) begin
+                fail($sformatf("profile number %0d after %0d host domain resets, last seen %0d", number,
+                               hrsts_since_profile, previous_number));
             end
             if (first < hrst_counter_low - 1 || first > hrst_counter_high + HRST_START_SPECTRA) begin
                 fail($sformatf("profile after a host domain reset starts at %0d, outside %0d to %0d", first,
@@ -1352,6 +1365,7 @@ module pfs_tb;
         previous_capture_low = capture_low;
         first_profile_expected = 1'b0;
         hrst_since_profile = 1'b0;
+        hrsts_since_profile = 0;
         if (!running_known) begin
             running_known = 1'b1;
             running_expected = 1'b1;
@@ -1772,15 +1786,17 @@ module pfs_tb;
 
     // resets
 
+    // with judge_cut, a packet that the reset cuts is judged as the profile it was, the first after an arm
+    // included, and the caller clears first_profile_expected once it has closed
     task automatic pulse_srst(input int hold_cycles, input bit first_y = 1'b0, input bit golden = 1'b0,
-                              input int idle_cycles = 2);
+                              input int idle_cycles = 2, input bit judge_cut = 1'b0);
         @(posedge sclk);
         #(sclk_period_ns * 0.3);
         srst_n = 1'b0;
         armed_expected = 1'b0;
         running_expected = 1'b0;
         running_known = 1'b1;
-        first_profile_expected = 1'b0;
+        if (!judge_cut) first_profile_expected = 1'b0;
         last_rejected = -1;
         reason_expected = -1;
         repeat (hold_cycles) @(posedge sclk);
@@ -3982,6 +3998,188 @@ module pfs_tb;
         end
     endtask
 
+    // first starts against a clear
+    // the sample side's clear after hrst_n ends about this many sclk cycles after the host domain leaves reset:
+    // two cycles of the synchronizer, a short abort and the 512 of the clear. The cases below need it only to
+    // within a few cycles.
+    localparam int HRST_CLEAR_END = CLEAR_CYCLES + 6;
+    localparam int START_WORDS = HEADER_WORDS + 256;
+    localparam real START_LIMIT_US = 60.0;
+
+    // cycle at which pair n of the epoch forms, for a stream without gaps since its first sample
+    function automatic longint planned_pair_cycle(longint pair);
+        return epoch.start_cycle + 1 + 2 * pair;
+    endfunction
+
+    // last block whose first pair forms by a cycle
+    function automatic longint block_by(longint at_cycle);
+        return (at_cycle - epoch.start_cycle - 1) / (2 * CHANNELS);
+    endfunction
+
+    // pps on the X sample right after the first pair of the block ahead, which makes this block spectrum 0
+    task automatic pps_before(input longint block);
+        longint pps_cycle;
+        pps_cycle = planned_pair_cycle((block - 1) * CHANNELS) + 1;
+        if (pps_cycle - last_ack_cycle <= longint'(1000.0 / sclk_period_ns) + 2 || cycle >= pps_cycle - 1) begin
+            fail($sformatf("bench set-up: arm acknowledged at cycle %0d, too late for a pps at cycle %0d at cycle %0d",
+                           last_ack_cycle, pps_cycle, cycle));
+        end
+        while (cycle < pps_cycle - 2) @(negedge sclk);
+        pps_request = 1'b1;
+        running_known = 1'b0;
+        wait_pps();
+        if (epoch.pps_cycle != pps_cycle || epoch.zero_block != block) begin
+            fail($sformatf("bench set-up: pps at cycle %0d with spectrum 0 at block %0d, meant %0d and %0d",
+                           epoch.pps_cycle, epoch.zero_block, pps_cycle, block));
+        end
+    endtask
+
+    // srst_n that cuts the profile of the last case, which is judged as the first after its arm; released
+    // gives the last sclk cycle before the release
+    task automatic srst_after_case(output longint released, input int idle_cycles = 2);
+        pulse_srst(4, 1'b0, 1'b0, idle_cycles, 1'b1);
+        released = cycle;
+        wait_packet_words_gone();
+        first_profile_expected = 1'b0;
+    endtask
+
+    // the first sample comes shift cycles later than in early_arm, so the clear ends 2C - 1 - shift cycles
+    // after the first pair of the last block that starts in it, which the pps makes spectrum 0. For any delay
+    // below 2C - 1 cycles from that pair to the block's entry into the FFT, less than a block of the clear is
+    // left there, and the first sub-integration starts at spectrum 0.
+    task automatic start_in_srst_clear(input int shift);
+        longint released;
+        longint clear_end;
+        longint zero;
+        srst_after_case(released, EARLY_IDLE_CYCLES + shift);
+        clear_end = released + 2 + CLEAR_CYCLES;
+        phase_name = $sformatf("load count 0 in the clear after srst_n, %0d cycles to its end from spectrum 0",
+                               2 * CHANNELS - 1 - shift);
+        write_configuration(random_model(), 16'b0000, det_shift_for(9, 4'b0000), 2);
+        commit(3'b100, 0);
+        while (epoch.start_cycle < 0) @(negedge sclk);
+        zero = block_by(clear_end);
+        if (clear_end - planned_pair_cycle(zero * CHANNELS) != 2 * CHANNELS - 1 - shift) begin
+            fail($sformatf("bench set-up: clear ends at cycle %0d, %0d cycles after the first pair of block %0d",
+                           clear_end, clear_end - planned_pair_cycle(zero * CHANNELS), zero));
+        end
+        pps_before(zero);
+        note($sformatf("pps %0d cycles before the clear ends", clear_end - epoch.pps_cycle));
+        wait_packet_words(START_WORDS, START_LIMIT_US);
+    endtask
+
+    // hrst_n released so that its clear ends about end_offset cycles after the first pair of a block, and the
+    // pps makes that block spectrum 0
+    task automatic start_in_hrst_clear(input int end_offset);
+        longint released;
+        longint settled;
+        longint clear_end;
+        longint zero;
+        bit done;
+        srst_after_case(released);
+        phase_name = $sformatf("load count 0 in the clear after hrst_n, about %0d cycles to its end from spectrum 0",
+                               end_offset);
+        settled = released + 2 + CLEAR_CYCLES + 2 * CHANNELS;
+        while (cycle < settled) @(posedge sclk);
+        done = 1'b0;
+        for (int delta = 0; delta < 2 && !done; delta++) begin
+            int offset;
+            offset = (end_offset + delta - HRST_CLEAR_END) % (2 * CHANNELS);
+            pulse_hrst_at_offset(offset < 0 ? offset + 2 * CHANNELS : offset, done);
+        end
+        if (!done) begin
+            fail("bench set-up: no host reset reached the block offset");
+            return;
+        end
+        clear_end = sclk_edges_by($realtime + 1.5 * HCLK_PERIOD_NS) + HRST_CLEAR_END;
+        write_configuration(random_model(), 16'b0000, det_shift_for(9, 4'b0000), 2);
+        commit(3'b100, 0);
+        zero = block_by(clear_end);
+        pps_before(zero);
+        note($sformatf("pps about %0d cycles before the clear ends, spectrum 0 about %0d", clear_end - epoch.pps_cycle,
+                       clear_end - planned_pair_cycle(zero * CHANNELS)));
+        wait_packet_words(START_WORDS, START_LIMIT_US);
+    endtask
+
+    // hrst_n falls offset sclk cycles after the first pair of spectrum 0 forms, before the arm's load count.
+    // The clear then runs past the load count, so the first sub-integration starts two blocks after the first
+    // block that enters once the clear has ended, taken here to within a block either way.
+    task automatic hrst_at_spectrum_zero(input longint load, input int offset);
+        longint released;
+        longint settled;
+        longint zero;
+        longint target;
+        longint after_clear;
+        longint first;
+        srst_after_case(released);
+        phase_name = $sformatf("hrst_n %0d cycles from the first pair of spectrum 0, load count %0d", offset, load);
+        settled = released + 2 + CLEAR_CYCLES + 2 * CHANNELS;
+        write_configuration(random_model(), 16'b0000, det_shift_for(9, 4'b0000), 2);
+        commit(3'b100, load);
+        while (cycle < settled || cycle < last_ack_cycle + longint'(1000.0 / sclk_period_ns) + 2 * CHANNELS) begin
+            @(posedge sclk);
+        end
+        zero = block_by(cycle) + 3;
+        pps_before(zero);
+        target = planned_pair_cycle(zero * CHANNELS) + offset;
+        if (cycle >= target) fail($sformatf("bench set-up: cycle %0d already past the reset at cycle %0d", cycle, target));
+        while (cycle < target) @(posedge sclk);
+        #(0.3 * sclk_period_ns);
+        hold_hrst(2.0 * HCLK_PERIOD_NS);
+        repeat (2) @(posedge hclk);
+        after_clear = block_by(cycle + HRST_CLEAR_END) + 1 - zero;
+        note($sformatf("spectrum %0d is about the first to start after the clear", after_clear));
+        wait_packet_words(START_WORDS, START_LIMIT_US);
+        if (epoch.pair_cycle[zero * CHANNELS] != planned_pair_cycle(zero * CHANNELS)) begin
+            fail($sformatf("bench set-up: the first pair of spectrum 0 formed at cycle %0d, not %0d",
+                           epoch.pair_cycle[zero * CHANNELS], planned_pair_cycle(zero * CHANNELS)));
+        end
+        if (packet_words.size() > 2) begin
+            first = {packet_words[2][15:0], packet_words[1]};
+            if (first < after_clear + 1 || first > after_clear + 3) begin
+                fail($sformatf("first profile starts at spectrum %0d, where spectrum %0d is the first to start after the clear",
+                               first, after_clear));
+            end
+        end
+    endtask
+
+    // a second hrst_n that falls as a block is marked first after the clear of the one before. The marked block
+    // reaches the fold in the second clear, and the next profile must follow that clear.
+    task automatic hrst_twice(input int after_clear);
+        longint second;
+        phase_name = $sformatf("second hrst_n %0d sclk cycles after the clear of the first", after_clear);
+        @(posedge hclk);
+        #(HCLK_PERIOD_NS * 0.37);
+        hold_hrst(2.0 * HCLK_PERIOD_NS);
+        repeat (2) @(posedge hclk);
+        second = cycle + HRST_CLEAR_END + after_clear;
+        while (cycle < second) @(posedge sclk);
+        #(0.3 * sclk_period_ns);
+        hold_hrst(2.0 * HCLK_PERIOD_NS);
+        repeat (8 * CHANNELS) @(posedge sclk);
+    endtask
+
+    task automatic run_clear_start();
+        longint released;
+        int step;
+        power_up();
+        for (int k = 0; k < 3; k++) start_in_srst_clear(k == 0 ? 0 : k == 1 ? CHANNELS / 2 : CHANNELS - 2);
+        for (int k = 0; k < 3; k++) start_in_hrst_clear(k == 0 ? CHANNELS : k == 1 ? 3 * CHANNELS / 2 : 2 * CHANNELS - 2);
+        for (int offset = -7; offset <= 2; offset++) hrst_at_spectrum_zero(3 + (offset + 7) % 5, offset);
+
+        // a block marked first two blocks after the first clear ends, with the second reset falling across the
+        // marking in steps
+        srst_after_case(released);
+        phase_name = "configure";
+        write_configuration(random_model(), 16'b0000, det_shift_for(9, 4'b0000), 2);
+        arm(0);
+        wait_packet_words(HEADER_WORDS);
+        step = CHANNELS / 4 < 2 ? 2 : CHANNELS / 4;
+        for (int after = 4 * CHANNELS - 4; after <= 6 * CHANNELS + 4; after += step) hrst_twice(after);
+        phase_name = "after the double host resets";
+        wait_profiles(1);
+    endtask
+
     // watchdog
 
     real watchdog_us = 2000.0;
@@ -4038,6 +4236,7 @@ module pfs_tb;
             "clamp": run_clamp();
             "lost_request": run_lost_request();
             "reset_requests": run_reset_requests();
+            "clear_start": run_clear_start();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
