@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=10.0",
-      "+test=golden +period_ns=10.0",
+      "+test=golden +then=arm_zero +period_ns=10.0",
       "+test=gaps +period_ns=10.0",
       "+test=alternation +period_ns=10.0",
       "+test=commit +period_ns=10.0",

@@ -70,8 +70,9 @@ module pfs_tb;
             return pair_x.size() / CHANNELS;
         endfunction
 
+        // the counter reads 0 from the pps until spectrum 0 is complete
         function longint spectrum_count();
-            if (zero_known) return longint'(blocks()) - zero_block;
+            if (zero_known) return longint'(blocks()) < zero_block ? 0 : longint'(blocks()) - zero_block;
             return blocks();
         endfunction
 
@@ -306,6 +307,7 @@ module pfs_tb;
     Epoch previous_epoch;
     longint cycle = 0;
     bit pps_zero_expected = 1'b0;
+    real pps_time = -1.0;
 
     initial begin
         epoch = new();
@@ -381,6 +383,7 @@ module pfs_tb;
             if (smp_valid && smp_pps && pps_zero_expected && epoch.started) begin
                 epoch.set_zero(cycle);
                 pps_zero_expected = 1'b0;
+                pps_time = $realtime;
                 note($sformatf("pps at cycle %0d, spectrum 0 is block %0d", cycle, epoch.zero_block));
             end
 
@@ -585,6 +588,7 @@ module pfs_tb;
     int          rejects_since_status = 0;
     int          reason_expected = -1;
     longint      last_ack_cycle = 0;
+    real         commit_taken_time = -1.0;
 
     task automatic commit(input logic [2:0] flags, input longint count, input int reason_for_test = -1);
         logic [15:0] words[$];
@@ -593,6 +597,7 @@ module pfs_tb;
         longint counter;
         words = '{16'h2000 | 16'(flags), 16'(count), 16'(count >> 16), 16'(count >> 32)};
         send_packet(words);
+        commit_taken_time = $realtime - DRIVE_DELAY_NS;
         waited = 0;
         do begin
             @(posedge hclk);
@@ -4180,6 +4185,77 @@ module pfs_tb;
         wait_profiles(1);
     endtask
 
+    // arm with load count 0
+    localparam int ZERO_LENGTH = 400;
+    localparam int MODEL_AHEAD = 300;
+    localparam int COUNTER_LOAD = 12;
+
+    // the counter reads 0 from the pps, so a commit for spectrum 12 whose last word is taken just after it is
+    // accepted and folds spectra 12 on with its model
+    task automatic counter_from_pps(input real last_word_ns);
+        real released;
+        real taken;
+        phase_name = $sformatf("commit for spectrum %0d about %0.0f ns after the pps", COUNTER_LOAD, last_word_ns);
+        pulse_srst(4);
+        released = $realtime;
+        last_rejected = 0;
+        rejects_since_status = 0;
+        reason_expected = 0;
+        write_configuration(random_model(), 16'b0000, det_shift_for(9, 4'b0000), 16);
+        #(released + 30000.0 - $realtime);
+        commit(3'b100, 0);
+        write_configuration(random_model(), registers[12'h010], registers[12'h011], 16);
+        pps_before(block_by(cycle) + 3);
+        #(pps_time + last_word_ns - 5.0 * HCLK_PERIOD_NS - $realtime);
+        commit(3'b001, COUNTER_LOAD, 0);
+        taken = commit_taken_time - pps_time;
+        note($sformatf("last word of the commit taken %0.1f ns after the pps", taken));
+        if (taken < 110.0 || taken > 250.0) fail($sformatf("bench set-up: commit taken %0.1f ns after the pps", taken));
+        check_status(0, 1, 1, -1);
+        wait_profiles(1);
+    endtask
+
+    task automatic run_arm_zero();
+        longint count;
+        power_up();
+        phase_name = "configure";
+        write_configuration(random_model(), 16'b0000, det_shift_for(9, 4'b0000), ZERO_LENGTH);
+
+        // the arm's model waits for spectrum 0, and any further model is refused until it loads
+        phase_name = "armed for spectrum 0";
+        commit(3'b100, 0);
+        check_status(1, 0, 1, 0);
+        phase_name = "models against the arm's";
+        write_configuration(random_model(), registers[12'h010], registers[12'h011], ZERO_LENGTH);
+        commit(3'b001, 0, 2);
+        write_configuration(random_model(), registers[12'h010], registers[12'h011], ZERO_LENGTH);
+        commit(3'b001, 5, 2);
+        check_status(1, 0, 1, 0);
+
+        phase_name = "pps";
+        #1500;
+        while (cycle - epoch.start_cycle < 800) @(posedge sclk);
+        pps_request = 1'b1;
+        running_known = 1'b0;
+        wait_pps();
+
+        // a model committed after the pps loads at its count, inside the first sub-integration
+        #5000;
+        phase_name = $sformatf("model %0d spectra ahead", MODEL_AHEAD);
+        write_configuration(random_model(), registers[12'h010], registers[12'h011], ZERO_LENGTH);
+        count = counter_now() + MODEL_AHEAD;
+        commit(3'b001, count, 0);
+        watch_load = count;
+        check_status(0, 1, 1, 1);
+        while (counter_now() < count + 4) @(posedge sclk);
+        check_status(0, 1, 0, 1);
+        wait_profiles(1);
+        if (!watch_load_covered) fail($sformatf("bench set-up: the load at spectrum %0d fell outside the profile", count));
+
+        counter_from_pps(130.0);
+        counter_from_pps(240.0);
+    endtask
+
     // watchdog
 
     real watchdog_us = 2000.0;
@@ -4237,6 +4313,7 @@ module pfs_tb;
             "lost_request": run_lost_request();
             "reset_requests": run_reset_requests();
             "clear_start": run_clear_start();
+            "arm_zero": run_arm_zero();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
