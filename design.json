@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload +period_ns=10.0",
       "+test=golden +then=arm_zero +period_ns=10.0",
-      "+test=gaps +period_ns=10.0",
+      "+test=gaps +then=trailer_status +period_ns=10.0",
       "+test=alternation +period_ns=10.0",
       "+test=commit +period_ns=10.0",
       "+test=arm_count +then=lost_request +period_ns=10.0",

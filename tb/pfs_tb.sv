@@ -768,6 +768,7 @@ module pfs_tb;
     // outbound ready
 
     int out_ready_percent = 100;
+    bit out_ready_alternate = 1'b0;
     bit out_stall = 1'b0;
     int out_stall_max = 0;
     int out_stall_left = 0;
@@ -796,6 +797,8 @@ module pfs_tb;
         end else if (out_stall_left > 0) begin
             out_stall_left--;
             next_ready = 1'b0;
+        end else if (out_ready_alternate) begin
+            next_ready = !host_out_ready;
         end else if (out_ready_percent >= 100) begin
             next_ready = 1'b1;
         end else if ($urandom_range(99) < out_ready_percent) begin
@@ -4256,6 +4259,31 @@ module pfs_tb;
         counter_from_pps(240.0);
     endtask
 
+    // status requests at a trailer
+    // fifteen requests taken while a profile leaves wait at its trailer and must all be answered ahead of the
+    // next profile, which a sub-integration of one spectrum has ready to dump at once
+    task automatic run_trailer_status();
+        int answers;
+        power_up();
+        out_ready_alternate = 1'b1;
+        phase_name = "configure";
+        write_configuration(random_model(), 16'b0101, det_shift_for(9, 4'b0101), 1);
+        arm(0);
+        phase_name = "fifteen requests at a trailer";
+        wait_packet_words(1000);
+        answers = status_answers;
+        request_status_burst(15);
+        wait_for_status(answers + 15);
+
+        // a request taken once the next dump has begun waits for that profile's trailer
+        phase_name = "requests in the next dump";
+        out_ready_alternate = 1'b0;
+        wait_packet_words(1000);
+        answers = status_answers;
+        request_status_burst(2);
+        wait_for_status(answers + 2);
+    endtask
+
     // watchdog
 
     real watchdog_us = 2000.0;
@@ -4314,6 +4342,7 @@ module pfs_tb;
             "reset_requests": run_reset_requests();
             "clear_start": run_clear_start();
             "arm_zero": run_arm_zero();
+            "trailer_status": run_trailer_status();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
@@ -4337,6 +4366,7 @@ module pfs_tb;
         lose_x_request = 0;
         in_gap_percent = 0;
         out_ready_percent = 100;
+        out_ready_alternate = 1'b0;
         out_stall = 1'b0;
         out_stall_max = 0;
         out_stall_left = 0;
