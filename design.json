@@ -65,7 +65,7 @@
       "+test=workload +period_ns=10.0",
       "+test=golden +then=arm_zero +period_ns=10.0",
       "+test=gaps +then=trailer_status +period_ns=10.0",
-      "+test=alternation +period_ns=10.0",
+      "+test=alternation +then=scan_test +period_ns=10.0",
       "+test=commit +period_ns=10.0",
       "+test=arm_count +then=lost_request +period_ns=10.0",
       "+test=srst +period_ns=10.0",

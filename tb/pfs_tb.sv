@@ -176,9 +176,19 @@ module pfs_tb;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     end
 
+    // a scan test drives both clocks itself while test_clocks is set, and the free clocks then resume in
+    // their own phase
+    bit   test_clocks = 1'b0;
+    logic sclk_free;
+
     initial begin
         sclk = 1'b0;
-        forever #(sclk_period_ns / 2.0) sclk = ~sclk;
+        sclk_free = 1'b0;
+        forever begin
+            #(sclk_period_ns / 2.0);
+            sclk_free = ~sclk_free;
+            if (!test_clocks) sclk = sclk_free;
+        end
     end
 
     // hclk is unrelated in phase to sclk
@@ -203,10 +213,12 @@ module pfs_tb;
             sampled_out_last = host_out_last;
             sampled_hrst_n = hrst_n;
             #(SAMPLE_LEAD_NS);
-            hclk_rise_time = $realtime;
-            hclk = 1'b1;
+            if (!test_clocks) begin
+                hclk_rise_time = $realtime;
+                hclk = 1'b1;
+            end
             #(HCLK_PERIOD_NS / 2.0);
-            hclk = 1'b0;
+            if (!test_clocks) hclk = 1'b0;
             #(HCLK_PERIOD_NS / 2.0 - SAMPLE_LEAD_NS);
         end
     end
@@ -4284,6 +4296,69 @@ module pfs_tb;
         wait_for_status(answers + 2);
     endtask
 
+    // scan test in the tester's order, then functional traffic
+    localparam real TEST_PERIOD_NS = 50.0;
+    localparam real SCAN_EN_DELAY_NS = 5.0;
+    localparam int SHIFT_EDGES = 8;
+
+    // one test clock period: a rising edge of each clock named, and scan_en set a little after it
+    task automatic test_clock_cycle(input bit on_sclk, input bit on_hclk, input logic scan_after);
+        if (on_sclk) sclk = 1'b1;
+        if (on_hclk) hclk = 1'b1;
+        #(SCAN_EN_DELAY_NS);
+        scan_en = scan_after;
+        scan_in = 8'($urandom());
+        #(TEST_PERIOD_NS / 2.0 - SCAN_EN_DELAY_NS);
+        sclk = 1'b0;
+        hclk = 1'b0;
+        #(TEST_PERIOD_NS / 2.0);
+    endtask
+
+    task automatic run_scan_test();
+        power_up();
+        phase_name = "configure";
+        write_configuration(random_model(), 16'b0101, det_shift_for(9, 4'b0101), 64);
+        arm(0);
+        while (counter_now() < 8) @(posedge sclk);
+
+        // the tester takes both clocks while samples are still in the pipeline; the bus stays idle and the
+        // monitors rest until the block leaves test mode
+        phase_name = "scan test";
+        monitor_armed = 1'b0;
+        gap_remaining = 1 << 30;
+        @(negedge hclk);
+        if (sclk) @(negedge sclk);
+        test_clocks = 1'b1;
+        #(TEST_PERIOD_NS);
+        test_mode = 1'b1;
+        #(TEST_PERIOD_NS);
+        scan_en = 1'b1;
+        #(TEST_PERIOD_NS);
+        for (int load = 0; load < 3; load++) begin
+            for (int k = 0; k < SHIFT_EDGES; k++) test_clock_cycle(1'b1, 1'b1, k < SHIFT_EDGES - 1);
+            if (load < 2) test_clock_cycle(load == 0, load == 1, 1'b1);
+        end
+
+        // both resets asserted in test mode, test_mode lowered, and the resets released with the clocks running
+        srst_n = 1'b0;
+        hrst_n = 1'b0;
+        armed_expected = 1'b0;
+        running_expected = 1'b0;
+        running_known = 1'b1;
+        first_profile_expected = 1'b0;
+        #(TEST_PERIOD_NS);
+        test_mode = 1'b0;
+        #(TEST_PERIOD_NS);
+        gap_remaining = 0;
+        test_clocks = 1'b0;
+        power_up();
+        phase_name = "configure after the scan test";
+        write_configuration(random_model(), 16'b0101, det_shift_for(9, 4'b0101), 16);
+        arm(0);
+        phase_name = "after the scan test";
+        wait_profiles(1);
+    endtask
+
     // watchdog
 
     real watchdog_us = 2000.0;
@@ -4343,6 +4418,7 @@ module pfs_tb;
             "clear_start": run_clear_start();
             "arm_zero": run_arm_zero();
             "trailer_status": run_trailer_status();
+            "scan_test": run_scan_test();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
