@@ -34,7 +34,7 @@ max = 140.0
 # netlist before placement
 [[fault]]
 patch = "tests/faults/valid_not_with_data.patch"
-fails = "bench:run/test=golden,period_ns=10.0"
+fails = "bench:run/test=golden,then=arm_zero,period_ns=10.0"
 
 [[fault]]
 patch = "tests/faults/passed_count_taken.patch"
@@ -50,7 +50,7 @@ fails = "bench:run/test=srst,period_ns=10.0"
 
 [[fault]]
 patch = "tests/faults/x_after_x_kept.patch"
-fails = "bench:run/test=alternation,period_ns=10.0"
+fails = "bench:run/test=alternation,then=scan_test,period_ns=10.0"
 
 [[fault]]
 patch = "tests/faults/hrst_async_on_sclk.patch"
@@ -63,7 +63,7 @@ fails = "bench:run/test=hrst,period_ns=10.0"
 
 [[fault]]
 patch = "tests/faults/no_zero_fill.patch"
-fails = "bench:run/test=gaps,period_ns=10.0"
+fails = "bench:run/test=gaps,then=trailer_status,period_ns=10.0"
 
 [[fault]]
 patch = "tests/faults/checks_before_reset.patch"
@@ -72,7 +72,7 @@ says = "xcheck: FAIL"
 
 [[fault]]
 patch = "tests/faults/first_start_late.patch"
-fails = "bench:run/test=early_arm,period_ns=10.0"
+fails = "bench:run/test=early_arm,then=clear_start,period_ns=10.0"
 
 [[fault]]
 patch = "tests/faults/clamp_flag_lost.patch"
