@@ -6,6 +6,7 @@ module pfs_delay_store #(
     input  logic                        clk,
     input  logic                        rst_n,
     input  logic                        scan_en,
+    input  logic                        test_mode,
     input  logic                        valid,
     input  logic                        valid_clk,
     input  logic [WIDTH-1:0]            in_data,
@@ -86,6 +87,7 @@ module pfs_delay_store #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
+        .test_mode (test_mode),
         .checks_off(checks_off)
     );
 

@@ -4,6 +4,7 @@ module pfs_fft #(
     input  logic                            clk,
     input  logic                            rst_n,
     input  logic                            scan_en,
+    input  logic                            test_mode,
     input  logic [$clog2(CHANNELS)-1:0]     fft_shift,
 
     input  logic                            f_valid,
@@ -158,6 +159,7 @@ module pfs_fft #(
             .clk      (clk),
             .rst_n    (rst_n),
             .scan_en  (scan_en),
+            .test_mode(test_mode),
             .valid    (in_valid[i]),
             .valid_clk(line_clk),
             .in_data  (line_in),
@@ -197,6 +199,7 @@ module pfs_fft #(
             .clk       (clk),
             .rst_n     (rst_n),
             .scan_en   (scan_en),
+            .test_mode (test_mode),
             .checks_off(checks_off)
         );
 

@@ -6,6 +6,7 @@ module pfs_fold #(
     input  logic                    clk,
     input  logic                    rst_n,
     input  logic                    scan_en,
+    input  logic                    test_mode,
     input  logic                    hclear_s,
 
     input  logic                    d_valid,
@@ -254,6 +255,7 @@ module pfs_fold #(
             .clk          (clk),
             .rst_n        (rst_n),
             .scan_en      (scan_en),
+            .test_mode    (test_mode),
             .read_enable  (e0_fold | (e0_dump && e0_lane == lane)),
             .read_fold    (e0_fold),
             .address      (e0_address),
@@ -490,6 +492,7 @@ module pfs_fold #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
+        .test_mode (test_mode),
         .checks_off(checks_off)
     );
 

@@ -2,6 +2,7 @@ module pfs_fold_lane (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
     input  logic        read_enable,
     input  logic        read_fold,
     input  logic [9:0]  address,
@@ -106,6 +107,7 @@ module pfs_fold_lane (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
+        .test_mode (test_mode),
         .checks_off(checks_off)
     );
 

@@ -4,6 +4,7 @@ module pfs_pfb #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
 
     input  logic        s_valid,
     input  logic        s_pol,
@@ -71,6 +72,7 @@ module pfs_pfb #(
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
+        .test_mode(test_mode),
         .valid    (s_valid),
         .valid_clk(tap_clk),
         .in_data  ({s_re, s_im}),

@@ -6,6 +6,7 @@ module pfs_predict #(
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     scan_en,
+    input  logic                     test_mode,
 
     input  logic                     cap_prepare,
     input  logic                     cap_valid,
@@ -379,6 +380,7 @@ module pfs_predict #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
+        .test_mode (test_mode),
         .checks_off(checks_off)
     );
 

@@ -160,6 +160,7 @@ module pfs_sample_in #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (1'b0),
+        .test_mode (1'b0),
         .checks_off(checks_off)
     );
 

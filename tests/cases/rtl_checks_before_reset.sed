@@ -1,1 +1,1 @@
-s/assign checks_off = !rst_n || scan_en || !released\[3\];/assign checks_off = !rst_n || scan_en;/
+s/assign checks_off = !rst_n || test || !released\[3\];/assign checks_off = !rst_n || test;/
