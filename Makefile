@@ -474,11 +474,10 @@ SYNC_PLUSARGS ?=
 # listed misses of the runs above
 # where u_sclear_sync resolves a cycle late, host_in_ready falls at the third hclk edge after srst_n falls
 # and a status request taken at that edge is dropped, where the interface gives the second edge for both
-# (runs srst and reset_requests). In hrst_p12.8_wany_s3 hclear_s rises at the edge at which a block is marked
-# as first, and the block reaches the fold in its clear, which the assertion start_after_clear forbids
+# (runs srst and reset_requests)
 SYNC_MISSES ?= srst_p10.0_wany_s1 srst_p10.0_wany_s2 srst_p10.0_wany_s3 srst_p10.0_wany_s4 srst_p10.0_w2.0_s4 \
 	srst_p12.8_wany_s1 srst_p12.8_wany_s2 srst_p12.8_wany_s3 srst_p12.8_wany_s4 srst_p12.8_w2.0_s2 srst_p12.8_w2.0_s3 \
-	srst_p12.8_w2.0_s4 hrst_p12.8_wany_s3 reset_requests_p10.0_wany_s1 reset_requests_p10.0_wany_s2 \
+	srst_p12.8_w2.0_s4 reset_requests_p10.0_wany_s1 reset_requests_p10.0_wany_s2 \
 	reset_requests_p10.0_wany_s3 reset_requests_p10.0_wany_s4 reset_requests_p10.0_w2.0_s4 reset_requests_p12.8_wany_s1 \
 	reset_requests_p12.8_wany_s2 reset_requests_p12.8_wany_s3 reset_requests_p12.8_wany_s4
 .PHONY: sync-random

@@ -163,7 +163,7 @@ own_check_case bench_8_sclear_two_samples bench-8 tests/cases/rtl_sclear_two_sam
 own_check_case bench_8_srst_sync_test_open bench-8 tests/cases/rtl_srst_sync_test_open.sed '^bench-8: FAIL, missed: srst$'
 own_check_case bench_8_clk0_gate_open bench-8 tests/cases/rtl_clk0_gate_open.sed '^bench-8: FAIL, missed: workload golden_then_arm_zero gaps_then_trailer_status alternation_then_scan_test commit arm_count_then_lost_request srst hrst reset_requests status_then_clamp backpressure_then_phase_edge early_arm_then_clear_start$'
 own_check_case bench_8_diff3_bit_lost bench-8 tests/cases/rtl_diff3_bit_lost.sed '^bench-8: FAIL, missed: backpressure_then_phase_edge$'
-own_check_case bench_8_fold_seen_low_cleared bench-8 tests/cases/rtl_fold_seen_low_cleared.sed '^bench-8: FAIL, missed: arm_count_then_lost_request hrst$'
+own_check_case bench_8_fold_seen_low_cleared bench-8 tests/cases/rtl_fold_seen_low_cleared.sed '^bench-8: FAIL, missed: arm_count_then_lost_request hrst status_then_clamp early_arm_then_clear_start$'
 own_check_case bench_8_scale_copy_dropped bench-8 tests/cases/rtl_scale_copy_dropped.sed '^bench-8: FAIL, missed: srst$'
 own_check_case bench_8_status_packet_not_closed bench-8 tests/cases/rtl_status_packet_not_closed.sed '^bench-8: FAIL, missed: reset_requests status_then_clamp$'
 own_check_case bench_8_kept_status_counter_high bench-8 tests/cases/rtl_kept_status_counter_high.sed 'status spectrum counter [0-9]+ outside [0-9]+ to [0-9]+'
