@@ -40,7 +40,9 @@ either domain at its shortest and longer, the two overlapping in each order, a r
 ``host_in_ready`` is high and one in every cycle, the Gray count's sampling at its asynchronous and synchronous
 clears, the count's bound over the clock range, the constraints and the planted faults. Rows L1 to L4 are findings
 of the bench run with a model of ``pfs_sync`` whose first stage may resolve a cycle late, on release 1.7's RTL (run
-record Synchronizers that resolve late). They are open in release 1.7.
+record Synchronizers that resolve late). Rows N1 to N7 are faults of release 1.7 found by simulation at its ports at
+16 and 8 channels with sclk at 10.0 and 12.8 ns, and by reading its constraints. Each was first shown by a bench
+test on release 1.7's RTL (run record Release 1.7's faults in the bench) and is mended in release 1.8.
 
 The covering tests are listed as planned, and runs/ records which of them have run.
 
@@ -197,8 +199,9 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - From random register values with the clocks running, ``block_aligned`` and ``read_write_high`` fired before
        the reset had acted, so a failing check did not always mean a fault.
      - minor
-     - Every assertion waits until its domain's reset has been applied and released for four cycles. Synthesis
-       skips the enable, and the netlist is unchanged.
+     - Every assertion waits until its domain's reset has been applied and released for four cycles, and from
+       release 1.8 it is off in test mode until the next reset (row N6). Synthesis skips the enable, and the
+       netlist is unchanged.
      - ``make xcheck``, order ``clocks_first``
    * - F3
      - The serpentine stitch put chain ends up to 2.9 mm from the scan pins, whose 10 ns budgets hold in the func
@@ -771,8 +774,8 @@ The covering tests are listed as planned, and runs/ records which of them have r
        be idle when the first block reaches it" (Vanilla-PFS specification, section Sub-integrations). The RTL's own
        synchronizer gives it with a forced reset, and the bench's ``hrst`` run never puts a reset there.
      - minor
-     - None in release 1.7; no effect was seen at the ports.
-     - ``make sync-random``, listed miss ``hrst_p12.8_wany_s3``
+     - Mended in release 1.8 (row N6).
+     - ``make sync-random``; bench run ``early_arm_then_clear_start``
    * - L3
      - If the path from ``srst_n`` into ``u_sclear_sync`` is 7.0 ns or more slower than the profile FIFO's write
        pointer bits into hclk, a mixed sample of the cleared pointer is read before ``sclear_h`` blocks it. Status
@@ -792,3 +795,66 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - moderate
      - As row L3.
      - probe of ``make sync-random`` with ``+sync_delay_path=u_hclear_sync``; ``make clear-order``
+   * - N1
+     - An arm with load count 0 whose spectrum 0 enters the FFT with less than one block of the clear after a reset
+       left never starts. ``pfs_subint`` marked spectrum 0 as first only with the fold ready, moved to
+       ``SEQ_GUARD`` with the fold ready soon, and left ``guard`` at zero there, so no start was ever marked and no
+       profile came until a reset.
+     - serious
+     - Spectrum 0 of a count-0 arm is marked with the fold ready soon, as the decisions for counts 1 and 2 are. The
+       record that the fold has left idle since the last mark is set only while the fold is not ready soon, so the
+       last cycles of the clear after such a mark do not let a second start be marked during the first dump.
+     - bench run ``early_arm_then_clear_start`` (``clear_start``, six clears)
+   * - N2
+     - An ``hrst_n`` whose clear covers the entry of spectrum 0 into the FFT loses the first sub-integration after an
+       arm with load count 3 or more. ``started`` was set only by a block that came without ``hclear_s``, so the
+       decision count was never compared and the sequencer stayed in ``SEQ_FIRST``.
+     - serious
+     - ``started`` is set by the spectrum-0 block whatever ``hclear_s`` does. A start or decision that falls in the
+       clear moves the sequencer to ``SEQ_WAIT``, which decides at the first block with the fold ready.
+     - bench run ``early_arm_then_clear_start`` (``clear_start``, ``hrst_n`` from 7 cycles before to 2 after the
+       first pair of spectrum 0)
+   * - N3
+     - An arm's phase model for count 0 was loaded at the arm, so status bit 18 read clear and bit 19 set before the
+       PPS, and a second phase commit was accepted while the arm's model waited. A second model for count 0 then
+       waited for ever, and every later phase commit was rejected with reason 2 until ``srst_n``.
+     - serious
+     - The arm's count-0 model loads at the PPS and waits for spectrum 0 without stepping. Until the PPS it is
+       waiting, so every phase commit while armed is rejected with reason 2.
+     - bench run ``golden_then_arm_zero`` (``arm_zero``)
+   * - N4
+     - The spectrum counter kept its old count for about three blocks after the PPS, because it was zeroed only
+       when spectrum 0's first slot left the detector. A phase commit for an early spectrum was then rejected with
+       reason 1, and the status read the old count.
+     - moderate
+     - The PPS zeroes the counter. It holds at zero until spectrum 0 has left the detector and counts from there as
+       before, so every load stays on its spectrum.
+     - bench run ``golden_then_arm_zero`` (``arm_zero``, commits 120 and 230 ns after the PPS)
+   * - N5
+     - Status requests that waited at a trailer were overtaken by the next profile when its dump began first, because
+       the packet writer started a header whenever the fold dumped and took no status packet during a dump.
+     - moderate
+     - Requests that arrive during a dump are counted as deferred as well as waiting. The writer sends a status
+       packet whenever a request that is not deferred waits, and starts the header only when none does, so the
+       requests that wait when a dump begins go before its header and a header waits for at most 15 packets.
+     - bench run ``gaps_then_trailer_status`` (``trailer_status``)
+   * - N6
+     - Two kinds of assertion fired on legal input. ``start_after_clear`` fired where an ``hrst_n`` fell just before
+       ``pfs_subint`` marked a block as first, and the marked block reached the fold in its abort or early in its
+       clear, where it was not folded (row L2). ``tap_delayed`` and ``address_in_range`` of the delay stores fired
+       while the chains shift and in capture cycles, where ``scan_en`` opens every clock gate.
+     - minor
+     - ``start_after_clear`` leaves out a marked block that reaches the fold in ``FOLD_ABORT`` or in the first 4C
+       cycles of ``FOLD_CLEAR``, where only a block marked before the abort can arrive, and a block marked in the
+       clear too early still fails it. The design's checks are off while ``scan_en`` or ``test_mode`` is high, and
+       then wait for the reset with which the tester leaves test mode.
+     - bench runs ``early_arm_then_clear_start`` (``clear_start``, two ``hrst_n`` at ``SUBINT_LEN`` 2) and
+       ``alternation_then_scan_test`` (``scan_test``)
+   * - N7
+     - Both mode constraints derated the SRAMs' delays by 10% but not their setup and hold checks, although they
+       give the SRAMs twice the margin, so the checks at ``clk0`` were timed as the typical view gives them.
+     - minor
+     - The constraints derate the SRAMs' checks with ``-cell_check``, late 1.10 on the setup values and early 0.90 on
+       the hold values, which are negative.
+     - timing report of a ``din0`` pin at ss (setup 0.1030 to 0.1133 ns, hold -0.0560 to -0.0504 ns); the
+       sign-off's timing of release 1.8 in both modes at every corner

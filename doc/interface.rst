@@ -258,6 +258,7 @@ sample domain acknowledges the copy. The copy is checked there, in this order:
 
 #. An arm commit while the block is armed or running is rejected (reason 3).
 #. A commit that loads the phase model while another phase model is waiting for its count is rejected (reason 2).
+   An arm's phase model waits from the arm commit on, so every such commit is rejected while the block is armed.
 #. A commit without arm that loads the phase model, while the block is running or idle, with a load count not above
    the spectrum counter, is rejected (reason 1). The outcome is free for a count within two of the counter. An arm
    commit's count runs from the coming zero and is not checked.
@@ -354,10 +355,11 @@ Bits that the tables do not list are zero. In the status packet, armed is set fr
 the PPS that starts the count, and running from that PPS on. Phase model waiting is set from an accepted commit
 that loads a phase model until that model comes into force, and phase model valid once a phase model has come into
 force since the last sample-domain reset. The rejected-commit count and reason are cleared by a sample-domain reset,
-and the bad-packet count by a host-domain reset. The spectrum counter is zero after a sample domain reset and counts
-every spectrum. It steps as each spectrum leaves the detector, so it reads ``n`` once spectrum ``n - 1`` has left it,
-about three blocks after that spectrum's first pair is formed. A status request is answered at the next packet
-boundary, so a request that arrives during a dump is answered after that profile's trailer.
+and the bad-packet count by a host-domain reset. The spectrum counter is zero after a sample domain reset and from the
+PPS that starts the count, and counts every spectrum. It steps as each spectrum leaves the detector, so it reads
+``n`` once spectrum ``n - 1`` has left it, about three blocks after that spectrum's first pair is formed. A status
+request is answered at the next packet boundary, so a request that arrives during a dump is answered after that
+profile's trailer, and the requests that wait when a dump begins are answered before its header.
 
 Bit 16 of word 3 is new in release 1.6, and it was zero before. The sample domain holds it as a flag. A request
 reaches the sample domain as a pulse of one sclk cycle, and when 15 requests are waiting in that cycle it is lost
@@ -422,14 +424,15 @@ Ordering
    * - a commit that loads the phase model while one waits
      - rejected with reason 2; the waiting model stays
    * - status request against a profile packet
-     - the status packet follows the profile packet that is leaving or being dumped
+     - the status packet follows the profile packet that is leaving, or that is being dumped when the request
+       arrives; requests that wait when a dump begins are answered before its header
    * - several status requests
      - each is answered by its own status packet, in order; up to 15 can wait, and a request beyond those is not
        answered and sets the lost-request flag (bit 16 of status word 3)
    * - lost status request against the write of status word 3
      - a loss in the cycle in which word 3 is written is flagged in the next status packet, not in that one
    * - lost status request against a dump
-     - requests are not taken during a dump, so 15 can wait; a loss is flagged in the first status packet after
+     - requests that arrive during a dump are answered after its trailer, so 15 can wait; a loss is flagged in the first status packet after
        the profile's trailer
    * - lost status request against ``srst_n`` or ``hrst_n``
      - the reset clears the flag, and a status packet after the reset shows it clear unless a request was lost

@@ -123,12 +123,14 @@ accumulators. Spectra that arrive during the dump are counted but not folded, an
 The scale set (``FFT_SHIFT``, ``DET_SHIFT`` and ``SUBINT_LEN``) changes only between sub-integrations, and each stage
 applies one scale to all spectra of a profile. The sub-integration control in ``pfs_fold`` makes its decisions where a
 block enters the FFT. To start a sub-integration it loads the waiting scale set at that point and marks the block that
-enters two blocks later as the first of the sub-integration. The marks travel with the blocks through the FFT, the
-detector and the fold, and the blocks in between are not folded. A delay-feedback stage still holds part of the
-previous block while the next one enters, and the two-block distance keeps any block that met both scales out of the
-profile. The fold must be idle when the first block reaches it. The control therefore decides the first start
-after an arm only when the clear after a reset ends within one block, and otherwise waits for the clear to end
-and marks the block two blocks later.
+enters two blocks later as the first of the sub-integration. For the first start after an arm with a load count of 0
+or 1, the decision is made where spectrum 0 enters the FFT, and the mark falls on spectrum 0 or 1. The marks travel
+with the blocks through the FFT, the detector and the fold, and the blocks in between are not folded. A delay-feedback
+stage still holds part of the previous block while the next one enters, and the two-block distance keeps any block
+that met both scales out of the profile. The fold must be idle when the first block reaches it, unless an ``hrst_n``
+abort came between the mark and the block, which is then not folded. The control therefore decides the first start
+after an arm only when the clear after a reset ends within one block, and otherwise waits for the clear to end and
+marks the block two blocks later.
 
 A 48-bit spectrum counter in the sclk domain counts the spectra, and the first PPS after an arm zeroes it. Spectrum 0
 is the first block formed after that PPS. A commit copies the register file into the sclk domain through
@@ -138,8 +140,9 @@ The host thereby chooses the spectrum at which it takes effect, however long the
 waiting is kept, and a further commit that loads a phase model is rejected and reported in the status packet. A load
 count that has already passed is rejected as well.
 
-While the block is armed and waits for its PPS, load counts count from the coming spectrum 0 and none is checked
-against the counter. An arm commit with load count 0 thus puts its phase model in force at spectrum 0. The scale set
+While the block is armed and waits for its PPS, the arm's load count counts from the coming spectrum 0 and is not
+checked against the counter, and the arm's phase model waits, so that another commit that loads a phase model is
+rejected. An arm commit with load count 0 thus puts its phase model in force at spectrum 0. The scale set
 of an arm commit loads when the arm reaches the sclk domain.
 
 Widths
