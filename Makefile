@@ -316,6 +316,7 @@ signoff: $(BUILD)/sram.lef $(BUILD)/final/pfs.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
 	$(MAKE) --no-print-directory density || failed="$$failed density"; \
 	$(MAKE) --no-print-directory clear-order || failed="$$failed clear-order"; \
+	$(MAKE) --no-print-directory sram-margin || failed="$$failed sram-margin"; \
 	$(MAKE) --no-print-directory proofs || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory bad-inputs || failed="$$failed bad-inputs"; \
 	$(MAKE) --no-print-directory final-cases || failed="$$failed final-cases"; \
@@ -565,3 +566,24 @@ clean:
 	rm -f $(BUILD)/*.stamp $(BUILD)/*.done $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.sdc $(BUILD)/sram.lib $(BUILD)/sram.lef
 	rm -rf $(BUILD)/stages $(BUILD)/equivalence $(BUILD)/bad_inputs $(BUILD)/final $(BUILD)/handoff $(BUILD)/power
 	rm -rf $(SIM_DIR)/placed.v $(SIM_DIR)/netlist.log $(SIM_DIR)/scan_shift $(SIM_DIR)/xcheck $(SIM_DIR)/zero_count $(SIM_DIR)/fold_bounds $(SIM_DIR)/bench_c8
+
+# margin on the SRAMs' own setup and hold checks in each mode's constraints, against the checks
+# as the view gives them; a sed script of tests/cases given as CASE spoils the constraints first.
+# OpenSTA applies a check derate as written, as the sign-off's timing does, so a factor
+# that eases the view's negative hold values shows as eased
+MARGIN_DIR ?= $(BUILD)/sram_margin
+MARGIN_TIMER := sta -no_init -exit
+.PHONY: sram-margin
+sram-margin: $(BUILD)/synth.v $(BUILD)/sram.lib
+	@rm -rf $(MARGIN_DIR) && mkdir -p $(MARGIN_DIR); status=0; \
+	for mode in func shift; do \
+		sdc=constraints/pfs_$$mode.sdc; copy=$(MARGIN_DIR)/$$mode.sdc; log=$(MARGIN_DIR)/$$mode.log; \
+		if [ -n "$(CASE)" ]; then sed -f $(CASE) $$sdc > $$copy; else cp $$sdc $$copy; fi; \
+		PFS_MARGIN_MODE=$$mode PFS_MARGIN_NETLIST=$(abspath $(BUILD))/synth.v PFS_MARGIN_SDC=$(abspath $$copy) \
+			$(MARGIN_TIMER) tests/sram_margin.tcl > $$log 2>&1 || status=1; \
+		grep -q "^sram margin $$mode: pass$$" $$log || status=1; \
+		grep '^sram margin' $$log | tail -3 || tail -5 $$log; \
+	done; \
+	$(if $(CASE),cmp -s constraints/pfs_func.sdc $(MARGIN_DIR)/func.sdc && cmp -s constraints/pfs_shift.sdc $(MARGIN_DIR)/shift.sdc \
+		&& { echo "$(CASE) changes nothing"; status=1; };) \
+	echo "sram-margin: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status

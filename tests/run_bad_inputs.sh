@@ -152,6 +152,7 @@ SPARE_AT=placed own_check_case spare_reach_lower_arm spare-reach tests/cases/spa
 own_check_case scan_link_cut scan-shift tests/cases/netlist_scan_link_cut.sed '[0-9]+ of 8 chains do not reproduce their input'
 own_check_case gates_on_test_mode scan-capture tests/cases/scan_capture_gates_on_test_mode.sed '^scan-capture: FAIL, .*case [a-z0-9_]+ has [0-9]+ wrong flops and [0-9]+ wrong clock pins'
 own_check_case xcheck_last_without_reset xcheck tests/cases/rtl_last_without_reset.sed '^[a-z]+_first(_start[0-9]+)?: outputs differ from the four-state run'
+own_check_case sram_margin_hold_eased sram-margin tests/cases/sdc_sram_hold_eased.sed '^sram margin (func|shift): FAIL'
 own_check_case xcheck_checks_before_reset xcheck tests/cases/rtl_checks_before_reset.sed 'rtl/pfs_fold_lane.sv:[0-9]+'
 own_check_case bench_8_twiddle bench-8 tests/cases/rtl_twiddle_c8_conjugated.sed '^bench-8: FAIL, missed: workload.*'
 own_check_case bench_8_first_start bench-8 tests/cases/rtl_first_start_late.sed '^bench-8: FAIL, missed: golden_then_arm_zero early_arm_then_clear_start$'
