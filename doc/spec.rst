@@ -1123,6 +1123,17 @@ right edge of column 2, to half density. The fold's control, the sub-integration
 meet there under row 1, and their horizontal nets had run the global route over capacity while the channel's lower
 half stayed light.
 
+Release 1.8
+-----------
+
+Release 1.8 is an all-layer revision in release 1.2's footprint, made from release 1.7. Its RTL mends the first
+start of an arm with load count 0 at the end of a clear, the first start after an ``hrst_n`` at spectrum 0, the wait
+of an arm's phase model for spectrum 0, the spectrum counter after the PPS and the order of status packets against
+a dump, and keeps the design's checks true on legal input (Vanilla-PFS design review, rows N1 to N6). Its
+constraints derate the SRAMs' setup and hold checks as well as their delays (row N7). No port, register or packet
+format changes. The block is laid out anew with release 1.7's floorplan and placement settings, and every mask may
+change. The outline, the pins and their order are release 1.2's, and the sign-off's frozen check holds them.
+
 Product rules
 -------------
 

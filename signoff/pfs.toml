@@ -11,12 +11,12 @@ synth = "$build/synth.v"
 def = "$build/final/pfs.def"
 gds = "$build/final/pfs.gds"
 
-# release 1.7, an all-layer revision in release 1.2's footprint, as releases 1.3 to 1.5 were
+# release 1.8, an all-layer revision in release 1.2's footprint, as releases 1.3 to 1.5 and 1.7 were
 # the footprint DEF holds release 1.2's outline, rows and pins, from tests/footprint_def.py
 [frozen]
 start = "tests/cases/release_1_2_footprint.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "release 1.7 replaces release 1.2's footprint in place on the chip, as releases 1.3 to 1.6 did, so the die, the core, every pin's shape and layer and the order of the pins on each edge stay release 1.2's; the inside of the footprint is laid out anew"
+reason = "release 1.8 replaces release 1.2's footprint in place on the chip, as releases 1.3 to 1.7 did, so the die, the core, every pin's shape and layer and the order of the pins on each edge stay release 1.2's; the inside of the footprint is laid out anew"
 
 # the grade's period; the locked limits allow up to 12.8 ns
 [[goal]]
