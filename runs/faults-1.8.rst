@@ -189,6 +189,25 @@ The four new tests add about 1.7 s, and the unchanged runs vary by up to 0.4 s f
 The sign-off's own figure ``rtl_simulation_s`` was 14.7 s before and 14.2 s on the copy. The new tests simulate 0.11 to 0.46 ms each. In the simulator of ``tools/`` every run takes 1 to 4 s
 with its build.
 
+After the mend
+--------------
+
+The mend is in ``rtl/`` from commit ``274623a`` on (review rows N1 to N6), with the checks' test-mode rule of
+``3ad8b81``. ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on the working build of ``516df67`` ran every run of
+the bench in the sign-off's simulator at 16 channels with sclk at 10.0 ns, and the own reports in the simulator of
+``tools/`` at 8 channels and at 16 channels with sclk at 12.8 ns. Every run passed in each::
+
+   PASS  bench        16 of 16 items passed, 1773 s
+   bench-8: pass
+   bench-16 at 12.8 ns: pass
+   sync-random: pass, 80 runs with 21 listed misses
+
+The run ``hrst_p12.8_wany_s3`` of ``make sync-random``, a listed miss of release 1.7 for the ``start_after_clear``
+assertion (review row L2), now passes and is off the list. No assertion fired in any run. Every planted fault of the
+sign-off still applies to the new RTL and bench, and the seven whose lines moved were each caught by their named run
+at 8 channels in a trial outside the sign-off. The sign-off's own faults check did not finish in that run (run record
+Release 1.8 run), so it has not judged them.
+
 Left open
 ---------
 

@@ -548,3 +548,21 @@ SIGNOFF_FLAGS=--record``.
      - 3 edges
      - 0 (21 false router markers)
      -
+   * - ``faults-1.8.rst``
+     - ``0b160aa`` (failing), ``516df67`` (passing)
+     - bench, four extended runs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-9.rst``
+     - ``516df67`` (record, not a release)
+     - whole sign-off, stopped in faults; sdc open on tool rows; clear-order FAIL
+     - +0.973 (func), +1.340 (shift)
+     - 0
+     - +0.134 (ff)
+     - 3 edges
+     - 0 (21 false router markers)
+     -
