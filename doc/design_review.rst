@@ -784,7 +784,9 @@ The covering tests are listed as planned, and runs/ records which of them have r
      - serious
      - None in the design or constraints of release 1.7. ``make clear-order`` checks on the final layout that each
        clear reaches its first stage before the earliest bit that it blocks, and release 1.7 passes with leads of
-       0.52 to 0.60 ns at ss and 0.17 to 0.20 ns at ff. A constraint or a change of the clear that keeps the order
+       0.52 to 0.60 ns at ss and 0.17 to 0.20 ns at ff. Release 1.8's layout fails it: the clear into
+       ``u_sclear_sync`` comes 0.184 ns after the write pointer's earliest bit at ss and 0.053 ns after it at ff,
+       where the model showed no fault below 7.0 ns. A constraint or a change of the clear that keeps the order
        by construction is needed in the next revision, and the comments in ``pfs_async_fifo`` and
        ``pfs_config_cdc`` that the extra stage always blocks the clear hold only while the order holds.
      - probe of ``make sync-random`` with ``+sync_delay_path=u_sclear_sync``; ``make clear-order``

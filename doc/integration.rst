@@ -10,9 +10,51 @@ The block is signed off only where a release run of the sign-off command says so
 runs' figures and the items listed as open. Release 1.5 is release 1.4's 100 MHz block with spare cells in the base
 layout and a new structure of its clock trees, laid out again in release 1.2's footprint. Release 1.6 is release
 1.5's layout with the lost-request flag made in the metal layers. Release 1.7 is laid out anew in the same footprint
-from RTL that holds the flag and mends the status requests taken just after a reset. The same die serves the
+from RTL that holds the flag and mends the status requests taken just after a reset, and release 1.8 again, from RTL
+that mends the faults of review rows N1 to N6. The same die serves the
 78.125 MHz product. Clock and power figures below are those of the release 1.7 layout, and supply drop figures those
 of release 1.5, unless a release is named.
+
+Release 1.8 against release 1.7
+-------------------------------
+
+Release 1.8 is an all-layer revision of the same footprint (Vanilla-PFS specification, section Release 1.8). Every
+mask may change, and the outline, the pins and their order are those of release 1.2, as the sign-off's frozen check
+holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.8 against release 1.7
+   * - first start after an arm
+     - an arm with load count 0 starts at spectrum 0 where the clear after a reset has less than one block left as
+       spectrum 0 enters the FFT, and an ``hrst_n`` whose clear covers that entry no longer loses the first
+       sub-integration; in release 1.7 both hung the block until a reset
+   * - phase commits while armed
+     - rejected with reason 2, because the arm's phase model waits from the arm; status bit 18 is set and bit 19
+       shows only a model that came into force earlier. In release 1.7 an arm with load count 0 took its model at
+       once, so one more phase commit was accepted and could wait for good
+   * - spectrum counter
+     - zero from the PPS that starts the count; in release 1.7 it kept its old count for about three blocks
+   * - status requests against a dump
+     - the requests that wait when a dump begins are answered before its header; in release 1.7 they could wait
+       through the whole profile
+   * - other ports, packets, register map, latencies
+     - unchanged
+   * - pins, outline, abstract LEF
+     - unchanged (release 1.2's outline, pins and pin order)
+   * - masks
+     - all layers are new
+   * - scan test
+     - the chains are stitched anew: six of 1,083 flip-flops, one of 1,079 and the hclk chain of 947, 8,524 in all;
+       ``pfs_scan_order.csv`` gives every chain's order
+   * - spare cells
+     - 54 groups of 15 cells (810), all free, in ``pfs_spares.csv``; the count follows the placement
+   * - netlist, SPEF, Liberty models
+     - new; the models' input checks include the SRAMs' check derates (section Hand-off views)
+   * - clock
+     - the latest ``sclk`` pin at 3.478 ns at ss and the skew 0.440 ns (3.257 and 0.453 ns in release 1.7)
 
 Release 1.7 against release 1.6
 -------------------------------
