@@ -4396,29 +4396,33 @@ module pfs_tb;
         finish_run();
     end
 
+    // Each test runs in a fork of its own. The sign-off's C++ build of the bench inlines every task into the
+    // process that calls it, so without the forks all the tests, and all that they call, form one function, whose
+    // compile took most of CI's time. A fork with one branch and join starts the test at once and returns when it
+    // ends; each of the sign-off's twelve runs printed the same lines with and without the forks.
     task automatic run_test(input string name);
         case (name)
-            "workload": run_workload();
-            "golden": run_golden();
-            "gaps": run_gaps();
-            "alternation": run_alternation();
-            "commit": run_commit();
-            "arm_count": run_arm_count();
-            "srst": run_srst();
-            "hrst": run_hrst();
-            "backpressure": run_backpressure();
-            "status": run_status();
-            "phase_edge": run_phase_edge();
-            "early_arm": run_early_arm();
-            "zero_saturation": run_zero_saturation();
-            "fold_bounds": run_fold_bounds();
-            "clamp": run_clamp();
-            "lost_request": run_lost_request();
-            "reset_requests": run_reset_requests();
-            "clear_start": run_clear_start();
-            "arm_zero": run_arm_zero();
-            "trailer_status": run_trailer_status();
-            "scan_test": run_scan_test();
+            "workload": fork run_workload(); join
+            "golden": fork run_golden(); join
+            "gaps": fork run_gaps(); join
+            "alternation": fork run_alternation(); join
+            "commit": fork run_commit(); join
+            "arm_count": fork run_arm_count(); join
+            "srst": fork run_srst(); join
+            "hrst": fork run_hrst(); join
+            "backpressure": fork run_backpressure(); join
+            "status": fork run_status(); join
+            "phase_edge": fork run_phase_edge(); join
+            "early_arm": fork run_early_arm(); join
+            "zero_saturation": fork run_zero_saturation(); join
+            "fold_bounds": fork run_fold_bounds(); join
+            "clamp": fork run_clamp(); join
+            "lost_request": fork run_lost_request(); join
+            "reset_requests": fork run_reset_requests(); join
+            "clear_start": fork run_clear_start(); join
+            "arm_zero": fork run_arm_zero(); join
+            "trailer_status": fork run_trailer_status(); join
+            "scan_test": fork run_scan_test(); join
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
