@@ -566,3 +566,12 @@ SIGNOFF_FLAGS=--record``.
      - 3 edges
      - 0 (21 false router markers)
      -
+   * - ``ci-1.rst``
+     - ``2d5bceb``
+     - CI with mutants and coverage, 721 s, exit status 0
+     -
+     -
+     -
+     -
+     -
+     -
