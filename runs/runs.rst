@@ -575,3 +575,12 @@ SIGNOFF_FLAGS=--record``.
      -
      -
      -
+   * - ``signoff-after-1.8.rst``
+     - ``2d1162f`` (record, not a release)
+     - whole sign-off; faults 23 of 23; sdc open on tool rows; clear-order FAIL
+     - +0.973 (func), +1.340 (shift)
+     - 0
+     - +0.134 (ff)
+     - 3 edges
+     - 0 (21 false router markers)
+     -

@@ -14,7 +14,7 @@ pfs,power_mw,123.36
 pfs,setup_slack_ns,0.973023
 pfs,synth_cells,31097
 pfs,timed_endpoints,46574
-pfs,wire_length_um,1.87606e+06
+pfs,wire_length_um,1.85647e+06
 pfs-eco,bench_cycles,44957
 pfs-eco,bench_dump_us,83.2
 pfs-eco,bench_samples_per_cycle,1
