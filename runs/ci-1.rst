@@ -90,5 +90,9 @@ with status 0 after 721 s (12.0 minutes). The steps' times, as CI printed them:
      - pass
      - 246
 
+A second run in the same way at ``2a32244``, which changes only records, the README and ``signoff/pending``, exited
+with status 0 after 848 s (14.1 minutes). Its longest steps were ``bad-inputs`` (477 s), the five sign-off groups
+(291 s) and ``sync-random`` (168 s).
+
 In the clean clone the ``lock`` group had no lock folder beside the project to compare and said N/A. On the working
 tree it passed.
