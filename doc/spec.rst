@@ -732,8 +732,8 @@ the inner corner, where sclk enters. Each macro has a halo of 5 um.
      - right margin
 
 Gap 0-1 takes the port-0 side pins of columns 0 and 1, and gap 2-3 those of column 3 and of column 2's row-1
-macro. Gap 1-2 holds band 2 and the port-1 ties of column 1 and of column 2's row-1 macro. The width left beside the
-four columns (943 um at the estimate) is shared between the margins and gaps in the ratio 1, 3, 2, 3 and 1.5 from left
+macro. Gap 1-2 holds band 2, the port-0 side pins and ``clk0`` gate of column 2's row-2 macro, and the port-1 ties of
+column 1 and of column 2's row-1 macro. The width left beside the four columns (943 um at the estimate) is shared between the margins and gaps in the ratio 1, 3, 2, 3 and 1.5 from left
 to right.
 
 .. list-table:: Columns, at the estimate
@@ -755,7 +755,8 @@ to right.
      - 269 um
      - 784.3 to 1,053.4
    * - gap 1-2
-     - port-1 ties of column 1 and of column 2's row 1, band 2
+     - port-0 side pins and ``clk0`` gate of column 2's row 2, port-1 ties of column 1 and of column 2's row 1,
+       band 2
      - 65 um
      - 179 um
      - 1,736.5 to 1,915.9

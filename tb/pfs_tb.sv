@@ -4398,8 +4398,7 @@ module pfs_tb;
 
     // Each test runs in a fork of its own. The sign-off's C++ build of the bench inlines every task into the
     // process that calls it, so without the forks all the tests, and all that they call, form one function, whose
-    // compile took most of CI's time. A fork with one branch and join starts the test at once and returns when it
-    // ends; each of the sign-off's twelve runs printed the same lines with and without the forks.
+    // compile takes many minutes. A fork with one branch and join starts the test at once and returns when it ends.
     task automatic run_test(input string name);
         case (name)
             "workload": fork run_workload(); join
