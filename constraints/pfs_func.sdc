@@ -113,7 +113,11 @@ set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # clock crossings
-proc crossing_endpoints {launch capture} {
+# the first stages of the reset clears' synchronizers are left out here and bounded below
+set clear_pins [get_pins -of_objects [get_cells {u_sclear_sync.stage1* u_hclear_sync.stage1*}] -filter "lib_pin_name == D"]
+set clear_names [lmap pin $clear_pins {get_full_name $pin}]
+
+proc crossing_endpoints {launch capture skip} {
     set starts [all_registers -clock $launch -output_pins]
     if {[info commands all_fanout] ne ""} {
         set reached [all_fanout -from $starts -endpoints_only -flat]
@@ -132,7 +136,8 @@ proc crossing_endpoints {launch capture} {
     }
     set found {}
     foreach pin $reached {
-        if {[dict exists $captured [get_full_name $pin]]} { lappend found $pin }
+        set name [get_full_name $pin]
+        if {[dict exists $captured $name] && [lsearch -exact $skip $name] < 0} { lappend found $pin }
     }
     if {![llength $found]} { error "no $launch to $capture crossing found" }
     return $found
@@ -141,17 +146,50 @@ proc crossing_endpoints {launch capture} {
 # sclk and hclk are asynchronous, and every path between them ends at a synchronizer's
 # first stage or at a register that a synchronized request or pointer qualifies, so each
 # is bounded to one sclk period without regard to the trees and has no hold check
-set host_to_sample [crossing_endpoints hclk sclk]
+set host_to_sample [crossing_endpoints hclk sclk $clear_names]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_sample
 set_false_path -hold -from [get_clocks hclk] -to $host_to_sample
 
 # the same bound holds the Gray pointers, the acknowledge and the profile words into hclk
-set sample_to_host [crossing_endpoints sclk hclk]
+set sample_to_host [crossing_endpoints sclk hclk $clear_names]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks sclk] -to $sample_to_host
 set_false_path -hold -from [get_clocks sclk] -to $sample_to_host
+
+# the host reset's clear keeps the same bound, from its reset synchronizer to sclk, because a bound
+# to its pin would take the place of the clear-order checks below at that pin
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_hrst_sync.stage2*] -to [get_clocks sclk]
+set_false_path -hold -from [get_cells u_hrst_sync.stage2*] -to [get_clocks sclk]
+
+# the sample reset's clear, in the same way into hclk
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_srst_sync.stage2*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells u_srst_sync.stage2*] -to [get_clocks hclk]
 
 # the write pointer may step on every sclk cycle, so its Gray bits are held to half an sclk
 # period, which keeps any two of them that change on consecutive steps from reaching the first
 # synchronizer stage in the wrong order
 set gray_ends [get_pins -of_objects [get_cells {u_profile_fifo.u_write_sync.stage1[*]*}] -filter "lib_pin_name == D"]
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks sclk] -to $gray_ends
+
+# clear order
+# a reset takes the other domain's copy of a pointer, count or toggle away through that domain's
+# clear, which blocks the copy only if it reaches its synchronizer's first stage no later than the
+# bits do. Each clear is checked here against the reset pins of the registers that drive the bits,
+# so their reset-to-output delay is kept as margin. Both arrivals start at one edge of one reset
+# synchronizer, so the margin gives back the setup uncertainty that the check adds from that clock
+proc clear_ahead_of {clear bit_pattern uncertainty} {
+    set bits [get_pins $bit_pattern]
+    if {[info commands all_fanin] ne ""} {
+        set starts [all_fanin -to $bits -startpoints_only -flat]
+    } else {
+        set starts [get_fanin -to $bits -startpoints_only]
+    }
+    set resets [get_pins -of_objects [get_cells -of_objects $starts] -filter "lib_pin_name == RESET_B"]
+    if {[llength $resets] != [llength $starts]} { error "a register that drives $bit_pattern has no reset pin" }
+    foreach reset $resets {
+        set_data_check -fall_from $reset -rise_to [get_pins $clear] -setup [expr {-$uncertainty}]
+        lappend ::clear_order_checks [get_pins $clear] $reset
+    }
+}
+set ::clear_order_checks {}
+clear_ahead_of {u_sclear_sync.stage1*/D} {u_profile_fifo.u_write_sync.stage1[*]*/D} 0.4
+clear_ahead_of {u_hclear_sync.stage1*/D} {u_profile_fifo.u_read_sync.stage1[*]*/D u_config_cdc.u_status_sync.stage1[*]*/D u_config_cdc.u_request_sync.stage1*/D} 0.6

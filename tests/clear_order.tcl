@@ -11,6 +11,12 @@ create_clock -name hclk -period 10.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_input_delay -clock sclk 0.0 [get_ports srst_n]
 set_input_delay -clock hclk 0.0 [get_ports hrst_n]
+
+# functional operation, whose constraints keep the order; in test mode each reset synchronizer's
+# output follows its pin. With test_mode free, the latest clear through the synchronizer was paired
+# with the earliest bits through the test-mode path, an order that no mode has
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 read_spef $::env(PFS_CLEAR_SPEF)
 if {$::env(PFS_CLEAR_CASE) ne ""} {
     source $::env(PFS_CLEAR_CASE)
