@@ -100,7 +100,7 @@ metal_case metal_diode_used tests/cases/metal_diode_used.txt '' 'metal: diode sp
 metal_case metal_diode_no_net tests/cases/metal_diode_no_net.txt '' 'metal: no net spare_g0_inv_0_A for the diode spare_g0_diode_0'
 metal_case metal_diode_supply tests/cases/metal_diode_supply.txt '' 'metal: VDD is a supply net, which takes no diode'
 metal_case metal_diode_trunk tests/cases/metal_diode_trunk.txt '' 'metal: clknet_0_sclk is a clock trunk, which keeps its route and takes no diode'
-metal_case metal_diode_untouched tests/cases/metal_diode_untouched.txt '' 'metal: net1422 is not routed by the edit, and a diode on it would reroute a held net'
+metal_case metal_diode_untouched tests/cases/metal_diode_untouched.txt '' 'metal: smp_valid is not routed by the edit, and a diode on it would reroute a held net'
 capture_case capture_copies_open tests/cases/scan_capture_copies_open.sed '^scan-capture: FAIL, .*case [a-z0-9_]+ has [0-9]+ wrong flops and [0-9]+ wrong clock pins'
 
 clear_case clear_order_sclear_late tests/cases/clear_order_sclear_late.tcl '^clear order ss_100C_1v60: FAIL, 1 clears not ahead$'
