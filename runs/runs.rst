@@ -584,3 +584,21 @@ SIGNOFF_FLAGS=--record``.
      - 3 edges
      - 0 (21 false router markers)
      -
+   * - ``clear-order-1.rst``
+     - ``ac90bad``, ``bc0c91a``
+     - clear order on release 1.8's first layout and on the layout with the data checks
+     - +0.592
+     - 0
+     - +0.134 (ff)
+     - 5 edges
+     - 0 (21 false router markers)
+     - 508,348
+   * - ``signoff-clear-order.rst``
+     - ``bc0c91a`` and ``58e6446`` (record, not a release)
+     - whole sign-off; faults 23 of 23; sdc open on tool rows; every own report passes
+     - +0.592 (func, ss), +0.267 (data check, ff), +0.440 (shift)
+     - 0
+     - +0.134 (ff)
+     - 5 edges
+     - 0 (21 false router markers)
+     - 508,348

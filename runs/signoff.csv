@@ -2,19 +2,19 @@ name,figure,value
 pfs,bench_cycles,44957
 pfs,bench_dump_us,83.2
 pfs,bench_samples_per_cycle,1
-pfs,cell_area_um2,501058
+pfs,cell_area_um2,508348
 pfs,core_area_um2,8.22389e+06
 pfs,die_area_um2,8.35551e+06
 pfs,excepted_endpoints,5680
-pfs,exceptions,19
-pfs,hold_slack_ns,0.133773
+pfs,exceptions,23
+pfs,hold_slack_ns,0.133507
 pfs,max_delays_ns,15
 pfs,period_ns,10
-pfs,power_mw,123.36
-pfs,setup_slack_ns,0.973023
-pfs,synth_cells,31097
-pfs,timed_endpoints,46574
-pfs,wire_length_um,1.85647e+06
+pfs,power_mw,125.036
+pfs,setup_slack_ns,0.267423
+pfs,synth_cells,30913
+pfs,timed_endpoints,46760
+pfs,wire_length_um,1.9137e+06
 pfs-eco,bench_cycles,44957
 pfs-eco,bench_dump_us,83.2
 pfs-eco,bench_samples_per_cycle,1
