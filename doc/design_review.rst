@@ -697,8 +697,10 @@ The covering tests are listed as planned, and runs/ records which of them have r
        asynchronous clear can reach the compare up to two sclk cycles before ``hclear_s`` and give one request
        pulse per cycle, where the toggle gave at most one.
      - moderate
-     - ``hclear_s`` empties the fold's waiting count, its writer, the lost-request flag and both sides of the
-       profile FIFO with priority, so no packet from such a pulse can leave; the specification states it.
+     - Since release 1.8 the constraints keep ``hclear_s`` ahead of the count's bits at the first stage (row L3),
+       so it blocks the compare before a mixed sample arrives. ``hclear_s`` also empties the fold's waiting count,
+       its writer, the lost-request flag and both sides of the profile FIFO with priority, so no packet from such a
+       pulse can leave. The specification states both.
      - ``make sync-random`` with the path into ``u_hclear_sync`` delayed by 1.0 to 9.5 ns: up to 53 mixed samples a
        run passed as requests, and every run gave ``BENCH PASS`` (run record Synchronizers that resolve late)
    * - Q4
@@ -782,13 +784,10 @@ The covering tests are listed as planned, and runs/ records which of them have r
        packets without a request followed at 7.0 ns, and a stale word left as a packet's first word at 9.5 ns. Each
        path is bounded to 10.0 ns on its own, so the constraints allow it.
      - serious
-     - None in the design or constraints of release 1.7. ``make clear-order`` checks on the final layout that each
-       clear reaches its first stage before the earliest bit that it blocks, and release 1.7 passes with leads of
-       0.52 to 0.60 ns at ss and 0.17 to 0.20 ns at ff. Release 1.8's layout fails it: the clear into
-       ``u_sclear_sync`` comes 0.184 ns after the write pointer's earliest bit at ss and 0.053 ns after it at ff,
-       where the model showed no fault below 7.0 ns. A constraint or a change of the clear that keeps the order
-       by construction is needed in the next revision, and the comments in ``pfs_async_fifo`` and
-       ``pfs_config_cdc`` that the extra stage always blocks the clear hold only while the order holds.
+     - Mended in release 1.8. The functional constraints hold each clear's arrival at its first stage no later than
+       the reset pins of the registers that drive the bits it blocks, with a data check for each pin, so sign-off
+       fails any layout that breaks the order, at ss and at ff. ``make clear-order`` measures the order from the
+       reset pins on the final layout in functional operation (see the README for the leads).
      - probe of ``make sync-random`` with ``+sync_delay_path=u_sclear_sync``; ``make clear-order``
    * - L4
      - The same race at ``hrst_n``: with the path into ``u_hclear_sync`` slower than the read pointer's, the FIFO's

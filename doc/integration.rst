@@ -50,11 +50,14 @@ holds them.
      - the chains are stitched anew: six of 1,083 flip-flops, one of 1,079 and the hclk chain of 947, 8,524 in all;
        ``pfs_scan_order.csv`` gives every chain's order
    * - spare cells
-     - 54 groups of 15 cells (810), all free, in ``pfs_spares.csv``; the count follows the placement
+     - 48 groups of 15 cells (720), all free, in ``pfs_spares.csv``; the count follows the placement
    * - netlist, SPEF, Liberty models
      - new; the models' input checks include the SRAMs' check derates (section Hand-off views)
+   * - SDC
+     - the func mode adds data checks that hold each reset's clear ahead of the bits that it blocks; the crossing and
+       reset bounds are unchanged
    * - clock
-     - the latest ``sclk`` pin at 3.478 ns at ss and the skew 0.440 ns (3.257 and 0.453 ns in release 1.7)
+     - the latest ``sclk`` pin at 3.127 ns at ss and the skew 0.437 ns (3.257 and 0.453 ns in release 1.7)
 
 Release 1.7 against release 1.6
 -------------------------------
@@ -398,7 +401,9 @@ scan test are undefined.
 
 Every crossing between ``sclk`` and ``hclk`` lies inside the block. Each is bounded by the block's constraints to one
 sclk period (10.0 ns; the profile FIFO's write-pointer Gray bits 5.0 ns) without regard to clock latency and has no
-hold check, so the chip's trees do not change it.
+hold check, so the chip's trees do not change it. The func mode's constraints also hold each reset's clear into the
+other domain ahead of the reset pins of the registers whose crossing bits it blocks, with data checks whose ends both
+lie inside the block (Vanilla-PFS specification, section Clocks and resets).
 Every port is timed against one clock, the scan ports against the clock of their own chain. The chip must treat
 ``sclk`` and ``hclk`` as asynchronous.
 

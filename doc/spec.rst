@@ -616,18 +616,22 @@ enabled is at most 253.2 ns at 12.8 ns (the crossing, three sclk cycles of synch
 which holds 12 hclk edges. The first two come before ``host_in_ready`` rises, so at most 10 requests wait, and the
 sample side then passes one per sclk cycle, faster than the host side can add one per hclk cycle. The count never
 wraps, and a simulation assertion holds the requests taken but not passed to at most 12 (10 and two in the
-synchronizer), against unbounded copies of both counts. The count passes one stage more than the sample side's clear, but the two
-paths are bounded separately, so a mixed sample of the host side's asynchronous clear can reach the compare up to
-two sclk cycles before the clear does. The request pulses that it gives fall in those cycles, and the clear then
-empties the fold's waiting count, its writer, the lost-request flag and both sides of the profile FIFO with
-priority, so no packet leaves. A bench run with a synchronizer model whose first stage may resolve a cycle late shows
-such pulses and no packet from them (Vanilla-PFS design review, row Q3).
+synchronizer), against unbounded copies of both counts. The count passes one stage more than the sample side's
+clear, and the clear reaches its first stage no later than the count's bits (below), so the clear blocks the compare
+before a mixed sample of the cleared count can reach it, even where the clear's first stage resolves a cycle late.
+The clear also empties the fold's waiting count, its writer, the lost-request flag and both sides of the profile FIFO
+with priority. A bench run with a synchronizer model whose first stage may resolve a cycle late, and with the clear's
+path delayed by 1.0 to 9.5 ns, shows request pulses from such samples and no packet from them (Vanilla-PFS design
+review, row Q3).
 
 Each clear blocks the pointer, count or toggle that the same reset clears asynchronously only while it reaches its
-synchronizer's first stage no later than their bits do. The crossing bounds hold each path to 10.0 ns on its own and
-do not keep that order, so ``make clear-order`` checks it on the final layout at ss and ff. With the clear into hclk
-7.0 ns or more behind the profile FIFO's write pointer, the same model lets stale and unrequested packets out (rows
-L3 and L4).
+synchronizer's first stage no later than their bits do. The functional constraints keep that order with a data check
+from the reset pin of each register that drives such a bit to the clear's first stage, so every layout that meets
+them keeps it. The registers' reset-to-output delay is left as margin, and the check gives back the setup uncertainty
+of its clock, because both arrivals start at one edge of the same reset synchronizer. ``make clear-order`` measures the
+order on the final layout at ss and ff, from each reset pin in functional operation. In test mode each reset
+synchronizer passes its pin straight through, and the order is not held. Without it, a clear into hclk 7.0 ns or more
+behind the profile FIFO's write pointer let stale and unrequested packets out in the same model (rows L3 and L4).
 
 Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are split between the two domains in proportion to their
 flip-flops, and no chain mixes clocks. They are stitched by location after placement, and ``scan_out`` is driven only
@@ -1131,8 +1135,8 @@ Release 1.8 is an all-layer revision in release 1.2's footprint, made from relea
 start of an arm with load count 0 at the end of a clear, the first start after an ``hrst_n`` at spectrum 0, the wait
 of an arm's phase model for spectrum 0, the spectrum counter after the PPS and the order of status packets against
 a dump, and keeps the design's checks true on legal input (Vanilla-PFS design review, rows N1 to N6). Its
-constraints derate the SRAMs' setup and hold checks as well as their delays (row N7). No port, register or packet
-format changes. The block is laid out anew with release 1.7's floorplan and placement settings, and every mask may
+constraints derate the SRAMs' setup and hold checks as well as their delays (row N7), and hold each reset's clear
+ahead of the bits that it blocks (row L3, section Clocks and resets). No port, register or packet format changes. The block is laid out anew with release 1.7's floorplan and placement settings, and every mask may
 change. The outline, the pins and their order are release 1.2's, and the sign-off's frozen check holds them.
 
 Product rules
