@@ -630,8 +630,9 @@ from the reset pin of each register that drives such a bit to the clear's first 
 them keeps it. The registers' reset-to-output delay is left as margin, and the check gives back the setup uncertainty
 of its clock, because both arrivals start at one edge of the same reset synchronizer. ``make clear-order`` measures the
 order on the final layout at ss and ff, from each reset pin in functional operation. In test mode each reset
-synchronizer passes its pin straight through, and the order is not held. Without it, a clear into hclk 7.0 ns or more
-behind the profile FIFO's write pointer let stale and unrequested packets out in the same model (rows L3 and L4).
+synchronizer passes its pin straight through, and the order is not constrained. Without that order, a clear into hclk
+7.0 ns or more behind the profile FIFO's write pointer let stale and unrequested packets out in the same model (rows L3
+and L4).
 
 Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are split between the two domains in proportion to their
 flip-flops, and no chain mixes clocks. They are stitched by location after placement, and ``scan_out`` is driven only
